@@ -129,4 +129,24 @@ package centroider_pkg;
 
   localparam logic [7:0] TRAILER_MARK = 8'hA5;
 
+  // ==========================================================================
+  // Memory BIST bus, controller to the 13 collars
+  // ==========================================================================
+
+  // Read data is checked one cycle after its read, so compare, expected and
+  // compare_high travel one cycle behind read and addr.
+  typedef struct packed {
+    logic       bist_en;        // A_BIST_EN and B_BIST_EN level
+    logic       hold;           // functional MEN forced low
+    logic       men;            // A_BIST_MEN
+    logic       write;          // A_BIST_WEN
+    logic       read;           // A_BIST_REN
+    logic [8:0] addr;           // 256-word macros idle while addr[8] is set
+    logic       data;           // write background, every bit
+    logic       compare;        // check the read data of this cycle
+    logic       expected;       // expected background of that read
+    logic       compare_high;   // addr[8] of that read
+    logic       clear;          // clear the sticky fail bits
+  } bist_bus_t;
+
 endpackage

@@ -1,0 +1,196 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+==================================
+Centroider design review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. A second reading of the plan against
+the requirements added the findings S1 to S6. Every finding below names its
+failing case, the fix that the specification now carries, and the test or
+run that covers it. The status column says whether that test exists and
+passes in the run named in ``runs/``.
+
+1.1 Serious findings
+--------------------
+
+The serious findings are listed in the table below.
+
+.. list-table:: Serious findings
+   :header-rows: 1
+   :widths: 5 30 25 25 15
+
+   * - Id
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Fit sums kept modulo mixed widths cannot be re-referenced. A 40 x 40
+       blob at x 980 to 1019 gives a wrong second moment after re-referencing.
+     - Low-order fit sums exact, only the four top-order sums modulo, each fed
+       only by exact or wider fields (spec 2.4). Re-reference to the box centre.
+     - Bench run ``shapes``: saturated blobs near x, y = 1000, near 0 and
+       across a power of two, compared bit for bit. Model accuracy figure.
+     - open
+   * - R2
+     - A merge as a lane-wise add breaks the box and flags (U shape).
+     - One update operator per field: add, saturating add, min, max, OR.
+     - Bench run ``shapes``: U, V, spiral and comb with exact box and flags.
+     - open
+   * - R3
+     - Labels had no life cycle, so a reused label added to an old word.
+     - First update loads. Roots freed after their word is read. Merged labels
+       freed two row ends after the merge.
+     - Bench run ``frames``: reuse in the next row, 16 closes then 16 new
+       spots. Run ``full_load``: every blob reported.
+     - open
+   * - R4
+     - The last window row was never classified and the first row saw the
+       previous frame.
+     - Internal not-above row after the window, all roots closed before the
+       trailer, neighbours outside the window count as not above.
+     - Bench run ``frames``: spots on the first and last rows, windows at row
+       0 and ending at row 1023, frames back to back.
+     - open
+   * - R5
+     - A merging run breaks the stated run rate (comb of 8 teeth).
+     - Two cycles per hop and per further merged root, run FIFO sized from
+       the 586-cycle line.
+     - Bench run ``shapes``: comb of 8 teeth joined by one bar at the full
+       pixel rate, no drop.
+     - open
+   * - R6
+     - Under ``tready`` low, results in flight reach a full output FIFO.
+     - Credit-based issue from the fit queue.
+     - Bench run ``backpressure``: long random stalls during closes.
+     - open
+   * - R7
+     - One calibration copy at frame start is torn.
+     - Commit bit, one transfer per set, two banks, bank index per blob.
+     - Bench run ``calibration``: every coefficient rewritten while the
+       previous frame's blobs are queued.
+     - open
+   * - R8
+     - The AHB port accepted transfers while its logic was in reset.
+     - ``hresetn`` released synchronously and timed as an input. Registers on
+       ``clk`` answer ERROR during core reset.
+     - Bench run ``resets``.
+     - open
+   * - R9
+     - More than 1,023 edge pixels wrapped the edge count.
+     - Saturating counts with sticky flags and fallback.
+     - Bench run ``shapes``: 32-tooth comb and a 100 x 100 saturated blob.
+     - open
+   * - R10
+     - BIST timed from the wrong clock pin, and ``A_BIST_EN`` changed with
+       the macro active.
+     - One gated clock net for ``A_CLK`` and ``A_BIST_CLK``, synchronized
+       ``mbist_en``, fixed entry and exit sequence with an RTL assertion.
+     - Bench run ``mbist``. Sign-off timing of mode ``mbist``.
+     - open
+   * - R11
+     - Cells and area were underestimated.
+     - Budget per unit, cell counts per unit for ``LANES`` 1 to 4.
+     - First synthesis record in ``runs/``.
+     - open
+   * - R12
+     - The corridor between strip columns was too narrow.
+     - 160 um corridor, 80 um margins, track budget per cut.
+     - Global route of the first placement, overflow recorded in ``runs/``.
+     - open
+   * - R13
+     - Hold at the macro inputs was not budgeted.
+     - Macros clocked about 0.7 ns ahead of their registers.
+     - Timing after clock tree synthesis at both corners.
+     - open
+   * - R14
+     - A field could cross a lane, putting a carry between slices.
+     - Lane map with no crossing (spec 2.4) and an elaboration check.
+     - RTL check in ``acc_lane``. Bench cases with fields near their top.
+     - open
+   * - S1
+     - Clearing the free-label list at frame start frees labels whose words
+       the fit unit has not read, so a new blob loads over an unread word.
+     - At frame start only labels that are not queued are freed. A queued
+       label returns once, after its word has been read.
+     - Labeler assertion. Bench run ``backpressure``: closes queued across a
+       frame start.
+     - open
+   * - S2
+     - The output FIFO room check ignored the trailer of a frame ending
+       between two issued blobs, so a beat could be lost.
+     - Every trailer reserves its beat when it passes the issue point, so it
+       is part of the room check of every later record.
+     - Bench run ``backpressure``.
+     - open
+   * - S3
+     - The front-end clock gate opens too late for a window at row 0, so the
+       first pair is lost.
+     - Pin registers and a delay line on the free clock feed the gated front
+       end.
+     - Bench run ``frames``: window at row 0 with a spot on pair 0.
+     - open
+   * - S4
+     - A core reset during a half-written set could load a mixture of two
+       sets.
+     - A committed copy on ``hclk``, replaced whole on commit, is the source
+       of every transfer.
+     - Bench run ``resets``.
+     - open
+   * - S5
+     - Intensity sums overflow for large blobs (a 300 x 300 reflection).
+     - N 21, Σw 30, Σwx and Σwy 40 bits, Σxr² and Σyr² modulo 2^34.
+     - Bench run ``shapes``: 100 x 100 saturated blob with exact moments.
+     - open
+   * - S6
+     - A fabric reset during the bank copy leaves a torn bank in the core.
+     - The bank becomes eligible only after the core has seen ``hresetn``
+       stay high for the whole copy, otherwise the copy is discarded.
+     - Bench run ``resets``.
+     - open
+
+1.2 Considered without change
+-----------------------------
+
+Choosing ``LANES`` as the count nearest 32,000 can pick one lane and halve
+the throughput. ``LANES`` is the sizing parameter for exactly this, so the
+rule stays, limited to values that meet the 160-cycle undistortion bound, and
+the throughput goals are stated per lane.
+
+1.3 Minor findings
+------------------
+
+The minor findings and their outcome are listed below.
+
+.. list-table:: Minor findings
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Outcome
+   * - Line buffer read and written at one address in one cycle
+     - The write trails the read by one cycle.
+   * - 2P clock-to-output is 6.60 to 6.78 ns
+     - The read register sits at the macro pins with no logic before it.
+   * - Label address fanout above 8
+     - Distributed through a buffer tree from the broadcast register.
+   * - 256 runs per row against 586 cycles per line
+     - The sustained limit per row is stated in the specification.
+   * - Threshold below the black level
+     - A commit with ``THRESHOLD < BLACK_LEVEL`` answers ERROR.
+   * - One-sided core reset left the core on defaults
+     - The core requests the committed set again after its reset.
+   * - Which counter rises first under a long stall
+     - Stated in the specification.
+   * - Run FIFO entry width
+     - Depth derived in the specification.
+   * - Read right after write to one register
+     - Returns the new value.
+   * - Fit reads and merges at the peak run rate
+     - They take free slots and stall the labeler.

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# image.tcl    picture of the placed L
+# ----------------------------------------------------------------------------
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Layers/TopMetal2" visible true
+  gui::set_display_controls "Layers/Metal3" visible true
+  gui::set_display_controls "Layers/Metal4" visible true
+  save_image -resolution 4.0 $::env(IMAGE)
+}
+
+# About 650 pixels across the 2,600 um bounding box
+gui::show $view false

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# macro_place.tcl    SRAM positions in the L by instance name
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set row_y0 [expr {double([$core yMin]) / $dbu}]
+
+# Snap x to the 0.48 um site and y to the 3.78 um row, so that the cut rows
+# beside every macro stay whole.
+proc snap {value pitch origin} {
+  expr {$origin + round(($value - $origin) / $pitch) * $pitch}
+}
+
+# ============================================================================
+# Find the macros
+# ============================================================================
+
+# Each macro sits in a wrapper instance (u_lb0, u_strip_3 and so on); the
+# wrapper name is the last hierarchy level above the macro.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set path [split [$inst getName] {./}]
+  set wrapper [lindex $path end-1]
+  if {![regexp {^(u_lb[01]|u_rt|u_pt|u_strip_[0-8])$} $wrapper]} {
+    error "macro_place: [$inst getName] ([$master getName]) has no known wrapper"
+  }
+  if {[dict exists $macros $wrapper]} {
+    error "macro_place: two macros under $wrapper"
+  }
+  dict set macros $wrapper $inst
+}
+if {[dict size $macros] != 13} {
+  error "macro_place: found [dict size $macros] macros, expected 13"
+}
+
+proc put {wrapper x y orientation} {
+  upvar macros macros row_y0 row_y0
+  set inst [dict get $macros $wrapper]
+  set x [snap $x 0.48 0.0]
+  set y [snap $y 3.78 $row_y0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "macro_place: %-10s %-32s %8.2f %8.2f %s" $wrapper [[$inst getMaster] getName] $x $y $orientation]
+}
+
+# ============================================================================
+# East arm
+# ============================================================================
+
+# Line buffers on the south edge, mirrored so their pins face north to the
+# front end. Run table and parent table hang from y 780 with pins south.
+# The outer 2P macros sit flush with the core edges, because a sliver of rows
+# beside them would get no TopMetal1 strap.
+set two_port_width  685.49
+set two_port_height 219.77
+set parent_height   118.78
+set core_west 1050.24
+set core_east [expr {double([$core xMax]) / $dbu}]
+set east_x    [expr {floor(($core_east - $two_port_width) / 0.48) * 0.48}]
+
+put u_lb0 $core_west $row_y0 MX
+put u_lb1 $east_x    $row_y0 MX
+put u_rt  $east_x    [expr {780.0 - $two_port_height}] R0
+put u_pt  1550.0     [expr {780.0 - $parent_height}]   R0
+
+# ============================================================================
+# North arm strips
+# ============================================================================
+
+# Two columns (x 80 and 1025, a 160 um corridor between them) from y 900.
+# Strips face in pairs: the lower one mirrored with pins up, the upper one
+# upright with pins down, around a 140 um channel for the two lanes. Backs
+# of neighbouring pairs are 40 um apart.
+set strip_height 118.78
+set channel      140.0
+set back_gap     40.0
+
+set pair_pitch [expr {2 * $strip_height + $channel + $back_gap}]
+foreach {column x count} {0 80.0 5 1 1025.0 4} {
+  for {set k 0} {$k < $count} {incr k} {
+    set index [expr {$column == 0 ? $k : 5 + $k}]
+    set pair  [expr {$k / 2}]
+    set base  [expr {900.0 + $pair * $pair_pitch}]
+    if {$k % 2 == 0} {
+      put u_strip_$index $x $base MX
+    } else {
+      put u_strip_$index $x [expr {$base + $strip_height + $channel}] R0
+    }
+  }
+}
+
+# ============================================================================
+# Halos
+# ============================================================================
+
+# Keep standard cells 10 um off every macro, so pin access and the grid
+# vias over the macro edges have room.
+set halo [expr {round(10.0 * $dbu)}]
+dict for {wrapper inst} $macros {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  $inst setPlacementStatus FIRM
+}

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# make_tracks.tcl    routing tracks on the standard cell grid
+# ----------------------------------------------------------------------------
+
+# The kit's own tracks miss the cell pins. Vertical tracks follow the 0.48 um
+# site and horizontal tracks a ninth of the 3.78 um row.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0

@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl    scan chains stitched by placement per clock
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Seven chains on clk and one on hclk, in port order.
+set ::chain_ports {clk {0 1 2 3 4 5 6} hclk {7}}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Follow a clock net back through clock gates and buffers to its port.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach name {CLK A} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# ============================================================================
+# Sort the scan flops
+# ============================================================================
+
+set tie_master [$db findMaster sg13g2_tielo]
+set scan_enable [port_net scan_en]
+set flops [dict create clk {} hclk {}]
+set excluded 0
+
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sce [$inst findITerm SCE]
+  set scd [$inst findITerm SCD]
+
+  # First synchronizer stages may go metastable, so they stay out of the
+  # chains with their scan enable tied low.
+  if {[regexp {(^|[./])meta(\$|$|\[)} [$inst getName]]} {
+    set tie [odb::dbInst_create $block $tie_master "[$inst getName]_scan_tie"]
+    set tie_net [odb::dbNet_create $block "[$inst getName]_scan_off"]
+    [$tie findITerm L_LO] connect $tie_net
+    $sce connect $tie_net
+    $scd connect $tie_net
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr excluded
+    continue
+  }
+
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $root]} {
+    error "scan_stitch: [$inst getName] is clocked from '$root'"
+  }
+  $sce connect $scan_enable
+  dict lappend flops $root $inst
+}
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+# Each clock's flops are cut into vertical bands by x, one band a chain, and
+# each band is walked south to north so that chain wires stay short.
+dict for {clock ports} $::chain_ports {
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} [dict get $flops $clock]]
+  set total [llength $sorted]
+  set chains [llength $ports]
+  for {set c 0} {$c < $chains} {incr c} {
+    set first [expr {$c * $total / $chains}]
+    set last  [expr {($c + 1) * $total / $chains - 1}]
+    set band [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+    }}} [lrange $sorted $first $last]]
+
+    set index [lindex $ports $c]
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $band {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst]
+    }
+
+    # The RTL drives the scan outputs low; that driver is cut off here.
+    set out_bterm [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$out_bterm getNet]
+    $out_bterm disconnect
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_tielo"} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $out_bterm connect $previous
+    puts "scan_stitch: chain $index on $clock, [llength $band] flops"
+  }
+}
+puts "scan_stitch: $excluded first synchronizer stages left out"

@@ -1,0 +1,363 @@
+// ----------------------------------------------------------------------------
+// arith_lane.sv    pipelined multiply-add lane, 32-bit significand
+// ----------------------------------------------------------------------------
+
+module arith_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [1:0]  in_op,
+  input  logic        in_neg_product,
+  input  logic        in_neg_addend,
+  input  logic [42:0] in_a,
+  input  logic [42:0] in_b,
+  input  logic [54:0] in_c,
+  input  logic        in_forward_a,
+  input  logic        in_forward_b,
+  input  logic        in_forward_c,
+
+  output logic        out_valid,
+  output logic [42:0] out_result
+);
+
+  localparam logic [1:0] OP_FMA  = 2'd0;
+  localparam logic [1:0] OP_FIX  = 2'd1;
+  localparam logic [1:0] OP_SEED = 2'd2;
+
+  localparam int WINDOW = 111;
+
+  logic [42:0] result_next;
+
+  // ==========================================================================
+  // Stage 0: operand registers
+  // ==========================================================================
+
+  logic        s0_valid;
+  logic [1:0]  s0_op;
+  logic        s0_neg_product;
+  logic        s0_neg_addend;
+  logic [42:0] s0_a;
+  logic [42:0] s0_b;
+  logic [54:0] s0_c;
+
+  // A forwarded operand takes the result leaving stage 3 in the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid       <= 1'b0;
+      s0_op          <= OP_FMA;
+      s0_neg_product <= 1'b0;
+      s0_neg_addend  <= 1'b0;
+      s0_a           <= '0;
+      s0_b           <= '0;
+      s0_c           <= '0;
+    end else begin
+      s0_valid <= in_valid;
+      if (in_valid) begin
+        s0_op          <= in_op;
+        s0_neg_product <= in_neg_product;
+        s0_neg_addend  <= in_neg_addend;
+        s0_a           <= in_forward_a ? result_next : in_a;
+        s0_b           <= in_forward_b ? result_next : in_b;
+        s0_c           <= in_forward_c ? {result_next, 12'd0} : in_c;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1: partial products, addend alignment, seed
+  // ==========================================================================
+
+  logic              sign_a;
+  logic              sign_b;
+  logic              sign_c;
+  logic signed [12:0] exponent_a;
+  logic signed [12:0] exponent_b;
+  logic signed [12:0] exponent_c;
+  logic [31:0]       mantissa_a;
+  logic [31:0]       mantissa_b;
+  logic [43:0]       mantissa_c;
+
+  assign sign_a     = s0_a[42];
+  assign sign_b     = s0_b[42];
+  assign sign_c     = s0_c[54];
+  assign exponent_a = 13'(signed'(s0_a[41:32]));
+  assign exponent_b = 13'(signed'(s0_b[41:32]));
+  assign exponent_c = 13'(signed'(s0_c[53:44]));
+  assign mantissa_a = s0_a[31:0];
+  assign mantissa_b = s0_b[31:0];
+  assign mantissa_c = s0_c[43:0];
+
+  // product in carry-save form
+  logic [65:0] product_sum;
+  logic [65:0] product_carry;
+
+  lane_multiplier booth (
+    .multiplicand (mantissa_a),
+    .multiplier   (mantissa_b),
+    .sum          (product_sum),
+    .carry        (product_carry)
+  );
+
+  // alignment of the addend against the product
+  logic signed [12:0] weight_product;
+  logic signed [12:0] weight_addend;
+  logic signed [12:0] right_amount;
+  logic              product_zero;
+  logic              addend_zero;
+  logic              drop;
+  logic [6:0]        right;
+  logic [109:0]      aligned_addend;
+
+  // right_amount is 66 minus the addend's offset above the product's lowest bit
+  assign weight_product = exponent_a + exponent_b - 13'sd62;
+  assign weight_addend  = exponent_c - 13'sd43;
+  assign right_amount   = exponent_a + exponent_b - exponent_c + 13'sd47;
+  assign product_zero   = (mantissa_a == '0) || (mantissa_b == '0);
+  assign addend_zero    = (mantissa_c == '0);
+  assign drop           = product_zero || (!addend_zero && right_amount < 0) || (s0_op == OP_SEED);
+
+  always_comb begin
+    if (drop || right_amount < 0)
+      right = 7'd0;
+    else if (right_amount > 13'sd127)
+      right = 7'd127;
+    else
+      right = right_amount[6:0];
+  end
+
+  assign aligned_addend = {mantissa_c, 66'd0} >> right;
+
+  // reciprocal seed from the normalized multiplier operand
+  logic [4:0]  seed_zeros;
+  logic [31:0] seed_normalized;
+  logic [8:0]  seed_value;
+  logic signed [12:0] weight_seed;
+
+  always_comb begin
+    seed_zeros = 5'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (mantissa_b[i])
+        seed_zeros = 5'(31 - i);
+    end
+  end
+
+  assign seed_normalized = mantissa_b << seed_zeros;
+  assign weight_seed     = 13'(seed_zeros) - exponent_b - 13'sd110;
+
+  lane_seed_table seed_table (
+    .index (seed_normalized[30:24]),
+    .value (seed_value)
+  );
+
+  // signs and window weight
+  logic              sign_product;
+  logic              sign_addend;
+  logic [109:0]      stage1_addend;
+  logic signed [12:0] stage1_weight;
+
+  assign sign_product = sign_a ^ sign_b ^ s0_neg_product;
+  assign sign_addend  = (s0_op == OP_SEED) ? sign_b : sign_c ^ s0_neg_addend;
+
+  always_comb begin
+    if (s0_op == OP_SEED) begin
+      stage1_addend = (mantissa_b == '0) ? '0 : {seed_value, 101'd0};
+      stage1_weight = weight_seed;
+    end else if (drop) begin
+      stage1_addend = aligned_addend;
+      stage1_weight = weight_addend - 13'sd66;
+    end else begin
+      stage1_addend = aligned_addend;
+      stage1_weight = weight_product;
+    end
+  end
+
+  logic              s1_valid;
+  logic [1:0]        s1_op;
+  logic [64:0]       s1_sum;
+  logic [64:0]       s1_carry;
+  logic [109:0]      s1_addend;
+  logic signed [12:0] s1_weight;
+  logic              s1_drop;
+  logic              s1_sign;
+  logic              s1_subtract;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid    <= 1'b0;
+      s1_op       <= OP_FMA;
+      s1_sum      <= '0;
+      s1_carry    <= '0;
+      s1_addend   <= '0;
+      s1_weight   <= '0;
+      s1_drop     <= 1'b0;
+      s1_sign     <= 1'b0;
+      s1_subtract <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+      if (s0_valid) begin
+        s1_op       <= s0_op;
+        s1_sum      <= product_sum[64:0];
+        s1_carry    <= product_carry[64:0];
+        s1_addend   <= stage1_addend;
+        s1_weight   <= stage1_weight;
+        s1_drop     <= drop;
+        s1_sign     <= drop ? sign_addend : sign_product;
+        s1_subtract <= !drop && (sign_product ^ sign_addend);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: exact sum and magnitude
+  // ==========================================================================
+
+  // The product is below 2^64, so bit 64 of its carry-save pair gives the
+  // carry out of bit 63, and the pair is corrected here instead of adding it.
+  logic               wrap;
+  logic [WINDOW:0]    term_sum;
+  logic [WINDOW:0]    term_carry;
+  logic [WINDOW:0]    term_addend;
+  logic [WINDOW:0]    partial_sum;
+  logic [WINDOW:0]    partial_majority;
+  logic [WINDOW:0]    partial_carry;
+  logic [WINDOW:0]    total;
+  logic [WINDOW:0]    total_less_one;
+  logic               negative;
+  logic [WINDOW-1:0]  magnitude;
+
+  assign wrap        = s1_sum[64] ^ s1_carry[64];
+  assign term_sum    = s1_drop ? '0 : {{48{wrap}}, s1_sum[63:0]};
+  assign term_carry  = s1_drop ? '0 : {48'd0, s1_carry[63:0]};
+  assign term_addend = s1_subtract ? ~{2'b00, s1_addend} : {2'b00, s1_addend};
+
+  assign partial_sum      = term_sum ^ term_carry ^ term_addend;
+  assign partial_majority = (term_sum & term_carry) | (term_sum & term_addend) | (term_carry & term_addend);
+  assign partial_carry    = {partial_majority[WINDOW-1:0], s1_subtract};
+
+  // The sum less one is formed beside the sum, so the negation of a negative
+  // sum needs no second carry chain.
+  lane_adder #(.WIDTH(WINDOW + 1)) adder_total (
+    .a   (partial_sum),
+    .b   (partial_carry),
+    .sum (total)
+  );
+
+  lane_adder #(.WIDTH(WINDOW + 1)) adder_less_one (
+    .a   (~(partial_sum ^ partial_carry)),
+    .b   ({(partial_sum[WINDOW-1:0] | partial_carry[WINDOW-1:0]), 1'b0}),
+    .sum (total_less_one)
+  );
+  assign negative       = total[WINDOW];
+  assign magnitude      = negative ? ~total_less_one[WINDOW-1:0] : total[WINDOW-1:0];
+
+  logic               s2_valid;
+  logic [1:0]         s2_op;
+  logic [WINDOW-1:0]  s2_magnitude;
+  logic signed [13:0] s2_fix_shift;
+  logic signed [13:0] s2_exponent_base;
+  logic signed [13:0] s2_overflow_zeros;
+  logic signed [13:0] s2_underflow_zeros;
+  logic signed [13:0] s2_clip_zeros;
+  logic               s2_sign;
+  logic [127:0]       s2_padded;
+
+  assign s2_padded = {s2_magnitude, 17'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid     <= 1'b0;
+      s2_op        <= OP_FMA;
+      s2_magnitude <= '0;
+      s2_fix_shift       <= '0;
+      s2_exponent_base   <= '0;
+      s2_overflow_zeros  <= '0;
+      s2_underflow_zeros <= '0;
+      s2_clip_zeros      <= '0;
+      s2_sign            <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_op        <= s1_op;
+        s2_magnitude <= magnitude;
+        s2_fix_shift       <= 14'(s1_weight) + 14'sd16;
+        s2_exponent_base   <= 14'(s1_weight) + 14'sd110;
+        s2_overflow_zeros  <= 14'(s1_weight) + 14'sd110 - 14'sd511;
+        s2_underflow_zeros <= 14'(s1_weight) + 14'sd110 + 14'sd512;
+        s2_clip_zeros      <= 14'(s1_weight) + 14'sd16 + 14'sd79;
+        s2_sign      <= s1_sign ^ negative;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: normalize and truncate, or convert to Q16.16
+  // ==========================================================================
+
+  // normalize by the leading-zero count
+  logic [127:0]       normalized;
+  logic [6:0]         leading_zeros;
+  logic               magnitude_zero;
+  logic [42:0]        float_result;
+
+  lane_leading_zeros leading (
+    .value (s2_padded),
+    .count (leading_zeros),
+    .zero  (magnitude_zero)
+  );
+
+  logic signed [13:0] zeros;
+
+  assign normalized = s2_padded << leading_zeros;
+  assign zeros      = 14'(leading_zeros);
+
+  // Range checks compare the count with limits formed in stage 2.
+  always_comb begin
+    if (magnitude_zero || zeros > s2_underflow_zeros)
+      float_result = '0;
+    else if (zeros < s2_overflow_zeros)
+      float_result = {s2_sign, 10'h1FF, 32'hFFFF_FFFF};
+    else
+      float_result = {s2_sign, 10'(s2_exponent_base - zeros), normalized[127:96]};
+  end
+
+  // Q16.16 conversion of the exact sum
+  logic [6:0]         fix_right;
+  logic [30:0]        fix_scaled;
+  logic               clip;
+  logic [30:0]        fix_magnitude;
+  logic [31:0]        fix_value;
+
+  assign clip = !magnitude_zero && zeros <= s2_clip_zeros;
+
+  always_comb begin
+    if (s2_fix_shift < -14'sd127)
+      fix_right = 7'd127;
+    else
+      fix_right = 7'(-s2_fix_shift);
+  end
+
+  always_comb begin
+    if (s2_fix_shift >= 0)
+      fix_scaled = s2_magnitude[30:0] << s2_fix_shift[4:0];
+    else
+      fix_scaled = 31'(s2_magnitude >> fix_right);
+  end
+
+  assign fix_magnitude = clip ? 31'h7FFF_FFFF : fix_scaled;
+  assign fix_value     = s2_sign ? -{1'b0, fix_magnitude} : {1'b0, fix_magnitude};
+
+  assign result_next = (s2_op == OP_FIX) ? {clip, 10'd0, fix_value} : float_result;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_result <= '0;
+    end else begin
+      out_valid <= s2_valid;
+      if (s2_valid)
+        out_result <= result_next;
+    end
+  end
+
+endmodule

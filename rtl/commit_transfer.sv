@@ -1,0 +1,254 @@
+// ----------------------------------------------------------------------------
+// commit_transfer.sv    committed set crossing and calibration banks
+// ----------------------------------------------------------------------------
+
+module commit_transfer (
+  input  logic                 hclk,
+  input  logic                 hresetn,
+  input  logic                 hclk_link_rst_n,
+  input  centroider_pkg::cal_t live,
+  input  logic                 commit,
+  input  logic                 commit_window,
+  output logic                 transfer_busy,
+  output logic                 commit_pending,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 clk_link_rst_n,
+  input  logic                 enable,
+  output logic                 frame_enable,
+  input  logic                 frame_start,
+  output logic                 active_bank,
+  output centroider_pkg::cal_t cal,
+  output centroider_pkg::cal_t cal0,
+  output centroider_pkg::cal_t cal1,
+  input  logic                 trailer_sent,
+  input  logic                 trailer_bank,
+  output logic                 bank_loaded,
+  output logic                 frame_in_progress
+);
+
+  import centroider_pkg::*;
+
+  // ==========================================================================
+  // Host side: committed copy and request
+  // ==========================================================================
+
+  cal_t committed;
+  logic has_commit;
+  logic sent;
+  logic request;
+  logic acknowledge;
+  logic acknowledge_seen;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      committed  <= '0;
+      has_commit <= 1'b0;
+    end else if (commit) begin
+      committed  <= live;
+      has_commit <= 1'b1;
+    end
+  end
+
+  // sent is cleared by either reset, so the committed copy is sent again
+  // after a core reset as well as after every new commit.
+  always_ff @(posedge hclk or negedge hclk_link_rst_n) begin
+    if (!hclk_link_rst_n) begin
+      sent    <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (commit) begin
+        sent <= 1'b0;
+      end else if (!request && !acknowledge_seen && has_commit && !sent && !commit_window) begin
+        sent    <= 1'b1;
+        request <= 1'b1;
+      end else if (request && acknowledge_seen) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_sync_acknowledge (
+    .clk   (hclk),
+    .rst_n (hclk_link_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  assign transfer_busy  = request || acknowledge_seen;
+  assign commit_pending = request || acknowledge_seen || (has_commit && !sent);
+
+  // ==========================================================================
+  // Core side: copy, check and acknowledge
+  // ==========================================================================
+
+  // The copy is taken in one cycle from the held committed set. A host reset
+  // clears clk_link_rst_n at once, so a copy that may have caught the set
+  // while it was being reset never finishes its check and stays ineligible.
+  localparam int CHECK_CYCLES = 2;
+
+  typedef enum logic [1:0] {
+    L_IDLE,
+    L_CHECK,
+    L_ACKNOWLEDGE
+  } load_state_t;
+
+  load_state_t load_state;
+  logic        request_seen;
+  logic [1:0]  check_count;
+  logic        target;
+  logic        target_free;
+  logic        load_start;
+  logic        load_done;
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_sync_request (
+    .clk   (clk),
+    .rst_n (clk_link_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign load_start = (load_state == L_IDLE) && request_seen && target_free && !frame_start;
+  assign load_done  = (load_state == L_CHECK) && (check_count == 2'd0);
+
+  always_ff @(posedge clk or negedge clk_link_rst_n) begin
+    if (!clk_link_rst_n) begin
+      load_state  <= L_IDLE;
+      acknowledge <= 1'b0;
+      check_count <= '0;
+    end else begin
+      case (load_state)
+        L_IDLE: begin
+          if (load_start) begin
+            load_state  <= L_CHECK;
+            check_count <= 2'(CHECK_CYCLES - 1);
+          end
+        end
+
+        L_CHECK: begin
+          check_count <= check_count - 2'd1;
+          if (load_done) begin
+            load_state  <= L_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end
+        end
+
+        L_ACKNOWLEDGE: begin
+          if (!request_seen) begin
+            load_state  <= L_IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+
+        default: begin
+          load_state <= L_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  // A bank takes a new set only while no frame in flight uses it. The first
+  // set waits for its frame start before a second may replace it, so that a
+  // frame never starts without a loaded bank.
+  logic [2:0] in_flight [2];
+  logic       active_valid;
+  logic       fresh;
+  logic       enable_seen;
+
+  assign target      = !active_bank;
+  assign target_free = (in_flight[target] == 3'd0) && !(fresh && !active_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal0 <= '0;
+      cal1 <= '0;
+    end else if (load_start) begin
+      if (target) begin
+        cal1 <= committed;
+      end else begin
+        cal0 <= committed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bank  <= 1'b0;
+      active_valid <= 1'b0;
+      fresh        <= 1'b0;
+    end else begin
+      if (frame_start && fresh) begin
+        active_bank  <= target;
+        active_valid <= 1'b1;
+        fresh        <= 1'b0;
+      end else if (load_start) begin
+        fresh <= 1'b0;
+      end else if (load_done) begin
+        fresh <= 1'b1;
+      end
+    end
+  end
+
+  // Frames in flight per bank, from frame start to trailer
+  logic start_bank;
+
+  assign start_bank = fresh ? target : active_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        in_flight[b] <= in_flight[b]
+                        + 3'(frame_start && (start_bank == b[0]))
+                        - 3'(trailer_sent && (trailer_bank == b[0]));
+      end
+    end
+  end
+
+  assign cal = active_bank ? cal1 : cal0;
+
+  // ==========================================================================
+  // Frame enable and status
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_seen       <= 1'b0;
+      frame_enable      <= 1'b0;
+      bank_loaded       <= 1'b0;
+      frame_in_progress <= 1'b0;
+    end else begin
+      enable_seen       <= enable;
+      frame_enable      <= enable_seen && (active_valid || fresh) && !(load_start && !active_valid);
+      bank_loaded       <= active_valid || fresh;
+      frame_in_progress <= (in_flight[0] != 3'd0) || (in_flight[1] != 3'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    frame_start -> (active_valid || fresh))
+    else $error("commit_transfer: frame start with no loaded bank");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    frame_start -> (in_flight[start_bank] != 3'd7))
+    else $error("commit_transfer: more than seven frames in flight");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (trailer_sent && !frame_start) -> (in_flight[trailer_bank] != 3'd0))
+    else $error("commit_transfer: trailer for a bank with no frame");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    load_start -> (in_flight[target] == 3'd0))
+    else $error("commit_transfer: load into a bank in use");
+
+endmodule

@@ -1,0 +1,311 @@
+// ----------------------------------------------------------------------------
+// fit_reref.sv    exact re-reference of the fit sums
+// ----------------------------------------------------------------------------
+
+module fit_reref (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        load_enable,
+  input  logic [3:0]  load_lane,
+  input  logic [63:0] load_data,
+
+  input  logic        start,
+  input  logic [9:0]  centre_x,
+  input  logic [9:0]  centre_y,
+  output logic        busy,
+
+  input  logic [4:0]  read_index,
+  output logic [35:0] read_value
+);
+
+  import centroider_pkg::*;
+
+  localparam int REGISTERS = 20;
+  localparam int STEPS     = 52;
+
+  // ==========================================================================
+  // Step table
+  // ==========================================================================
+
+  // Every step is dst = (f << f_shift) +- ((k * g) << g_shift) modulo 2^36.
+  // The table is list-scheduled so that no step reads a result of the two
+  // steps before it, because a result is written three cycles after its read.
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] dst;
+    logic [4:0] f;
+    logic       f_zero;
+    logic [1:0] f_shift;
+    logic [4:0] g;
+    logic [1:0] k;
+    logic [1:0] g_shift;
+    logic       negate;
+    logic [1:0] extend;
+  } step_t;
+
+  localparam step_t IDLE_STEP = '0;
+  localparam logic [1:0] K_X = 2'd0;
+  localparam logic [1:0] K_Y = 2'd1;
+  localparam logic [1:0] EXTEND_35 = 2'd1;
+  localparam logic [1:0] EXTEND_34 = 2'd2;
+
+  function automatic step_t table_step(input logic [5:0] pc);
+    step_t step;
+    case (pc)
+      6'd0:   step = '{1'b1, 5'd13, 5'd1 , 1'b0, 2'd0, 5'd0 , 2'd0, 2'd0, 1'b1, 2'd0};
+      6'd1:   step = '{1'b1, 5'd14, 5'd2 , 1'b0, 2'd0, 5'd0 , 2'd1, 2'd0, 1'b1, 2'd0};
+      6'd2:   step = '{1'b1, 5'd15, 5'd3 , 1'b0, 2'd0, 5'd1 , 2'd0, 2'd0, 1'b1, 2'd0};
+      6'd3:   step = '{1'b1, 5'd3 , 5'd4 , 1'b0, 2'd0, 5'd2 , 2'd0, 2'd0, 1'b1, 2'd0};
+      6'd4:   step = '{1'b1, 5'd4 , 5'd5 , 1'b0, 2'd0, 5'd2 , 2'd1, 2'd0, 1'b1, 2'd0};
+      6'd5:   step = '{1'b1, 5'd5 , 5'd15, 1'b0, 2'd0, 5'd13, 2'd0, 2'd0, 1'b1, 2'd0};
+      6'd6:   step = '{1'b1, 5'd15, 5'd3 , 1'b0, 2'd0, 5'd13, 2'd1, 2'd0, 1'b1, 2'd0};
+      6'd7:   step = '{1'b1, 5'd3 , 5'd4 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd0, 1'b1, 2'd0};
+      6'd8:   step = '{1'b1, 5'd4 , 5'd7 , 1'b0, 2'd0, 5'd6 , 2'd0, 2'd0, 1'b1, 2'd0};
+      6'd9:   step = '{1'b1, 5'd16, 5'd8 , 1'b0, 2'd0, 5'd6 , 2'd1, 2'd0, 1'b1, 2'd0};
+      6'd10:  step = '{1'b1, 5'd17, 5'd5 , 1'b0, 2'd0, 5'd3 , 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd11:  step = '{1'b1, 5'd18, 5'd7 , 1'b0, 2'd0, 5'd4 , 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd12:  step = '{1'b1, 5'd7 , 5'd8 , 1'b0, 2'd0, 5'd16, 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd13:  step = '{1'b1, 5'd8 , 5'd5 , 1'b0, 2'd1, 5'd17, 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd14:  step = '{1'b1, 5'd19, 5'd12, 1'b0, 2'd0, 5'd18, 2'd0, 2'd0, 1'b1, 2'd1};
+      6'd15:  step = '{1'b1, 5'd12, 5'd1 , 1'b0, 2'd0, 5'd13, 2'd2, 2'd1, 1'b0, 2'd0};
+      6'd16:  step = '{1'b1, 5'd18, 5'd15, 1'b0, 2'd1, 5'd1 , 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd17:  step = '{1'b1, 5'd19, 5'd19, 1'b0, 2'd0, 5'd7 , 2'd1, 2'd0, 1'b1, 2'd1};
+      6'd18:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd19:  step = '{1'b1, 5'd1 , 5'd3 , 1'b0, 2'd1, 5'd17, 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd20:  step = '{1'b1, 5'd7 , 5'd2 , 1'b0, 2'd0, 5'd14, 2'd2, 2'd1, 1'b0, 2'd0};
+      6'd21:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd1, 1'b0, 2'd0};
+      6'd22:  step = '{1'b1, 5'd12, 5'd15, 1'b0, 2'd1, 5'd2 , 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd23:  step = '{1'b1, 5'd1 , 5'd1 , 1'b0, 2'd0, 5'd7 , 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd24:  step = '{1'b1, 5'd2 , 5'd9 , 1'b0, 2'd0, 5'd8 , 2'd0, 2'd0, 1'b1, 2'd2};
+      6'd25:  step = '{1'b1, 5'd7 , 5'd0 , 1'b1, 2'd0, 5'd13, 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd26:  step = '{1'b1, 5'd1 , 5'd1 , 1'b0, 2'd0, 5'd13, 2'd0, 2'd1, 1'b0, 2'd0};
+      6'd27:  step = '{1'b1, 5'd2 , 5'd2 , 1'b0, 2'd0, 5'd18, 2'd1, 2'd0, 1'b1, 2'd2};
+      6'd28:  step = '{1'b1, 5'd7 , 5'd7 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd29:  step = '{1'b1, 5'd8 , 5'd10, 1'b0, 2'd0, 5'd1 , 2'd1, 2'd0, 1'b1, 2'd2};
+      6'd30:  step = '{1'b1, 5'd1 , 5'd0 , 1'b1, 2'd0, 5'd0 , 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd31:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd0 , 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd32:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd0, 2'd0, 1'b1, 2'd2};
+      6'd33:  step = '{1'b1, 5'd10, 5'd17, 1'b0, 2'd1, 5'd7 , 2'd2, 2'd2, 1'b0, 2'd0};
+      6'd34:  step = '{1'b1, 5'd7 , 5'd0 , 1'b1, 2'd0, 5'd5 , 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd35:  step = '{1'b1, 5'd12, 5'd0 , 1'b1, 2'd0, 5'd15, 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd36:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd1 , 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd37:  step = '{1'b1, 5'd7 , 5'd7 , 1'b0, 2'd0, 5'd15, 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd38:  step = '{1'b1, 5'd12, 5'd12, 1'b0, 2'd0, 5'd3 , 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd39:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd9 , 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd40:  step = '{1'b1, 5'd1 , 5'd2 , 1'b0, 2'd0, 5'd7 , 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd41:  step = '{1'b1, 5'd7 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd2, 2'd0, 1'b0, 2'd0};
+      6'd42:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd10, 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd43:  step = '{1'b1, 5'd12, 5'd0 , 1'b1, 2'd0, 5'd10, 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd44:  step = '{1'b1, 5'd10, 5'd11, 1'b0, 2'd0, 5'd1 , 2'd0, 2'd2, 1'b1, 2'd0};
+      6'd45:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd9 , 2'd0, 2'd0, 1'b0, 2'd0};
+      6'd46:  step = IDLE_STEP;
+      6'd47:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd7 , 2'd1, 2'd2, 1'b1, 2'd0};
+      6'd48:  step = '{1'b1, 5'd1 , 5'd9 , 1'b0, 2'd0, 5'd12, 2'd1, 2'd0, 1'b0, 2'd0};
+      6'd49:  step = IDLE_STEP;
+      6'd50:  step = IDLE_STEP;
+      6'd51:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd1 , 2'd2, 2'd0, 1'b1, 2'd0};
+      default: step = IDLE_STEP;
+    endcase
+    return step;
+  endfunction
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  logic [5:0] pc;
+  logic       running;
+  logic [2:0] drain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc      <= '0;
+      running <= 1'b0;
+      drain   <= '0;
+    end else if (start) begin
+      pc      <= '0;
+      running <= 1'b1;
+      drain   <= 3'd4;
+    end else if (running) begin
+      if (pc != STEPS[5:0] - 1'b1) begin
+        pc <= pc + 1'b1;
+      end else begin
+        running <= 1'b0;
+      end
+    end else if (drain != '0) begin
+      drain <= drain - 1'b1;
+    end
+  end
+
+  assign busy = running || (drain != '0);
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  logic [REGISTERS-1:0][35:0] regs;
+  step_t       fetched;
+  logic        write_enable;
+  logic [4:0]  write_index;
+  logic [35:0] write_value;
+
+  // Field of each sum in the accumulator word, zero-extended to 36 bits
+  function automatic logic [35:0] field(input logic [63:0] data, input int unsigned lsb, input int unsigned width);
+    logic [35:0] value;
+    value = '0;
+    for (int i = 0; i < 36; i++) begin
+      if (i < width) begin
+        value[i] = data[lsb + i];
+      end
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regs <= '0;
+    end else if (load_enable) begin
+      case (int'(load_lane))
+        L_SX:   regs[1]  <= field(load_data, B_SX, W_SX);
+        L_SY:   regs[2]  <= field(load_data, B_SY, W_SY);
+        L_SXR2: regs[9]  <= field(load_data, B_SXR2, W_SXR2);
+        L_SXX: begin
+          regs[10] <= field(load_data, B_SYR2, W_SYR2);
+          regs[3]  <= field(load_data, B_SXX, W_SXX);
+        end
+        L_SXL: begin
+          regs[7]  <= field(load_data, B_SXL, W_SXL);
+          regs[8]  <= field(load_data, B_SYL, W_SYL);
+        end
+        L_SXY: begin
+          regs[4]  <= field(load_data, B_SXY, W_SXY);
+          regs[5]  <= field(load_data, B_SYY, W_SYY);
+        end
+        L_SR4: begin
+          regs[11] <= field(load_data, B_SR4, W_SR4);
+          regs[6]  <= field(load_data, B_SL, W_SL);
+        end
+        L_SR2L: regs[12] <= field(load_data, B_SR2L, W_SR2L);
+        L_E:    regs[0]  <= field(load_data, B_E, W_E);
+        default: ;
+      endcase
+    end else if (write_enable) begin
+      regs[write_index] <= write_value;
+    end
+  end
+
+  // The g port serves the solve's reads once the steps are done
+  logic [4:0]  g_index;
+  logic [35:0] g_value;
+
+  assign g_index    = fetched.valid ? fetched.g : read_index;
+  assign g_value    = regs[g_index];
+  assign read_value = g_value;
+
+  // ==========================================================================
+  // Pipeline
+  // ==========================================================================
+
+  // Fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched <= IDLE_STEP;
+    end else if (running) begin
+      fetched <= table_step(pc);
+    end else begin
+      fetched <= IDLE_STEP;
+    end
+  end
+
+  // Operand read
+  logic        read_valid;
+  logic [4:0]  read_dst;
+  logic [35:0] read_f;
+  logic [35:0] read_g;
+  logic [9:0]  read_k;
+  logic [1:0]  read_g_shift;
+  logic        read_negate;
+  logic [1:0]  read_extend;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      read_dst     <= '0;
+      read_f       <= '0;
+      read_g       <= '0;
+      read_k       <= '0;
+      read_g_shift <= '0;
+      read_negate  <= 1'b0;
+      read_extend  <= '0;
+    end else begin
+      read_valid <= fetched.valid;
+      if (fetched.valid) begin
+        read_dst     <= fetched.dst;
+        read_f       <= fetched.f_zero ? 36'd0 : (regs[fetched.f] << fetched.f_shift);
+        read_g       <= g_value;
+        read_k       <= (fetched.k == K_X) ? centre_x : ((fetched.k == K_Y) ? centre_y : 10'd1);
+        read_g_shift <= fetched.g_shift;
+        read_negate  <= fetched.negate;
+        read_extend  <= fetched.extend;
+      end
+    end
+  end
+
+  // Multiply
+  logic        product_valid;
+  logic [4:0]  product_dst;
+  logic [35:0] product_f;
+  logic [35:0] product;
+  logic        product_negate;
+  logic [1:0]  product_extend;
+  logic [45:0] full_product;
+
+  assign full_product = read_g * read_k;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid  <= 1'b0;
+      product_dst    <= '0;
+      product_f      <= '0;
+      product        <= '0;
+      product_negate <= 1'b0;
+      product_extend <= '0;
+    end else begin
+      product_valid <= read_valid;
+      if (read_valid) begin
+        product_dst    <= read_dst;
+        product_f      <= read_f;
+        product        <= full_product[35:0] << read_g_shift;
+        product_negate <= read_negate;
+        product_extend <= read_extend;
+      end
+    end
+  end
+
+  // Sum and write
+  logic [35:0] sum;
+
+  assign sum = product_negate ? (product_f - product) : (product_f + product);
+
+  always_comb begin
+    write_enable = product_valid;
+    write_index  = product_dst;
+    case (product_extend)
+      EXTEND_35: write_value = {{1{sum[34]}}, sum[34:0]};
+      EXTEND_34: write_value = {{2{sum[33]}}, sum[33:0]};
+      default:   write_value = sum;
+    endcase
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_enable && write_enable));
+    end
+  end
+
+endmodule

@@ -1,0 +1,707 @@
+// ----------------------------------------------------------------------------
+// labeler.sv    run labeling, merges and closes
+// ----------------------------------------------------------------------------
+
+module labeler
+  import centroider_pkg::*;
+#(
+  parameter int unsigned FIFO_DEPTH = 20
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Run stream
+  input  logic        run_valid,
+  input  run_kind_t   run_kind,
+  input  run_t        run,
+  input  logic [9:0]  run_y,
+  input  frame_t      run_frame,
+
+  // Run table, port A reads the previous row, port B writes the current row
+  output logic        rt_a_en,
+  output logic        rt_a_write,
+  output logic [8:0]  rt_a_addr,
+  output logic [31:0] rt_a_wdata,
+  input  logic [31:0] rt_a_rdata,
+  output logic        rt_b_en,
+  output logic        rt_b_write,
+  output logic [8:0]  rt_b_addr,
+  output logic [31:0] rt_b_wdata,
+  input  logic [31:0] rt_b_rdata,
+
+  // Parent table
+  output logic        pt_en,
+  output logic        pt_write,
+  output logic [7:0]  pt_addr,
+  output logic [15:0] pt_wdata,
+  input  logic [15:0] pt_rdata,
+
+  // Accumulator commands
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic [1:0]  cmd_kind,
+  output logic [7:0]  cmd_read_label,
+  output logic [7:0]  cmd_write_label,
+  output logic [9:0]  cmd_y,
+  output run_t        cmd_run,
+  input  logic        release_valid,
+  input  logic [7:0]  release_label,
+
+  // Close interface
+  output logic        close_valid,
+  input  logic        close_ready,
+  output logic        close_frame_end,
+  output logic [7:0]  close_label,
+  output frame_t      close_frame,
+  output loss_t       close_loss,
+  output logic        close_lost,
+
+  // Counter pulses
+  output logic        ev_label_short,
+  output logic        ev_row_limit,
+  output logic        ev_fifo_overflow,
+  output logic        ev_fit_drop,
+
+  output logic        busy
+);
+
+  // Command codes, shared with the accumulator
+  localparam logic [1:0] CMD_UPDATE = 2'd0;
+  localparam logic [1:0] CMD_LOAD   = 2'd1;
+  localparam logic [1:0] CMD_MERGE  = 2'd2;
+
+  localparam int unsigned PREFETCH = 4;
+
+  // ==========================================================================
+  // Run FIFO
+  // ==========================================================================
+
+  logic       head_valid;
+  run_kind_t  head_kind;
+  run_t       head_run;
+  logic [9:0] head_y;
+  frame_t     head_frame;
+  logic [7:0] head_drops;
+  logic       pop_head;
+  logic       fifo_overflow;
+  logic       fifo_empty;
+
+  run_fifo #(
+    .DEPTH   (FIFO_DEPTH),
+    .RESERVE (2)
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (run_valid),
+    .in_kind    (run_kind),
+    .in_run     (run),
+    .in_y       (run_y),
+    .in_frame   (run_frame),
+    .head_valid (head_valid),
+    .head_kind  (head_kind),
+    .head_run   (head_run),
+    .head_y     (head_y),
+    .head_frame (head_frame),
+    .head_drops (head_drops),
+    .pop        (pop_head),
+    .overflow   (fifo_overflow),
+    .empty      (fifo_empty)
+  );
+
+  logic [9:0] x_start;
+  logic [9:0] x_end;
+
+  assign x_start = head_run.x_start;
+  assign x_end   = head_run.x_end;
+
+  // ==========================================================================
+  // Label pool
+  // ==========================================================================
+
+  logic [7:0] lookup_label;
+  logic       lookup_root;
+  logic       lookup_merged;
+  logic       free_any;
+  logic [7:0] free_label;
+  logic       alloc;
+  logic       touch;
+  logic [7:0] touch_label;
+  logic       merge;
+  logic [7:0] merge_label;
+  logic       row_end;
+  logic       frame_end;
+  logic       frame_lost;
+  logic       offer_valid;
+  logic [7:0] offer_label;
+  logic       offer_lost;
+  logic       offer_drop;
+  logic       closing_any;
+  logic       queued_any;
+  logic       token_valid;
+
+  label_pool u_pool (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lookup_label  (lookup_label),
+    .lookup_root   (lookup_root),
+    .lookup_merged (lookup_merged),
+    .free_any      (free_any),
+    .free_label    (free_label),
+    .alloc         (alloc),
+    .touch         (touch),
+    .touch_label   (touch_label),
+    .merge         (merge),
+    .merge_label   (merge_label),
+    .row_end       (row_end),
+    .frame_end     (frame_end),
+    .lost          (frame_lost),
+    .offer_ready   (close_ready),
+    .offer_valid   (offer_valid),
+    .offer_label   (offer_label),
+    .offer_lost    (offer_lost),
+    .offer_drop    (offer_drop),
+    .closing_any   (closing_any),
+    .release_valid (release_valid),
+    .release_label (release_label),
+    .queued_any    (queued_any)
+  );
+
+  // ==========================================================================
+  // Run table banks
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [7:0] label;
+    logic [9:0] x_end;
+    logic [9:0] x_start;
+  } table_entry_t;
+
+  logic                current_bank;
+  logic [8:0]          current_count;
+  logic [8:0]          previous_count;
+  logic [8:0]          read_pointer;
+  logic                previous_valid;
+  logic [9:0]          previous_y;
+  logic                adjacent;
+  logic                row_full;
+
+  assign adjacent = previous_valid && (previous_y + 10'd1 == head_y);
+  assign row_full = current_count[8];
+
+  // ==========================================================================
+  // Previous row prefetch
+  // ==========================================================================
+
+  table_entry_t        prefetch [PREFETCH];
+  logic [2:0]          prefetch_count;
+  logic                read_issued;
+  logic                read_captured;
+  logic [31:0]         table_capture;
+  logic                prefetch_issue;
+  logic                prefetch_pop;
+  logic                prefetch_clear;
+  logic                previous_drained;
+  logic                marker_at_head;
+  table_entry_t        first;
+  table_entry_t        second;
+
+  assign marker_at_head   = head_valid && head_kind != RK_RUN;
+  assign previous_drained = (read_pointer == previous_count) && !read_issued && !read_captured;
+  assign prefetch_issue   = !marker_at_head && (read_pointer < previous_count) &&
+                            (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
+  assign first            = prefetch[0];
+  assign second           = prefetch[1];
+
+  assign rt_a_en    = prefetch_issue;
+  assign rt_a_write = 1'b0;
+  assign rt_a_addr  = {!current_bank, read_pointer[7:0]};
+  assign rt_a_wdata = '0;
+
+  // Read data goes straight into the capture register at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued   <= 1'b0;
+      read_captured <= 1'b0;
+      table_capture <= '0;
+    end else begin
+      read_issued   <= prefetch_issue;
+      read_captured <= read_issued;
+      if (read_issued) begin
+        table_capture <= rt_a_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_count <= '0;
+      read_pointer   <= '0;
+      for (int i = 0; i < PREFETCH; i++) begin
+        prefetch[i] <= '0;
+      end
+    end else if (prefetch_clear) begin
+      prefetch_count <= '0;
+      read_pointer   <= '0;
+    end else begin
+      if (prefetch_issue) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+
+      for (int i = 0; i < PREFETCH; i++) begin
+        if (prefetch_pop && i < PREFETCH - 1) begin
+          prefetch[i] <= prefetch[i + 1];
+        end
+        if (read_captured && 3'(i) == prefetch_count - 3'(prefetch_pop)) begin
+          prefetch[i] <= table_capture[27:0];
+        end
+      end
+
+      prefetch_count <= prefetch_count + 3'(read_captured) - 3'(prefetch_pop);
+    end
+  end
+
+  // ==========================================================================
+  // Parent table
+  // ==========================================================================
+
+  logic       parent_read;
+  logic       parent_read_done;
+  logic [7:0] parent_read_label;
+  logic       parent_write;
+  logic [7:0] parent_write_label;
+  logic [7:0] parent_write_value;
+  logic [7:0] parent_capture;
+
+  assign pt_en    = parent_read || parent_write;
+  assign pt_write = parent_write;
+  assign pt_addr  = parent_write ? parent_write_label : parent_read_label;
+  assign pt_wdata = {8'd0, parent_write_value};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parent_read_done <= 1'b0;
+      parent_capture   <= '0;
+    end else begin
+      parent_read_done <= parent_read;
+      if (parent_read_done) begin
+        parent_capture <= pt_rdata[7:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Run engine
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ENGINE_SCAN,
+    ENGINE_WALK,
+    ENGINE_EVAL,
+    ENGINE_FRAME_WAIT,
+    ENGINE_FRAME_TOKEN
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  engine_state_t engine_state_next;
+  logic          scan_done;
+  logic          scan_done_next;
+  logic          root_valid;
+  logic          root_valid_next;
+  logic [7:0]    root;
+  logic [7:0]    root_next;
+  logic          sums_taken;
+  logic          sums_taken_now;
+  logic          drops_taken;
+
+  logic          command_free;
+  logic          command_issue;
+  logic [1:0]    command_kind;
+  logic [7:0]    command_read;
+  logic [7:0]    command_write;
+
+  logic          done_now;
+  logic          root_hit;
+  logic          lookahead_done;
+  logic          table_write;
+  logic          drop_row_limit;
+  logic          drop_label_short;
+  logic          token_load;
+  logic          token_done;
+  logic [7:0]    keep_label;
+  logic [7:0]    gone_label;
+
+  assign command_free   = !cmd_valid || cmd_ready;
+  assign sums_taken_now = sums_taken || (cmd_valid && cmd_ready && cmd_kind != CMD_MERGE);
+  assign lookup_label   = (engine_state == ENGINE_EVAL) ? parent_capture : first.label;
+  assign lookahead_done = (prefetch_count >= 3'd2) ? (second.x_start > x_end)
+                                                   : previous_drained;
+  assign keep_label     = (lookup_label < root) ? lookup_label : root;
+  assign gone_label     = (lookup_label < root) ? root : lookup_label;
+
+  always_comb begin
+    engine_state_next  = engine_state;
+    scan_done_next     = scan_done;
+    root_valid_next    = root_valid;
+    root_next          = root;
+    command_issue      = 1'b0;
+    command_kind       = CMD_UPDATE;
+    command_read       = lookup_label;
+    command_write      = lookup_label;
+    prefetch_pop       = 1'b0;
+    prefetch_clear     = 1'b0;
+    parent_read        = 1'b0;
+    parent_read_label  = lookup_label;
+    parent_write       = 1'b0;
+    parent_write_label = gone_label;
+    parent_write_value = keep_label;
+    touch              = 1'b0;
+    touch_label        = lookup_label;
+    merge              = 1'b0;
+    merge_label        = gone_label;
+    alloc              = 1'b0;
+    table_write        = 1'b0;
+    pop_head           = 1'b0;
+    drop_row_limit     = 1'b0;
+    drop_label_short   = 1'b0;
+    row_end            = 1'b0;
+    frame_end          = 1'b0;
+    token_load         = 1'b0;
+    token_done         = 1'b0;
+    done_now           = 1'b0;
+    root_hit           = 1'b0;
+
+    if (head_valid && head_kind == RK_RUN) begin
+
+      // Scan the previous row
+      if (!scan_done) begin
+        case (engine_state)
+          ENGINE_WALK: begin
+            engine_state_next = ENGINE_EVAL;
+          end
+          ENGINE_EVAL: begin
+            if (lookup_merged) begin
+              parent_read       = 1'b1;
+              engine_state_next = ENGINE_WALK;
+            end else begin
+              root_hit = 1'b1;
+            end
+          end
+          default: begin
+            if (row_full) begin
+              drop_row_limit = 1'b1;
+            end else if (!adjacent) begin
+              done_now = 1'b1;
+            end else if (prefetch_count == 0) begin
+              done_now = previous_drained;
+            end else if (first.x_end < x_start) begin
+              prefetch_pop = 1'b1;
+            end else if (first.x_start > x_end) begin
+              done_now = 1'b1;
+            end else if (lookup_merged) begin
+              parent_read       = 1'b1;
+              engine_state_next = ENGINE_WALK;
+            end else begin
+              root_hit = 1'b1;
+            end
+          end
+        endcase
+      end
+
+      // Join the root of an overlapping run
+      if (root_hit && (command_free || (root_valid && lookup_label == root))) begin
+        engine_state_next = ENGINE_SCAN;
+        if (!root_valid) begin
+          command_issue   = 1'b1;
+          command_kind    = CMD_UPDATE;
+          root_next       = lookup_label;
+          root_valid_next = 1'b1;
+          touch           = 1'b1;
+        end else if (lookup_label != root) begin
+          command_issue   = 1'b1;
+          command_kind    = CMD_MERGE;
+          command_read    = lookup_label;
+          command_write   = keep_label;
+          root_next       = keep_label;
+          merge           = 1'b1;
+          touch           = 1'b1;
+          touch_label     = keep_label;
+          parent_write    = 1'b1;
+        end
+        if (first.x_end > x_end) begin
+          done_now = 1'b1;
+        end else begin
+          prefetch_pop = 1'b1;
+          done_now     = lookahead_done;
+        end
+      end
+
+      // Finish the run
+      if ((scan_done || done_now) && !drop_row_limit) begin
+        scan_done_next = 1'b1;
+        if (!root_valid && !root_valid_next) begin
+          if (!free_any) begin
+            drop_label_short = 1'b1;
+          end else if (command_free) begin
+            command_issue   = 1'b1;
+            command_kind    = CMD_LOAD;
+            command_read    = free_label;
+            command_write   = free_label;
+            root_next       = free_label;
+            root_valid_next = 1'b1;
+            alloc           = 1'b1;
+          end
+        end else if (root_valid && sums_taken_now && command_free && !command_issue) begin
+          table_write = 1'b1;
+        end
+      end
+
+      pop_head = table_write || drop_row_limit || drop_label_short;
+    end
+
+    // Row end
+    if (head_valid && head_kind == RK_ROW_END && !read_issued && !read_captured) begin
+      row_end        = 1'b1;
+      prefetch_clear = 1'b1;
+      pop_head       = 1'b1;
+    end
+
+    // Frame end: close every root, then pass the frame token
+    if (head_valid && head_kind == RK_FRAME_END) begin
+      case (engine_state)
+        ENGINE_FRAME_WAIT: begin
+          if (!closing_any) begin
+            token_load        = 1'b1;
+            engine_state_next = ENGINE_FRAME_TOKEN;
+          end
+        end
+        ENGINE_FRAME_TOKEN: begin
+          if (close_ready) begin
+            token_done        = 1'b1;
+            prefetch_clear    = 1'b1;
+            pop_head          = 1'b1;
+            engine_state_next = ENGINE_SCAN;
+          end
+        end
+        default: begin
+          if (!read_issued && !read_captured) begin
+            frame_end         = 1'b1;
+            engine_state_next = ENGINE_FRAME_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Engine registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_SCAN;
+      scan_done    <= 1'b0;
+      root_valid   <= 1'b0;
+      root         <= '0;
+      sums_taken   <= 1'b0;
+    end else if (pop_head) begin
+      engine_state <= engine_state_next;
+      scan_done    <= 1'b0;
+      root_valid   <= 1'b0;
+      sums_taken   <= 1'b0;
+    end else begin
+      engine_state <= engine_state_next;
+      scan_done    <= scan_done_next;
+      root_valid   <= root_valid_next;
+      root         <= root_next;
+      sums_taken   <= sums_taken_now;
+    end
+  end
+
+  // ==========================================================================
+  // Accumulator command register
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid       <= 1'b0;
+      cmd_kind        <= CMD_UPDATE;
+      cmd_read_label  <= '0;
+      cmd_write_label <= '0;
+    end else if (command_issue) begin
+      cmd_valid       <= 1'b1;
+      cmd_kind        <= command_kind;
+      cmd_read_label  <= command_read;
+      cmd_write_label <= command_write;
+    end else if (cmd_ready) begin
+      cmd_valid       <= 1'b0;
+    end
+  end
+
+  // Sums leave from the FIFO head, which stays until the update is taken
+  assign cmd_run = head_run;
+  assign cmd_y   = head_y;
+
+  // ==========================================================================
+  // Current row write and bank swap
+  // ==========================================================================
+
+  table_entry_t written;
+
+  assign written.label   = root;
+  assign written.x_end   = x_end;
+  assign written.x_start = x_start;
+
+  assign rt_b_en    = table_write;
+  assign rt_b_write = table_write;
+  assign rt_b_addr  = {current_bank, current_count[7:0]};
+  assign rt_b_wdata = {4'd0, written};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_bank   <= 1'b0;
+      current_count  <= '0;
+      previous_count <= '0;
+      previous_valid <= 1'b0;
+      previous_y     <= '0;
+    end else if (token_done) begin
+      current_count  <= '0;
+      previous_count <= '0;
+      previous_valid <= 1'b0;
+    end else if (row_end) begin
+      current_bank   <= !current_bank;
+      current_count  <= '0;
+      previous_count <= current_count;
+      previous_valid <= 1'b1;
+      previous_y     <= head_y;
+    end else if (table_write) begin
+      current_count  <= current_count + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Loss summary
+  // ==========================================================================
+
+  logic [7:0] run_drops;
+  logic [7:0] fit_drops;
+  logic       label_short_seen;
+  logic       row_limit_seen;
+  logic       overflow_seen;
+  logic [8:0] run_drops_sum;
+  logic       account_drops;
+
+  assign account_drops = head_valid && !drops_taken;
+  assign run_drops_sum = {1'b0, run_drops} +
+                         (account_drops ? {1'b0, head_drops} : 9'd0) +
+                         9'(drop_row_limit || drop_label_short);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_taken      <= 1'b0;
+      run_drops        <= '0;
+      fit_drops        <= '0;
+      label_short_seen <= 1'b0;
+      row_limit_seen   <= 1'b0;
+      overflow_seen    <= 1'b0;
+      frame_lost       <= 1'b0;
+    end else if (token_done) begin
+      drops_taken      <= 1'b0;
+      run_drops        <= '0;
+      fit_drops        <= '0;
+      label_short_seen <= 1'b0;
+      row_limit_seen   <= 1'b0;
+      overflow_seen    <= 1'b0;
+      frame_lost       <= 1'b0;
+    end else begin
+      drops_taken <= head_valid && !pop_head;
+      run_drops   <= run_drops_sum[8] ? 8'hFF : run_drops_sum[7:0];
+      if (offer_drop && fit_drops != 8'hFF) begin
+        fit_drops <= fit_drops + 1'b1;
+      end
+      if (drop_label_short) begin
+        label_short_seen <= 1'b1;
+      end
+      if (drop_row_limit) begin
+        row_limit_seen <= 1'b1;
+      end
+      if (account_drops && head_drops != 0) begin
+        overflow_seen <= 1'b1;
+      end
+      if (drop_row_limit || drop_label_short || (account_drops && head_drops != 0)) begin
+        frame_lost <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Close interface
+  // ==========================================================================
+
+  // Blobs close only at row and frame ends, and a frame end waits for its
+  // closes, so the frame of the marker in process is the frame of every
+  // token that follows it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_frame <= '0;
+    end else if (row_end || frame_end) begin
+      close_frame <= head_frame;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+      close_loss  <= '0;
+    end else if (token_load) begin
+      token_valid              <= 1'b1;
+      close_loss.fit_drops     <= fit_drops;
+      close_loss.run_drops     <= run_drops;
+      close_loss.label_short   <= label_short_seen;
+      close_loss.row_limit     <= row_limit_seen;
+      close_loss.fifo_overflow <= overflow_seen;
+      close_loss.lost          <= frame_lost;
+    end else if (token_done) begin
+      token_valid <= 1'b0;
+    end
+  end
+
+  assign close_valid     = offer_valid || token_valid;
+  assign close_frame_end = token_valid;
+  assign close_label     = offer_label;
+  assign close_lost      = offer_lost;
+
+  // ==========================================================================
+  // Counter pulses and busy
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_label_short   <= 1'b0;
+      ev_row_limit     <= 1'b0;
+      ev_fifo_overflow <= 1'b0;
+      ev_fit_drop      <= 1'b0;
+      busy             <= 1'b0;
+    end else begin
+      ev_label_short   <= drop_label_short;
+      ev_row_limit     <= drop_row_limit;
+      ev_fifo_overflow <= fifo_overflow;
+      ev_fit_drop      <= offer_drop;
+      busy             <= run_valid || !fifo_empty || cmd_valid || read_issued ||
+                          read_captured || closing_any || queued_any || offer_valid ||
+                          token_valid || fifo_overflow || release_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(offer_valid && token_valid));
+      assert (!root_hit || lookup_root);
+      assert (!(parent_read && parent_write));
+    end
+  end
+
+endmodule

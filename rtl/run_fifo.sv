@@ -1,0 +1,280 @@
+// ----------------------------------------------------------------------------
+// run_fifo.sv    run and marker queue ahead of the labeler
+// ----------------------------------------------------------------------------
+
+module run_fifo
+  import centroider_pkg::*;
+#(
+  parameter int unsigned DEPTH   = 20,
+  parameter int unsigned RESERVE = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  run_kind_t   in_kind,
+  input  run_t        in_run,
+  input  logic [9:0]  in_y,
+  input  frame_t      in_frame,
+
+  output logic        head_valid,
+  output run_kind_t   head_kind,
+  output run_t        head_run,
+  output logic [9:0]  head_y,
+  output frame_t      head_frame,
+  output logic [7:0]  head_drops,
+  input  logic        pop,
+
+  output logic        overflow,
+  output logic        empty
+);
+
+  // ==========================================================================
+  // Entry layout
+  // ==========================================================================
+
+  localparam int unsigned FRAME_BITS = $bits(frame_t);
+  localparam int unsigned PTR_BITS   = $clog2(DEPTH);
+  localparam int unsigned COUNT_BITS = $clog2(DEPTH + 1);
+
+  // The pixel count of a run equals its length, so it is not stored
+  typedef struct packed {
+    logic [9:0]  x_start;
+    logic [9:0]  x_end;
+    logic [19:0] sw;
+    logic [29:0] swx;
+    logic [10:0] sat;
+    logic [10:0] e;
+    logic [19:0] sx;
+    logic [29:0] sxx;
+    logic [33:0] sxxx;
+    logic [35:0] sxxxx;
+    logic [21:0] sl;
+    logic [31:0] sxl;
+    logic [34:0] sxxl;
+  } payload_t;
+
+  typedef struct packed {
+    run_kind_t  kind;
+    logic [9:0] y;
+    payload_t   payload;
+  } entry_t;
+
+  // Markers carry their frame in the low payload bits, and the rest of a
+  // marker payload is never read
+  entry_t incoming;
+
+  always_comb begin
+    incoming.kind            = in_kind;
+    incoming.y               = in_y;
+    incoming.payload.x_start = in_run.x_start;
+    incoming.payload.x_end   = in_run.x_end;
+    incoming.payload.sw      = in_run.sw;
+    incoming.payload.swx     = in_run.swx;
+    incoming.payload.sat     = in_run.sat;
+    incoming.payload.e       = in_run.e;
+    incoming.payload.sx      = in_run.sx;
+    incoming.payload.sxx     = in_run.sxx;
+    incoming.payload.sxxx    = in_run.sxxx;
+    incoming.payload.sxxxx   = in_run.sxxxx;
+    incoming.payload.sl      = in_run.sl;
+    incoming.payload.sxl     = in_run.sxl;
+    incoming.payload.sxxl    = in_run.sxxl;
+    if (in_kind != RK_RUN) begin
+      incoming.payload.sxxl[FRAME_BITS-1:0] = in_frame;
+    end
+  end
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [PTR_BITS-1:0]   tail_ptr;
+  logic [COUNT_BITS-1:0] count;
+  logic [7:0]            pending_drops;
+  run_kind_t             tail_kind;
+
+  assign tail_ptr = (write_ptr == 0) ? PTR_BITS'(DEPTH - 1) : write_ptr - 1'b1;
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  // Runs stop RESERVE entries short of full so that row and frame markers
+  // always find room. Near full, a row end is folded into a marker that is
+  // still waiting at the tail, and a frame end replaces a waiting row end,
+  // because the labeler gives the same result for the folded sequence. The
+  // tail must be at least two entries behind the head to be folded.
+  logic       near_full;
+  logic       is_marker;
+  logic       tail_marker;
+  logic       fold;
+  logic       fold_frame;
+  logic       write_entry;
+  logic       drop_run;
+  logic       taken;
+
+  assign near_full   = count >= COUNT_BITS'(DEPTH - RESERVE);
+  assign is_marker   = in_kind != RK_RUN;
+  assign tail_marker = (count >= 3) && (tail_kind != RK_RUN);
+  assign fold        = in_valid && is_marker && near_full && tail_marker &&
+                       !(in_kind == RK_FRAME_END && tail_kind == RK_FRAME_END);
+  assign fold_frame  = fold && (in_kind == RK_FRAME_END);
+  assign drop_run    = in_valid && !is_marker && near_full;
+  assign write_entry = in_valid && !fold && !drop_run && (count < COUNT_BITS'(DEPTH));
+  assign taken       = pop && (count != 0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      count     <= '0;
+      tail_kind <= RK_RUN;
+    end else begin
+      if (write_entry) begin
+        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        tail_kind <= in_kind;
+      end else if (fold_frame) begin
+        tail_kind <= RK_FRAME_END;
+      end
+
+      case ({write_entry, taken})
+        2'b10:   count <= count + 1'b1;
+        2'b01:   count <= count - 1'b1;
+        default: count <= count;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // Entries and their drop counts are written with an enable only. A folded
+  // frame end rewrites the tail entry with the incoming marker, so every
+  // entry has a single data source.
+  entry_t     store [DEPTH];
+  logic [7:0] drops [DEPTH];
+  logic [8:0] drops_sum;
+  logic [7:0] drops_written;
+
+  assign drops_sum     = {1'b0, drops[tail_ptr]} + {1'b0, pending_drops};
+  assign drops_written = !fold ? pending_drops :
+                         drops_sum[8] ? 8'hFF : drops_sum[7:0];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : slot
+
+    logic entry_write;
+    logic drops_write;
+
+    assign entry_write = (write_entry && write_ptr == PTR_BITS'(i)) ||
+                         (fold_frame && tail_ptr == PTR_BITS'(i));
+    assign drops_write = (write_entry && write_ptr == PTR_BITS'(i)) ||
+                         (fold && tail_ptr == PTR_BITS'(i));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        store[i] <= '0;
+      end else if (entry_write) begin
+        store[i] <= incoming;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drops[i] <= '0;
+      end else if (drops_write) begin
+        drops[i] <= drops_written;
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Dropped runs
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_drops <= '0;
+      overflow      <= 1'b0;
+    end else begin
+      overflow <= drop_run;
+      if (drop_run) begin
+        pending_drops <= (pending_drops == 8'hFF) ? 8'hFF : pending_drops + 1'b1;
+      end else if (write_entry || fold) begin
+        pending_drops <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head outputs
+  // ==========================================================================
+
+  // The read pointer is decoded once, so the head is a plain AND-OR over
+  // the entries
+  logic [DEPTH-1:0] read_select;
+  entry_t           head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (taken) begin
+      read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      read_select[i] = read_ptr == PTR_BITS'(i);
+    end
+  end
+
+  always_comb begin
+    head       = '0;
+    head_drops = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head       = head | (store[i] & {$bits(entry_t){read_select[i]}});
+      head_drops = head_drops | (drops[i] & {8{read_select[i]}});
+    end
+  end
+
+  assign head_valid = count != 0;
+  assign head_kind  = head.kind;
+  assign head_y     = head.y;
+  assign head_frame = head.payload.sxxl[FRAME_BITS-1:0];
+  assign empty      = count == 0;
+
+  always_comb begin
+    head_run         = '0;
+    head_run.x_start = head.payload.x_start;
+    head_run.x_end   = head.payload.x_end;
+    head_run.n       = {1'b0, head.payload.x_end} - {1'b0, head.payload.x_start} + 11'd1;
+    head_run.sw      = head.payload.sw;
+    head_run.swx     = head.payload.swx;
+    head_run.sat     = head.payload.sat;
+    head_run.e       = head.payload.e;
+    head_run.sx      = head.payload.sx;
+    head_run.sxx     = head.payload.sxx;
+    head_run.sxxx    = head.payload.sxxx;
+    head_run.sxxxx   = head.payload.sxxxx;
+    head_run.sl      = head.payload.sl;
+    head_run.sxl     = head.payload.sxl;
+    head_run.sxxl    = head.payload.sxxl;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && is_marker) || write_entry || fold);
+      assert (!(in_valid && !is_marker) ||
+              in_run.n == {1'b0, in_run.x_end} - {1'b0, in_run.x_start} + 11'd1);
+    end
+  end
+
+endmodule

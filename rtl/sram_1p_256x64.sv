@@ -1,0 +1,90 @@
+// ----------------------------------------------------------------------------
+// sram_1p_256x64.sv    single-port 256x64 macro with BIST collar
+// ----------------------------------------------------------------------------
+
+module sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  centroider_pkg::bist_bus_t bist,
+  output logic        bist_fail
+);
+
+  import centroider_pkg::*;
+
+  // ==========================================================================
+  // Enables
+  // ==========================================================================
+
+  logic men;
+  logic bist_men;
+  logic bist_wen;
+  logic bist_ren;
+  logic [7:0]  bist_addr;
+  logic [63:0] bist_din;
+
+  assign men = en & !scan_en & !bist.hold;
+
+  // ==========================================================================
+  // BIST collar
+  // ==========================================================================
+
+  mbist_collar #(
+    .WIDTH     (64),
+    .ADDR_BITS (8),
+    .GROUP     (8)
+  ) u_collar (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .bist      (bist),
+    .dout      (rdata),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .fail      (bist_fail)
+  );
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (en & write),
+    .A_REN       (en & !write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist.bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // ==========================================================================
+  // Idle around a BIST_EN change
+  // ==========================================================================
+
+  // The macro allows no access in the cycle before and after BIST_EN changes
+  logic idle;
+
+  assign idle = !men && !bist_men;
+
+  assert property (@(posedge clk)
+    ($past(bist.bist_en) != $past(bist.bist_en, 2)) -> (idle && $past(idle) && $past(idle, 2)))
+    else $error("sram_1p_256x64: access next to a BIST_EN change");
+
+endmodule
