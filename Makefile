@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 PYTHON  ?= python3
+LANES   ?= 1
 CONFIG  := signoff/centroider.toml
 SIGNOFF := signoff run $(CONFIG)
 
@@ -37,3 +38,27 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/signoff build/flow
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := model-check cases-check bench mutants ci-place test-floorplan
+
+cases-check:
+	$(PYTHON) -m model.centroider_model --check tests/cases/full_load tests/cases/partial_load \
+	  tests/cases/shapes tests/cases/frames tests/cases/calibration tests/cases/random
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step LANES=$(LANES); then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

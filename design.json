@@ -13,7 +13,9 @@
     "rtl/fit_engine.sv",
     "rtl/fit_queue.sv",
     "rtl/fit_reref.sv",
+    "rtl/fit_reref_program.sv",
     "rtl/fit_sequencer.sv",
+    "rtl/fit_solve_program.sv",
     "rtl/fit_unit.sv",
     "rtl/label_pool.sv",
     "rtl/labeler.sv",

@@ -13,28 +13,36 @@ The centroider is the centroid path of an LED-target tracking camera
 controller. It takes pixel pairs from the sensor receiver, finds the bright
 blobs of each frame, and sends one subpixel, distortion-corrected centroid
 record per blob on a 64-bit AXI4-Stream, followed by one trailer per frame.
-It is one hard block in IHP SG13G2, closed at 120 MHz at the slow corner
-(1.08 V, 125 C), with 13 SRAM macros.
+It is configured over AHB-Lite on the fabric clock. It is one hard block in
+IHP SG13G2, closed at 120 MHz at the slow corner (1.08 V, 125 C), with
+13 SRAM macros.
 
 The sensor is 1024 x 1024 pixels at up to 200 frames/s. Pixels arrive two
 per clock, so a line carries 512 pairs and a frame 524,288 pairs. At
-200 frames/s and 120 MHz a frame has 600,000 cycles, so a full-height frame
-has at most 585 cycles per line on average.
+200 frames/s and 120 MHz a frame lasts 600,000 cycles, which leaves
+75,712 cycles (12.6%) for line and frame blanking. A full-height frame then
+has 585.9 cycles per line on average, and the rate budgets below use a
+586-cycle row.
 
 The fixed names below are used unchanged by the RTL, the constraints, the
-flow and the sign-off limits.
+flow, the testbench and the sign-off limits.
 
 .. table:: Fixed names
 
-   ===================  ==============================================
+   ===================  ======================================================
    Item                 Names
-   ===================  ==============================================
+   ===================  ======================================================
    Level, top module    ``centroider``
    Clocks               ``clk`` (core, 120 MHz), ``hclk`` (fabric, 50 MHz, asynchronous)
    Resets               ``rst_n`` (core), ``hresetn`` (fabric), both active low
    Modes                ``func``, ``shift``, ``mbist``
-   Sizing parameter     ``LANES``, 1 to 4
-   ===================  ==============================================
+   Port prefixes        ``pix_``, ``m_axis_``, ``ahb_``, ``scan_``, ``mbist_``, and ``test_mode``
+   Sizing parameter     ``LANES``, multiplier lanes of the fit and undistortion units, 1 to 4
+   Bench runs           ``+test=full_load``, ``partial_load``, ``idle``, ``mbist``
+   Bench figures        ``FIGURE sat_blob_cycles N``, ``unsat_blob_cycles N``, ``lanes N``
+   ===================  ======================================================
+
+The ports and registers are specified in the Centroider interface document.
 
 2 Data path
 ===========
@@ -66,24 +74,39 @@ a pair. A pair is taken on a rising edge of ``clk`` with ``pix_valid`` high.
 ``pix_line_start``). Each line carries exactly 512 pairs, and ``pix_valid``
 may be low between pairs. The pair at index ``p`` of line ``y`` holds pixels
 ``x = 2p`` and ``x = 2p + 1`` of row ``y``. Lines are counted from 0 at the
-frame start. Input that breaks these rules gives undefined records, and the
-block returns to normal operation at the next frame start.
+frame start.
+
+At least 2 cycles without a pair must pass between the last pair of a line
+and the first pair of the next line. The same minimum applies between the
+last pair of a frame and the next frame start, so the minimum frame blanking
+equals the minimum line blanking. With pairs back to back the line period is
+therefore at least 514 cycles. The flush of a frame (section 2.3) overlaps
+the next frame, so it adds nothing to the blanking.
+
+With only one idle cycle between lines, one classified column of the earlier
+row is lost and an RTL assertion reports it. Row and frame markers are never
+lost, and the stream recovers by itself. Any other input that breaks these
+rules gives undefined records, and the block returns to normal operation at
+the next frame start.
 
 The input can never be stalled. The pin registers, the frame-start detector
-and a short delay line run on the free-running clock, so the first pair of
-a window that starts at row 0 is taken while the gated front end wakes.
+and a two-stage delay line run on the free-running clock (74 flops), and the
+gated front end is fed from the last stage. The first pair of a window that
+starts at row 0 is therefore taken while the front end wakes.
 
 2.2 Window and pixel classes
 ----------------------------
 
 A frame is processed only while ``CONTROL.ENABLE`` is set and a calibration
-bank is loaded. The frame takes the window, levels and calibration of the
-bank that is active at its frame start (section 5.3).
+bank is loaded. Any other frame start is ignored and counted in
+``FRAME_SKIP``, and the frame gives no trailer. A processed frame takes the
+window, levels and calibration of the bank that is active at its frame start
+(section 5.3), sampled three edges after the internal frame start.
 
 A pixel is inside the window when ``WIN_X0 <= x < WIN_X0 + WIN_W`` and
 ``WIN_Y0 <= y < WIN_Y0 + WIN_H``, with both sums clipped at 1024. For a
 pixel of value ``v`` inside the window, with threshold ``T``, saturation
-level ``S`` and black level ``B``:
+level ``S`` and black level ``B``, the classes are as follows.
 
 .. table:: Pixel classes
 
@@ -114,19 +137,29 @@ the six bits below the leading one, padded with zeros on the right when
 
 ``round`` takes halves away from zero. The largest ``l`` is 3545.
 
+Two line buffers hold rows y-1 and y-2, one pair per word, so that row y-1
+is classified against its four neighbours. Port A reads a word and port B
+writes it one cycle later, because the macro has no collision handling. The
+product operands load only for above pixels, so pixels below the threshold
+toggle nothing past the compare.
+
 2.3 Runs and blobs
 ------------------
 
 A run is a maximal horizontal span of above pixels in one row. Blobs are the
-4-connected components of above pixels: two runs in adjacent rows join when
+4-connected components of above pixels. Two runs in adjacent rows join when
 their x ranges share at least one column. Each blob closes when the row
 below it holds none of its pixels, and it gives one record.
 
-The front end sends, for every run of row ``y``, the run's own sums over its
-pixels (table below), then a row-end marker for ``y``. After the last window
-row it sends a frame-end marker, and the labeler closes every open blob
-before it passes the frame-end marker on. Sums marked "mod" are kept modulo
-the stated power of two.
+The front end is active from one row before the window to one row after it.
+It sends, for every run of row ``y``, the run's own sums over its pixels
+(table below), then a row-end marker for ``y``. At most one run ends per
+pair, so a row can give up to 512 runs, and the front end sends at most one
+entry per cycle. After the last window row it classifies one internal row
+of not-above pixels at one pair per cycle and sends a frame-end marker. The
+labeler closes every open blob before it passes the frame-end marker on.
+Sums marked "mod" are kept modulo the stated power of two. The products
+``x w`` and ``x l`` of a pair are formed as ``(w0 + w1) x0 + w1``.
 
 .. table:: Run record (front end to labeler)
 
@@ -149,6 +182,29 @@ the stated power of two.
    ``sxxl``          35     x^2 l over fit pixels, mod 2^35
    ================  =====  ==============================================
 
+The front-end latencies are listed below. They are counted from the edge on
+which the pin registers take the named pair.
+
+.. table:: Front-end latencies
+
+   ==========================================================  ======
+   Event                                                       Cycles
+   ==========================================================  ======
+   internal frame start and ``FRAME_SKIP`` event               1
+   run record, from the pair to the right of the run           13
+   run record of a run ending in column 1023, from pair 511    14
+   row-end marker of row ``y``, from pair 511 of row y+1       15
+   frame-end marker, from the last window pair                 529
+   ==========================================================  ======
+
+A frame start of any kind, including one that is ignored, ends an open
+window at the last row received. A frame in which no window row was received,
+or with ``WIN_H = 0``, gives only the frame-end marker and so a trailer with
+no records. With ``WIN_W = 0`` every window row still gets a row-end marker,
+with no runs. The front end's wake signal stays high until every stage is
+empty and drops two cycles later. No line-buffer enable is asserted while it
+is low.
+
 2.4 Accumulator word
 --------------------
 
@@ -163,6 +219,7 @@ Each field has its own update operator: add for sums (modulo their width),
 saturating add with a sticky flag for ``E`` and ``SAT``, minimum and
 maximum for the box, and OR for flags. A merge applies the same operators
 field by field. No field crosses a lane, so no carry runs between lanes.
+The lane map is given below.
 
 .. table:: Lane map (bit 0 is the lane's least significant bit)
 
@@ -183,13 +240,140 @@ field by field. No field crosses a lane, so no carry runs between lanes.
 ``N``, ``SW``, ``SWX``, ``SWY`` run over all above pixels, ``SAT`` over
 saturated pixels, and every other sum over fit pixels, with ``r² = x² + y²``.
 ``E`` saturates at 1023 and ``SAT`` at 16383, each setting its flag
-(``EOVF``, ``SOVF``). Unused bits are written as zero.
+(``EOVF``, ``SOVF``), and they saturate on a first, loading update as well.
+The overflow bits are formed in lane 8 and ORed into the flag field of
+lane 0 one cycle later, register to register, outside the update loop.
+Unused bits are written as zero.
 
 The run expansion turns a run of row ``y`` into a lane update:
 ``SWY = y sw``, ``SY = y e``, ``SXY = y sx``, ``SYY = y² e``,
 ``SYL = y sl``, ``SXR2 = sxxx + y² sx``, ``SYR2 = y sxx + y³ e``,
 ``SR4 = sxxxx + 2 y² sxx + y⁴ e``, ``SR2L = sxxl + y² sl``, each modulo its
 field width, and ``XMIN = x_start``, ``XMAX = x_end``, ``YMIN = YMAX = y``.
+It is pipelined at one run every 2 cycles and broadcasts to the nine lanes
+through one register stage and a buffer tree.
+
+2.5 Accumulator update
+----------------------
+
+An update is a read-modify-write in two slots of the single-port strip. The
+read is issued on an even edge and its data is registered at the macro pins
+on the next edge. The update operators take the following cycle into the
+write-data register, which writes on the next odd edge. The read of the next
+update comes before that write. When it has the same label, the write-data
+register replaces the stale read data, so consecutive updates of one label
+give the same word as updates applied one at a time. The bypass multiplexer
+with a 40-bit add or a 10-bit compare-select is the only logic between two
+registers in this loop.
+
+A merge costs one read slot and one read-modify-write. Fit reads and merges
+take free slots, and the labeler stalls for them at the peak run rate.
+
+2.6 Labeler
+-----------
+
+The run table holds the previous row's runs with their labels in one bank
+of 256 and writes the current row into the other, swapped by row parity. A
+run that overlaps a run of the previous row joins the root of that run's
+label, found by walking the parent table one hop per access. A run whose
+overlaps reach two roots merges them. The root with the lower label number
+survives and the other root is pointed at it, and the surviving word gets
+``MERGED``. A run with no overlap takes the lowest free label. At the end of
+each row every root that was present in row y-1 and not touched in row y is
+closed and queued for the fit unit.
+
+The cost of each kind of work is listed below.
+
+.. table:: Labeler costs
+
+   ==============================  ============================================
+   Work                            Cost
+   ==============================  ============================================
+   run                             2 cycles
+   parent-table hop                2 cycles more
+   each further root merged        2 cycles more
+   fit read                        5 slots (10 cycles)
+   row end                         1 cycle, up to 2 more to drain reads, then about 3 to prefetch the next row
+   close                           1 per cycle, beside other work
+   frame end                       1 cycle, 1 per open root, then the frame token
+   ==============================  ============================================
+
+A fit read returns lanes 0 to 8 in 9 consecutive cycles, starting 4 cycles
+after it is accepted. A comb of 8 teeth joined by one bar costs 18 cycles for
+the bar run.
+
+The labeler keeps up with a line of period ``L`` cycles when
+
+   2 runs + 2 hops + 2 merges + 10 fit reads + 5 <= L
+
+holds for that row. In the 586-cycle row, 256 runs leave room for about 35
+hops or merges, or about 7 fit reads. Bursts above this rate are absorbed by
+the run FIFO.
+
+The run FIFO has 20 entries, 18 for runs and 2 kept for markers. The worst
+burst is a row of 32 one-pixel teeth at a 2-pixel pitch, which arrive one
+per cycle and are labeled at 2 cycles each, and its measured peak is 18
+entries. When the FIFO is nearly full, a row-end marker folds into a marker
+waiting at the tail, and a frame-end marker replaces a waiting row-end
+marker. Closes may then come one row later than usual.
+
+2.7 Label life cycle
+--------------------
+
+Every label has three state bits. A new label's first update loads the run's
+values instead of adding to what the strip holds. A closed root's label
+returns to the free list when the fit unit reads its lane 8, and not
+before. A label merged into another is freed two row ends after the merge,
+when neither run-table bank can refer to it. A frame start frees nothing.
+Every root is closed before the trailer, so labels that are still queued for
+the fit unit at a frame start return only after their fit read. An RTL
+assertion checks that no label is allocated while it is open, closing or
+queued.
+
+2.8 Limits and losses
+---------------------
+
+The input cannot be stalled, so every limit drops work and reports it. The
+limits and what each one reports are listed below. Each counter is a 16-bit
+saturating status register that rises by one per dropped item. A record
+carries ``LOST`` when its blob closed after any run of its frame had been
+dropped.
+
+.. list-table:: Limits
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Limit exceeded
+     - Dropped
+     - Counter
+     - Trailer
+   * - more than 256 runs in one row
+     - each further run
+     - ``ROW_LIMIT``
+     - bit 49, runs dropped
+   * - no free label for a new run
+     - the run
+     - ``LABEL_SHORT``
+     - bit 48, runs dropped
+   * - run FIFO full
+     - the run
+     - ``FIFO_OVERFLOW``
+     - bit 50, runs dropped
+   * - fit queue full (32 tokens, or 4 frame-end tokens)
+     - the closed blob
+     - ``FIT_DROP``
+     - blobs dropped
+   * - frame start while not enabled
+     - the frame
+     - ``FRAME_SKIP``
+     - none, the frame gives no trailer
+
+A blob dropped at the fit queue gives no record and is not counted in the
+trailer's record count. Under a long ``m_axis_tready`` stall the output FIFO
+fills, the fit unit stops issuing, and closes back up into the fit queue.
+``FIT_DROP`` then rises first as long as fewer than 223 blobs are open
+(256 labels less the 32 queued and the one being read). ``LABEL_SHORT``
+rises first only when more labels than that are held.
 
 3 Records
 =========
@@ -200,7 +384,7 @@ field width, and ``XMIN = x_start``, ``XMAX = x_end``, ``YMIN = YMAX = y``.
 Each blob gives four beats, beat 0 first, with ``m_axis_tlast`` low. The
 records of one frame may leave in any order, and all of them leave before
 that frame's trailer. Coordinates are signed Q16.16 pixels, where pixel
-``x`` has its centre at ``x.0``.
+``x`` has its centre at ``x.0``. The beats are laid out as follows.
 
 .. table:: Blob record beats
 
@@ -223,7 +407,7 @@ that frame's trailer. Coordinates are signed Q16.16 pixels, where pixel
    3     [63:56]    frame number, low 8 bits
    ====  =========  =============================================================
 
-Unlisted bits are zero.
+Unlisted bits are zero. The flags are defined below.
 
 .. table:: Record flags (beat 2)
 
@@ -232,20 +416,23 @@ Unlisted bits are zero.
    ====  ==============  ================================================================
    53    ``GAUSS``       the centroid comes from the Gaussian fit
    54    ``FALLBACK``    the blob has saturated pixels but the intensity centroid is given
-   55    ``OVERSIZE``    the box is wider or taller than 64 pixels
+   55    ``OVERSIZE``    ``XMAX - XMIN >= 64`` or ``YMAX - YMIN >= 64``
    56    ``EOVF``        more than 1,023 fit pixels
    57    ``SOVF``        the saturated count saturated
-   58    ``MERGED``      the blob was formed by at least one merge
-   59    ``BORDER``      the box touches the window edge
+   58    ``MERGED``      two distinct roots of the blob were merged
+   59    ``BORDER``      the box touches the window edge (window clipped at 1024)
    60    ``LOST``        runs of this frame were dropped before the blob closed
    61    ``CLIP``        an undistorted coordinate was clipped to the Q16.16 range
    ====  ==============  ================================================================
+
+A ring that splits and joins again through runs of one root has
+``MERGED`` clear.
 
 3.2 Frame trailer
 -----------------
 
 One beat with ``m_axis_tlast`` high follows the last record of each
-processed frame.
+processed frame. Its fields are listed below.
 
 .. table:: Trailer beat
 
@@ -253,7 +440,7 @@ processed frame.
    Bits       Field
    =========  ==================================================================
    [15:0]     frame number (counts processed frames from 0 after core reset)
-   [31:16]    records sent for the frame
+   [31:16]    records sent for the frame (blobs issued by the fit unit)
    [39:32]    blobs dropped at a full fit queue (saturates at 255)
    [47:40]    runs dropped (saturates at 255)
    [48]       a label was unavailable
@@ -263,6 +450,18 @@ processed frame.
    [63:56]    0xA5
    =========  ==================================================================
 
+3.3 Output
+----------
+
+The output FIFO holds 16 beats of 65 bits. The fit queue issues a blob only
+when the FIFO's free beats, less those already reserved, are at least 4, and
+reserves them at issue. A frame-end token is issued only when at least one
+beat is free and every fit and undistortion engine is idle, and it reserves
+its trailer beat at issue. It has priority at the output, so a trailer
+always follows its own frame's records and nothing in flight is lost or held
+past the undistortion bound. The ``m_axis_`` outputs come from registers,
+with a skid register for ``m_axis_tready``.
+
 4 Arithmetic
 ============
 
@@ -270,19 +469,32 @@ processed frame.
 ------------
 
 A blob with no saturated pixel gets the intensity centroid
-``(SWX / SW, SWY / SW)``. A blob with saturated pixels gets the least-squares
-fit of ``ln I = a + b x + c y + d r²`` over its fit pixels and the centroid
+``(SWX / SW, SWY / SW)``. It is formed on the lane as ``SWX`` times the
+reciprocal of ``SW``, plus half a Q16.16 step, then truncated.
+
+A blob with saturated pixels gets the least-squares fit of
+``ln I = a + b x + c y + d r²`` over its fit pixels and the centroid
 ``(-b / 2d, -c / 2d)``. The fit is solved in coordinates relative to the box
 centre ``(xr, yr) = (floor((XMIN + XMAX) / 2), floor((YMIN + YMAX) / 2))``.
-The fit unit first re-references every fit sum to that point in modular
-integer arithmetic. Within a box of at most 64 x 64 pixels and 1,023 fit
-pixels every local sum is far below half its modulus, so the modulo fields
-give exact local values. The local system is then solved in the number
-format of section 4.3.
+The fit unit first re-references every fit sum to that point, exactly and
+modulo 2^36, in 49 steps of the form ``dst = (f << s) ± ((k g) << s)`` with
+``k`` equal to ``xr``, ``yr`` or 1. The modulo fields are sign-extended from
+their widths (35, 34 and 34 bits). Within a box of at most 64 x 64 pixels
+and 1,023 fit pixels every local sum is far below half its modulus, so the
+modulo fields give exact local values. A field kept modulo 2^k is
+re-referenced only from fields that are exact or kept modulo at least 2^k.
+
+The local sums are then converted to the lane format of section 4.3. The
+constant term is eliminated first, and the remaining symmetric 3 x 3 system
+is solved by Gaussian elimination with pivots in the order x, y, r², then
+back substitution. A pivot counts as zero when it is not positive, and
+``d`` must be negative. The box centre enters the final step with 32
+fraction bits, because as an integer the lane would drop products below
+1/8 pixel.
 
 The intensity centroid is given, with ``FALLBACK`` set, when the blob has
 saturated pixels and any of these holds: ``E < 4``, ``EOVF``, ``OVERSIZE``,
-a zero pivot, or ``d >= 0``.
+a pivot that is not positive, or ``d`` not negative.
 
 4.2 Undistortion
 ----------------
@@ -296,18 +508,134 @@ undistorted point ``(x, y)`` solves
 * ``yd = y R + P1 (r² + 2 y²) + 2 P2 x y``
 
 with ``r² = x² + y²`` and ``R = 1 + K1 r² + K2 r⁴ + K3 r⁶``. Exactly four
-Newton iterations start from ``(xd, yd)``. The record gives
-``XU = FX x + CX`` and ``YU = FY y + CY``. It takes at most 160 cycles from
-the fitted centroid to the output register.
+Newton iterations are run. The record gives ``XU = FX x + CX`` and
+``YU = FY y + CY``.
+
+The iterations start from ``(XC - CX, YC - CY)`` scaled by the reciprocal
+seeds of ``FX`` and ``FY``, not from the exact ``(xd, yd)``. The residual
+uses the exact values. ``6 K3`` is used with its lowest bit dropped, in the
+Jacobian only. Each iteration refines the previous iteration's reciprocal of
+the Jacobian determinant by one Newton-Raphson step.
+
+The program has 137 operations (12 to normalize, about 30 per iteration and
+6 to return to pixels), with a longest chain of 47 levels. Its last
+operation issues at step 148, and the output register loads 153 cycles after
+the centroid is accepted, at every ``LANES`` value. The bound is 160 cycles
+from fitted centroid to output register, checked by an assertion in
+``undistort_slot``. Each slot is busy for 154 cycles per blob.
 
 4.3 Number formats
 ------------------
 
 The calibration registers are fixed point: ``FX``, ``FY``, ``CX`` and
-``CY`` unsigned Q16.16 pixels, ``K1`` to ``P2`` signed Q4.28. The internal
-format of the arithmetic lanes, the order of operations and the rounding
-are fixed by the reference model's arithmetic, which the RTL follows bit for
-bit.
+``CY`` unsigned Q16.16 pixels, ``K1`` to ``P2`` signed Q4.28. Records use
+signed Q16.16.
+
+The fit and undistortion units share one lane design, a pipelined
+multiplier with its adder, whose formats are listed below.
+
+.. table:: Lane formats
+
+   =============  ======  ==================================  ==================================
+   Format         Bits    Fields                              Value
+   =============  ======  ==================================  ==================================
+   lane value     43      ``s``, ``e[9:0]``, ``m[31:0]``      (-1)^s m 2^(e-31), normalized or +0
+   addend         55      ``s``, ``e[9:0]``, ``m[43:0]``      (-1)^s m 2^(e-43)
+   =============  ======  ==================================  ==================================
+
+The exponent is signed. An exponent above 511 saturates and one below -512
+gives +0. Multiplicands may be unnormalized, so register values enter
+directly: a Q16.16 value as ``m = |v|``, ``e = 15``, and a Q4.28 value as
+``m = |v|``, ``e = 3``. The operations are listed below.
+
+.. table:: Lane operations
+
+   ====  ========  =====================================================================
+   Code  Name      Result
+   ====  ========  =====================================================================
+   0     FMA       ``(±a b) + (±c)`` formed exactly, then truncated once toward zero to a 32-bit significand
+   1     FIX       the exact sum as signed Q16.16, truncated toward zero, saturated to ±(2^31 - 1) with ``CLIP``
+   2     SEED      ``1 / b`` from a 7-bit table, relative error below 2^-7.7
+   ====  ========  =====================================================================
+
+The product is ignored when it is zero, or when the addend is nonzero and
+lies more than 66 bits above the product's lowest bit. Addend bits below the
+product's lowest bit are truncated. A reciprocal is a seed followed by two
+Newton-Raphson steps, five dependent operations with a relative error of
+about 2^-30.5. The lane has four stages (operands, Booth tree and alignment,
+112-bit add, normalize) and takes one operation per cycle. A dependent
+operation may issue 3 cycles after its source with forwarding, or 4 without.
+
+4.4 Accuracy
+------------
+
+The figures in this section are the reference model's own measurement, made
+with ``model/accuracy.py`` and the unit benches. They are not silicon
+results. ``model/accuracy.py`` renders 200 spots per class with ``T`` 64,
+``S`` 1000 and ``B`` 16. Its results are listed below in pixels.
+
+.. table:: Centroid accuracy, model/accuracy.py
+
+   ===========================  ==========================  =========  =========
+   Class                        Compared with               Mean       Worst
+   ===========================  ==========================  =========  =========
+   unsaturated (intensity)      same method in double       5.9e-6     1.04e-5
+   unsaturated (intensity)      true spot centre            5.5e-3     4.3e-2
+   saturated (Gaussian fit)     same method in double       1.2e-5     2.1e-5
+   saturated (Gaussian fit)     true spot centre            1.4e-3     4.0e-3
+   ===========================  ==========================  =========  =========
+
+The fit unit bench solved 3,000 saturated spots. Against a double-precision
+solve of the same sums the error is 1.2e-5 px median, 1.8e-5 px at the 95th
+percentile and 2.1e-5 px worst. Against the true spot centre it is
+0.0013 px median, 0.009 px at the 95th percentile and 0.032 px worst, the
+same as in double precision, so this is the error of the method. With the
+32-bit significand the fit centroid differs from exact arithmetic by at most
+7e-8 px, against 3.0e-5 px with 24 bits.
+
+The undistortion bench compared 4,000 cases per set with double precision.
+Its results are listed below in pixels.
+
+.. table:: Undistortion accuracy against double precision
+
+   ==========================================  ========  ===================
+   Coefficient set                             Worst     Cases above 1e-4 px
+   ==========================================  ========  ===================
+   mild, ``|K1| <= 0.1``                       1.55e-5   0
+   strong, ``|K1| <= 0.5``, ``K2 = -0.2 K1``   1.6e-3    2
+   harsh, random ``K1`` to ``K3``              7e-3      5
+   ==========================================  ========  ===================
+
+The mild set's worst case is one Q16.16 step, and the strong set has a 99th
+percentile of 1.5e-5 px. A wider random set of 3,000 cases has 9 above 1e-4 px, with a worst case of
+1.17 px where exact Newton iteration from the same start also misses, by
+0.009 px.
+
+4.5 Throughput
+--------------
+
+The throughput goals scale with the lanes: a saturated blob every
+``240 / LANES`` cycles and an unsaturated one every ``160 / LANES``. The
+undistortion unit has one slot per lane, so its blob spacing is
+``154 / LANES`` cycles. The sustained figures per record are listed below.
+A record's spacing is the larger of its fit and undistortion figures.
+
+.. table:: Cycles per record
+
+   =====  =============  ===============  ============  ================
+   LANES  Fit saturated  Fit unsaturated  Undistortion  Goal sat / unsat
+   =====  =============  ===============  ============  ================
+   1      207            42               154           240 / 160
+   2      104            21               77            120 / 80
+   3      86             14               51.3          80 / 53.3
+   4      86             14               38.5          60 / 40
+   =====  =============  ===============  ============  ================
+
+With 3 or 4 lanes the saturated goal is missed, because the shared
+re-reference unit limits the fit to 86 cycles. The testbench measures
+``sat_blob_cycles`` in ``full_load`` and ``unsat_blob_cycles`` in
+``partial_load`` as the mean spacing of records from a band of blobs that
+close in one row, and prints ``lanes`` from the ``LANES`` register.
 
 5 Clocks, resets and configuration
 ==================================
@@ -316,7 +644,12 @@ bit.
 ----------
 
 ``clk`` drives everything but the AHB register file, which runs on
-``hclk``. The two clocks are asynchronous.
+``hclk``. The two clocks are asynchronous. In ``shift`` both run at 25 MHz.
+Calibration sets cross from
+``hclk`` to ``clk`` as held data under a request and acknowledge handshake.
+Status and counters cross back into a copy on ``hclk``, refreshed by a
+four-phase handshake about every 4 ``hclk`` plus 4 ``clk`` cycles. Every
+crossing is bounded to one core period.
 
 5.2 Resets
 ----------
@@ -324,14 +657,43 @@ bit.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer on ``clk``, bypassed by ``test_mode``. ``hresetn`` is asserted
 asynchronously and released synchronously to ``hclk`` by the fabric, as
-AMBA requires, and the AHB port accepts a transfer in the first cycle after
-it rises.
+AMBA requires, and is timed as a synchronous input. Each side sees the
+other side's reset asserted at once and its release after two edges of its
+own clock. Either reset clears both halves of the commit handshake, so a
+one-sided reset makes no false transfer. The minimum lengths are listed
+below.
 
-A reset of one domain alone clears that domain, and either reset clears
-both halves of the commit transfer. While the core is in reset, registers
-whose logic is on ``clk`` answer ERROR, pixels are ignored and
-``m_axis_tvalid`` is low. After a core reset the core requests the
-committed set again.
+.. table:: Reset lengths
+
+   ===========  ==============  ==================================================
+   Reset        Minimum low     Released
+   ===========  ==============  ==================================================
+   ``rst_n``    60 ns           asynchronously, synchronized inside on ``clk``
+   ``hresetn``  60 ns           synchronously to ``hclk``
+   ===========  ==============  ==================================================
+
+60 ns is three ``hclk`` periods and more than seven ``clk`` periods. Every
+synchronizer that carries a reset into the other domain therefore sees two
+edges of its own clock while the reset is low, with one period to spare for
+phase. The same lengths hold when both resets are asserted together.
+
+A core reset alone clears every unit on ``clk``: pixels in flight, labels,
+queued blobs, records not yet sent, both calibration banks, the frame number
+and the status counters. While it lasts, pixels are ignored,
+``m_axis_tvalid`` is low, and registers whose logic is on ``clk`` answer
+ERROR. They answer ERROR until the ``hclk`` side has seen the release and
+the first status refresh has arrived. A BIST run stops, and the macro
+contents are undefined afterwards. After the release the committed set is
+sent to the core again without a new commit. No bank is active until the
+first frame start after the release (``STATUS[0]`` reads 0).
+
+A fabric reset alone returns every ``hclk`` register to its reset value,
+including ``CONTROL.ENABLE`` and the committed copy. The status copy is
+kept, so status reads are OKAY in the first cycle after ``hresetn`` rises,
+as are accesses to every register on ``hclk``. The core keeps its banks
+and finishes the frame in progress. Later frame starts are skipped until
+software sets ``ENABLE`` again. A set that was being copied into the core
+when ``hresetn`` fell is discarded.
 
 5.3 Commit and banks
 --------------------
@@ -339,25 +701,322 @@ committed set again.
 Software writes a complete window and calibration set, then writes 1 to
 ``COMMIT``. The AHB side keeps a committed copy, replaced as a whole only
 when a commit is accepted, and every transfer to the core, the first and any
-repeat after a core reset, is sent from that copy. The core loads the set
-into its free bank as soon as the transfer arrives, and the bank becomes
-eligible once the core has seen ``hresetn`` stay high for the whole copy.
-At the next frame start an eligible new bank becomes the active bank. A
-bank is released when the trailer of its last frame has left.
+repeat after a core reset, is sent from that copy. A commit is refused when
+``THRESHOLD < BLACK_LEVEL`` or while a transfer is crossing.
+
+The core loads the set into the bank that is not active as soon as the
+transfer arrives and that bank has no frame in flight. After a core reset
+``STATUS[1]`` reads 0 and the first set goes to bank 1. The copy then takes a
+two-cycle check, and the bank becomes eligible only if ``hresetn`` stayed
+high for the whole copy. At the next frame start an eligible new bank
+becomes the active bank. A frame start during the check keeps the old bank,
+and the new set waits for the following frame start. Before the first frame
+start a further set goes to the bank that does not hold the eligible set, so
+the newest eligible set becomes active at the first frame start.
+
+Every closed blob carries its frame's bank index through the fit unit,
+undistortion and output. Each taken frame start gives exactly one trailer,
+and a bank is released when the trailer of its last frame has been sent. An
+assertion checks that no bank has more than 7 frames in flight.
+
+5.4 Modes
+---------
+
+The three modes are set by static pins, and each has its own SDC file. The
+pin values and clock periods are listed below.
+
+.. table:: Modes
+
+   =========  =============  ===========  ============  ======================
+   Mode       ``test_mode``  ``scan_en``  ``mbist_en``  ``clk`` / ``hclk``
+   =========  =============  ===========  ============  ======================
+   ``func``   0              0            0             8.333 / 20 ns
+   ``shift``  1              1            0             40 / 40 ns
+   ``mbist``  0              0            1             8.333 / 20 ns
+   =========  =============  ===========  ============  ======================
 
 6 Memories
 ==========
 
+The block contains the 13 macros listed below, each in its own wrapper.
+
 .. table:: Macros
 
-   ================  =================================  ====================
-   Instances         Macro                              Use
-   ================  =================================  ====================
-   2 line buffers    RM_IHPSG13_2P_512x32_c2_bm_bist    rows y-1 and y-2, one pair per word
-   1 run table       RM_IHPSG13_2P_512x32_c2_bm_bist    runs of two rows with their labels
-   9 strips          RM_IHPSG13_1P_256x64_c2_bm_bist    accumulator lanes, one word per label
-   1 parent table    RM_IHPSG13_1P_256x16_c2_bm_bist    label parents
-   ================  =================================  ====================
+   ================  =========================  =================================  ====================
+   Instances         Wrappers                   Macro                              Use
+   ================  =========================  =================================  ====================
+   2 line buffers    ``u_lb0``, ``u_lb1``       RM_IHPSG13_2P_512x32_c2_bm_bist    rows y-1 and y-2, one pair per word
+   1 run table       ``u_rt``                   RM_IHPSG13_2P_512x32_c2_bm_bist    runs of two rows with their labels
+   1 parent table    ``u_pt``                   RM_IHPSG13_1P_256x16_c2_bm_bist    label parents
+   9 strips          ``u_strip_0`` to ``_8``    RM_IHPSG13_1P_256x64_c2_bm_bist    accumulator lanes, one word per label
+   ================  =========================  =================================  ====================
 
 ``A_DLY`` and ``B_DLY`` are tied to 1. ``A_CLK`` and ``A_BIST_CLK`` of a
-macro share one gated clock.
+macro share one gated clock net, so the Liberty arcs from ``A_CLK`` time the
+BIST paths. The macros' timing comes from the kit's Liberty models, so every
+figure in this document that rests on them is an estimate until sign-off.
+
+7 Clock gating and power
+========================
+
+Each unit has one clock gate near the clock root: the front end, the
+labeler, the accumulator lanes, the fit unit, undistortion and the output.
+Each macro group has its own gate as well (line buffers, run and parent
+tables, strips), so the tree can clock the macros ahead of their registers
+while they share their unit's enable. The enables are listed below.
+
+.. table:: Unit and macro clock gates
+
+   ======================  ==========================================================
+   Gate                    Open while
+   ======================  ==========================================================
+   ``u_gate_front``        wake: from the taken frame start until two cycles after the flush empties
+   ``u_gate_label``        runs, row-end work, closes, releases or loss events remain
+   ``u_gate_accum``        an update, merge, fit read or release is in flight
+   ``u_gate_fit``          the fit queue or an engine holds work, or a reservation is made
+   ``u_gate_undist``       a slot is busy or a result is handed on
+   ``u_gate_out``          the FIFO holds beats, or a reservation, trailer or record event is pending
+   ``u_gate_line_mem``     front-end wake, BIST, or the BIST entry and exit hold
+   ``u_gate_label_mem``    labeler enable, BIST, or the BIST entry and exit hold
+   ``u_gate_strip_mem``    accumulator enable, BIST, or the BIST entry and exit hold
+   ======================  ==========================================================
+
+The enables are built from registered busy signals and the valid signals
+that hand a unit its work. A unit's own event pulses keep its gate open for
+one more edge, which ends the pulse before free-running logic could count
+it twice. Every gate is open during the core reset, so that gated registers
+leave reset together. The test enable of these gates is ``test_mode``.
+
+Below them, synthesis gives every enabled register group of three or more
+flops its own latch gate (``sg13g2_slgcp_1``), with its test enable on
+``scan_en``. At idle only the pin registers, the frame-start detector, the
+synchronizers, the busy registers, the status refresh and the BIST
+controller are clocked, and no macro enable is asserted. The targets are at
+least 92% of flops behind a clock gate, idle standard-cell power at most 15%
+of full load and partial load at most 35%, all at the slow corner.
+
+8 Scan and memory BIST
+======================
+
+Full scan replaces every flop by its scan twin at floorplan, except that the
+first stage of every synchronizer stays out of the chains, with its scan
+enable and scan data tied low. There are seven chains on ``clk``
+(``scan_in[6:0]``) and one on ``hclk`` (``scan_in[7]``). After global
+placement each clock's flops are cut into vertical bands by x, one band per
+chain, and each band is stitched from south to north. A chain stays within
+one clock, so no lockup latches are needed. In shift every macro enable is
+forced low by ``scan_en``, and the core reset synchronizer is bypassed by
+``test_mode``. The unit and macro clock gates are held open by ``test_mode``
+and the gates from synthesis by ``scan_en``.
+
+``mbist_ctrl`` runs a March C- at 120 MHz through the macros' BIST ports on
+all 13 macros at once. Each collar fans out the data background locally and
+compares read data at its macro, so only address, control and one pass/fail
+bit cross the die. ``mbist_en`` and ``mbist_start`` are synchronized, and each high phase of
+``mbist_start`` starts one run. Entry
+and exit keep every macro idle for 2 guard cycles on each side of a change of
+``A_BIST_EN``, checked by an assertion. A run takes 5,127 cycles (about
+43 us), and after a full March every word reads 0. From entry until 2 cycles
+after exit every functional macro enable is forced low and functional
+accesses are dropped, so ``mbist_en`` must be raised only while no frame is
+running. The results are given by ``mbist_done``, ``mbist_fail`` and the
+``MBIST`` register.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is an L inside a bounding box of W x H = 1.3 : 1, with the
+notch in the southwest corner covering 0.4 W x 0.4 H, so the L's area is
+0.84 WH. The macros take 1.319 mm² (3 x 150,650 + 9 x 93,180 + 28,127 um²).
+With an estimated 0.95 mm² of routed standard cells, a utilization of 52%
+over the L needs 4.36 mm². That gives W = 2,600 um and H = 2,000 um, with a
+notch of 1,040 x 800 um and an L of 4.368 mm². The core sits 10 um inside
+every edge. These figures rest on the cell estimate. They are derived again
+from the first synthesis (section 12), and the outline is frozen at RTL
+freeze.
+
+The die is drawn as the L polygon. The notch holds the sensor receiver and
+its pad group. Origin is the southwest corner of the bounding box.
+
+9.2 Macros
+----------
+
+The macros are placed by script from their wrapper names, snapped to the
+0.48 um site and the 3.78 um row, at the positions listed below. Standard
+cells are kept 10 um off every macro.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - Macros
+     - Position
+     - Orientation
+     - Reason
+   * - ``u_lb0``, ``u_lb1``
+     - east arm, on the south core edge, flush with its west and east ends
+     - MX, pins north
+     - beside the pixel pins, facing the front end
+   * - ``u_rt``
+     - east arm, flush with the east core edge, top at y 780
+     - R0, pins south
+     - facing the labeler
+   * - ``u_pt``
+     - east arm, x 1550, top at y 780
+     - R0, pins south
+     - beside the labeler
+   * - ``u_strip_0`` to ``u_strip_4``
+     - north arm, column at x 80, from y 900
+     - facing pairs
+     - each pair shares one channel for its two lanes
+   * - ``u_strip_5`` to ``u_strip_8``
+     - north arm, column at x 1025, from y 900
+     - facing pairs
+     - as above
+
+The outer 2P macros sit flush with the core edges because a sliver of rows
+beside them would get no TopMetal1 strap. In each strip pair the lower strip
+is mirrored (MX) with pins up and the upper one is upright (R0) with pins
+down, around a 140 um channel. The backs of neighbouring pairs are 40 um
+apart, so pairs repeat every 417.56 um. The two strip columns leave a 160 um
+corridor between them and 80 um margins beside them.
+
+The pixel front end sits in the east arm between the line buffers and the run
+table, against the pixel pins, with the labeler east of it. The band from
+y 800 to 900 at the bend is kept for the run expansion, the accumulator
+control, the broadcast registers, the clock root and the unit clock gates.
+The fit unit, undistortion, output and configuration fill the north arm east
+of the strips, under the AHB and stream pins.
+
+9.3 Pins
+--------
+
+The signal pins are placed on three edges, as listed below.
+
+.. table:: Pin edges
+
+   ======================================  ========================  =========  ===============================
+   Pins                                    Edge                      Layer      Position
+   ======================================  ========================  =========  ===============================
+   ``pix_*``                               notch inner, x 1040       Metal3     from y 300.30, 10.08 um apart
+   ``clk``, ``rst_n``                      notch inner, x 1040       Metal3     y 740.04 and 760.20
+   ``m_axis_*``                            north, y 2000             Metal4     from x 1900.32, 4.32 um apart
+   ``hclk``, ``hresetn``, ``ahb_*``        north, y 2000             Metal4     from x 2200.32, 4.32 um apart
+   ``test_mode``, ``scan_*``, ``mbist_*``  east, x 2600              Metal3     from y 820.26, 4.20 um apart
+   ``VDD``, ``VSS``                        north                     TopMetal2  five taps per rail
+   ======================================  ========================  =========  ===============================
+
+9.4 Routing and power grid
+--------------------------
+
+Signals use Metal1 to Metal5, with the router on Metal2 to Metal5 and
+Metal1 kept for cell pins and rails. Metal5 is horizontal. The strips block
+Metal1 to Metal4, so traffic that crosses a strip runs east-west on Metal5
+between grid straps, and north-south traffic uses the corridor and the
+margins. The 160 um corridor has about 790 Metal2 and Metal4 tracks, of
+which 70% (553) may be used. One column's lane wires take at least 335, which
+leaves 218 for the read bus, clock, BIST and scan wires.
+
+The grid uses the layers listed below.
+
+.. table:: Power grid
+
+   ===========  =====================================================  ========  =========
+   Layer        Use                                                    Width     Pitch
+   ===========  =====================================================  ========  =========
+   Metal1       rails along the rows                                   0.44 um   row
+   Metal5       straps over every macro, joining its Metal4 supply     2 um      30 um
+                pins to TopMetal1
+   TopMetal1    vertical straps                                        6 um      75.6 um
+   TopMetal2    horizontal straps, 24 over the core                    6 um      80 um
+   TopMetal2    one wide pair along the north edge, with the taps      20 um     one pair
+   ===========  =====================================================  ========  =========
+
+The Metal5 straps block about 16% of the Metal5 tracks over a macro, so at
+least 75% stay free for crossing traffic. Each rail has five taps on the
+north TopMetal2 strap, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, fed from
+the chip's core ring.
+
+9.5 Clock tree
+--------------
+
+The clock root and the unit and macro-group gates sit in the band at the
+bend, which both arms can reach. The macro gates drive their own subtrees,
+so that each macro is clocked about 0.7 ns ahead of the registers that
+drive it. This meets the 0.84 to 1.09 ns hold of ``A_DIN`` and ``A_ADDR``
+at the slow corner without hold buffers on about 820 pins. The skew is
+budgeted at both corners, and it widens the budget of the 2P read data to
+its capture register.
+
+10 Timing budget
+================
+
+The critical paths and their budgets at the slow corner, with 0.25 ns setup
+uncertainty on ``clk``, 0.6 ns on ``hclk``, 50 ps hold uncertainty and 5%
+derating, are listed below.
+
+.. table:: Timing budget
+
+   ========================================  ==================================================================
+   Path                                      Budget
+   ========================================  ==================================================================
+   2P read data to its capture register      clock-to-output 6.60 to 6.78 ns at real clock slew, so the capture flop sits at the pins with no logic and under 0.75 ns of wire, or 1.5 ns with the early macro clock
+   256x64 read data to lane capture          5.15 to 5.29 ns, about 2.3 ns of wire
+   update operators to write-data register   one cycle, parallel-prefix adder
+   parent-table hop                          read, register, next address: 2 cycles
+   register to macro input, hold             0.84 to 1.09 ns at the slow corner, met by the early macro clock
+   pixel input                               2.9 ns outside, register at the pins
+   stream output, ``m_axis_tready``          4.2 ns outside, output registers and a skid register at the pins
+   AHB                                       9 ns outside on 20 ns, registered response
+   ``hresetn``                               timed as an ``hclk`` input
+   crossings and ``rst_n``                   at most one core period (8.333 ns), hold not checked
+   ========================================  ==================================================================
+
+11 Power integrity
+==================
+
+Full load is a 128-row window of 256 saturated blobs at the full pixel rate
+with every macro active. Static drop is linear in current, so 2% at
+1.25 times full-load power is 1.6% of 1.08 V at full load, 17.3 mV per rail.
+The far corner of the east arm holds the two busiest macros and lies about
+2 mm from the taps, so the TopMetal1 strap width is sized from that path, and
+the drop map is read after every grid change.
+
+12 Size
+=======
+
+The plan estimated 43,500 cells and about 6,500 flops at ``LANES`` = 2,
+against a planned 32,000. The units synthesized on their own come out well
+above both figures. They are listed below as unit-level synthesis estimates,
+without buffers, and they are not a count of the full block.
+
+.. table:: Unit-level synthesis estimates
+
+   ============================  ============  ============  ===================================
+   Unit                          Cells         Flops         Note
+   ============================  ============  ============  ===================================
+   ``pixel_front``               about 15,000  2,516         typical library
+   ``labeler``                   19,817        7,525         run FIFO 11,397, label pool 7,666
+   ``accumulator``               21,397        2,366         run expansion 14,572, 679 per lane
+   ``fit_unit``, ``LANES`` = 1   25,102        3,442
+   ``fit_unit``, ``LANES`` = 2   41,451
+   ``undistort``, ``LANES`` = 1  19,714        1,618
+   ``undistort``, ``LANES`` = 2  36,066        2,976
+   ``arith_lane``                11,865        606           one lane
+   ``config_regs``               4,627         about 2,000   generic cells
+   ``stream_out``                3,369         1,175
+   ``mbist_ctrl``                247
+   ============================  ============  ============  ===================================
+
+The cell counts per unit and per ``LANES`` value are recorded in ``runs/``
+with the first full synthesis, and the corrected size is given there. The
+value of ``LANES`` is then the one nearest 32,000 cells among those that
+meet the 160-cycle undistortion bound, and every value meets it (153 cycles).
+The record (``runs/first_synthesis.rst``) sets ``LANES`` = 1, with 166,188
+cells and 21,004 flops at the first synthesis, about five times the
+32,000-cell estimate. That count is the corrected size. Nothing is
+padded or cut to reach a size, and the outline of section 9.1 is derived
+again from the recorded count.

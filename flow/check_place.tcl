@@ -58,7 +58,11 @@ if {$setup_log ne ""} {
 if {$mode eq "func"} {
   set die   [$block getDieArea]
   set grid  [[ord::get_db_tech] getManufacturingGrid]
-  set outline {1040 0 2600 0 2600 2000 0 2000 0 800 1040 800}
+  set outline {}
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    lappend outline [expr {double([[$points get $i] getX]) / $dbu}] [expr {double([[$points get $i] getY]) / $dbu}]
+  }
 
   proc inside_outline {x y outline} {
     set inside 0

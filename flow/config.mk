@@ -13,7 +13,7 @@ export DESIGN_NICKNAME = centroider
 export PLATFORM        = ihp-sg13g2
 export FLOW_VARIANT   ?= base
 
-LANES   ?= 2
+LANES   ?= 1
 RTL_TOP ?= $(ROOT)/rtl/centroider.sv
 
 export VERILOG_FILES      = $(ROOT)/rtl/centroider_pkg.sv \
@@ -58,10 +58,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # Floorplan
 # ============================================================================
 
-# L outline: 2,600 x 2,000 um bounding box less the 1,040 x 800 um notch in
-# the southwest corner. The core sits 10 um inside every edge.
-export DIE_AREA  = 1040 0  2600 0  2600 2000  0 2000  0 800  1040 800
-export CORE_AREA = 1050 10  2590 10  2590 1990  10 1990  10 810  1050 810
+# L outline: 3,360 x 2,580 um bounding box less the 1,344 x 1,032 um notch
+# in the southwest corner. The core sits 10 um inside every edge.
+export DIE_AREA  = 1344 0  3360 0  3360 2580  0 2580  0 1032  1344 1032
+export CORE_AREA = 1354 10  3350 10  3350 2570  10 2570  10 1042  1354 1042
 
 export REMOVE_ABC_BUFFERS  = 1
 export MAKE_TRACKS         = $(ROOT)/flow/make_tracks.tcl

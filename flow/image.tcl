@@ -12,8 +12,8 @@ set view {
   gui::set_display_controls "Layers/TopMetal2" visible true
   gui::set_display_controls "Layers/Metal3" visible true
   gui::set_display_controls "Layers/Metal4" visible true
-  save_image -resolution 4.0 $::env(IMAGE)
+  save_image -resolution 5.0 $::env(IMAGE)
 }
 
-# About 650 pixels across the 2,600 um bounding box
+# About 670 pixels across the 3,360 um bounding box
 gui::show $view false

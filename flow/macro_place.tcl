@@ -49,43 +49,73 @@ proc put {wrapper x y orientation} {
 }
 
 # ============================================================================
+# Outline
+# ============================================================================
+
+# Width, height and notch from the die polygon; every position below is
+# taken from these, so the macros follow the outline.
+set die_x {}
+set die_y {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  lappend die_x [expr {double([[$points get $i] getX]) / $dbu}]
+  lappend die_y [expr {double([[$points get $i] getY]) / $dbu}]
+}
+set die_width   [tcl::mathfunc::max {*}$die_x]
+set die_height  [tcl::mathfunc::max {*}$die_y]
+set notch_east  [lindex [lsort -real -unique $die_x] 1]
+set notch_north [lindex [lsort -real -unique $die_y] 1]
+
+# ============================================================================
 # East arm
 # ============================================================================
 
 # Line buffers on the south edge, mirrored so their pins face north to the
-# front end. Run table and parent table hang from y 780 with pins south.
-# The outer 2P macros sit flush with the core edges, because a sliver of rows
-# beside them would get no TopMetal1 strap.
+# front end. Run table and parent table hang 20 um below the notch top with
+# pins south, the parent table 120 um west of the run table. The outer 2P
+# macros sit flush with the core edges, because a sliver of rows beside them
+# would get no TopMetal1 strap.
 set two_port_width  685.49
 set two_port_height 219.77
+set parent_width    236.8
 set parent_height   118.78
-set core_west 1050.24
+set core_margin [expr {double([$core xMin]) / $dbu}]
+set core_west   [expr {ceil(($notch_east + $core_margin) / 0.48) * 0.48}]
 set core_east [expr {double([$core xMax]) / $dbu}]
 set east_x    [expr {floor(($core_east - $two_port_width) / 0.48) * 0.48}]
+set table_top [expr {$notch_north - 20.0}]
 
 put u_lb0 $core_west $row_y0 MX
 put u_lb1 $east_x    $row_y0 MX
-put u_rt  $east_x    [expr {780.0 - $two_port_height}] R0
-put u_pt  1550.0     [expr {780.0 - $parent_height}]   R0
+put u_rt  $east_x [expr {$table_top - $two_port_height}] R0
+put u_pt  [expr {$east_x - 120.0 - $parent_width}] [expr {$table_top - $parent_height}] R0
 
 # ============================================================================
 # North arm strips
 # ============================================================================
 
-# Two columns (x 80 and 1025, a 160 um corridor between them) from y 900.
-# Strips face in pairs: the lower one mirrored with pins up, the upper one
-# upright with pins down, around a 140 um channel for the two lanes. Backs
-# of neighbouring pairs are 40 um apart.
+# Two columns, 80 um from the west edge and a 160 um corridor apart, above a
+# band of 5% of the height at the bend. Strips face in pairs: the lower one
+# mirrored with pins up, the upper one upright with pins down, around a
+# 140 um channel for the two lanes. Backs of neighbouring pairs are 40 um
+# apart.
+set strip_width  784.48
 set strip_height 118.78
 set channel      140.0
 set back_gap     40.0
+set margin       80.0
+set corridor     160.0
+set band         [expr {0.05 * $die_height}]
 
-set pair_pitch [expr {2 * $strip_height + $channel + $back_gap}]
-foreach {column x count} {0 80.0 5 1 1025.0 4} {
+set strip_floor [expr {$notch_north + $band}]
+set column_x0   $margin
+set column_x1   [expr {ceil(($margin + $strip_width + $corridor) / 0.48) * 0.48}]
+set pair_pitch  [expr {2 * $strip_height + $channel + $back_gap}]
+foreach {column x count} [list 0 $column_x0 5 1 $column_x1 4] {
   for {set k 0} {$k < $count} {incr k} {
     set index [expr {$column == 0 ? $k : 5 + $k}]
     set pair  [expr {$k / 2}]
-    set base  [expr {900.0 + $pair * $pair_pitch}]
+    set base  [expr {$strip_floor + $pair * $pair_pitch}]
     if {$k % 2 == 0} {
       put u_strip_$index $x $base MX
     } else {

@@ -35,30 +35,57 @@ proc place_row {names layer axis fixed start step size} {
 }
 
 # ============================================================================
-# Notch inner edge, x = 1040
+# Outline
+# ============================================================================
+
+set die_x {}
+set die_y {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  lappend die_x [expr {double([[$points get $i] getX]) / $dbu}]
+  lappend die_y [expr {double([[$points get $i] getY]) / $dbu}]
+}
+set die_width   [tcl::mathfunc::max {*}$die_x]
+set die_height  [tcl::mathfunc::max {*}$die_y]
+set notch_east  [lindex [lsort -real -unique $die_x] 1]
+set notch_north [lindex [lsort -real -unique $die_y] 1]
+
+# Pins start on a routing track: Metal3 every 0.42 um in y, Metal4 every
+# 0.48 um in x.
+proc on_track {value pitch} {
+  expr {round($value / $pitch) * $pitch}
+}
+
+# ============================================================================
+# Notch inner edge
 # ============================================================================
 
 # Pixel pins face the front end between the line buffers and the run table,
-# with clk and rst_n at the top end of the edge.
+# with clk and rst_n near the top end of the edge.
 set pixel_pins [concat [port_names pix_data*] [port_names pix_valid] \
                        [port_names pix_line_start] [port_names pix_frame_start]]
-place_row $pixel_pins Metal3 y 1040 300.30 10.08 {1.0 0.3}
-place_row {clk rst_n} Metal3 y 1040 740.04 20.16 {1.0 0.3}
+set pixel_start [on_track [expr {0.375 * $notch_north}] 0.42]
+set clock_start [on_track [expr {0.925 * $notch_north}] 0.42]
+place_row $pixel_pins Metal3 y $notch_east $pixel_start 10.08 {1.0 0.3}
+place_row {clk rst_n} Metal3 y $notch_east $clock_start 20.16 {1.0 0.3}
 
 # ============================================================================
-# North edge, y = 2000
+# North edge
 # ============================================================================
 
-# Fabric side: clock and reset first, then the bus, over the fit and output
-# units at the east end of the north arm.
+# Fabric side: the stream, then clock, reset and the bus, over the fit and
+# output units in the east half of the north arm.
 set fabric_pins [concat {hclk hresetn} [port_names ahb_*]]
 set stream_pins [port_names m_axis_*]
-place_row $stream_pins Metal4 x 2000 1900.32 4.32 {0.3 1.0}
-place_row $fabric_pins Metal4 x 2000 2200.32 4.32 {0.3 1.0}
+set stream_start [on_track [expr {0.73 * $die_width}] 0.48]
+set fabric_start [on_track [expr {0.846 * $die_width}] 0.48]
+place_row $stream_pins Metal4 x $die_height $stream_start 4.32 {0.3 1.0}
+place_row $fabric_pins Metal4 x $die_height $fabric_start 4.32 {0.3 1.0}
 
 # ============================================================================
-# East edge, x = 2600
+# East edge
 # ============================================================================
 
 set test_pins [concat {test_mode} [port_names scan_*] [port_names mbist_*]]
-place_row $test_pins Metal3 y 2600 820.26 4.20 {1.0 0.3}
+set test_start [on_track [expr {$notch_north + 20.0}] 0.42]
+place_row $test_pins Metal3 y $die_width $test_start 4.20 {1.0 0.3}

@@ -10,8 +10,11 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse synthesis
 # ============================================================================
 
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine:
+# The adder map is read by the techmap step of the fine label, so it goes
+# with the second call. Wide adds then map to Kogge-Stone prefix trees.
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -run :fine
+synth -top $::env(DESIGN_NAME) -run fine: -extra-map $adder_map
 
 chformal -remove
 delete t:\$print

@@ -172,13 +172,23 @@ module arith_lane (
     end
   end
 
+  // The product is below 2^64, so bit 64 of its carry-save pair gives the
+  // carry out of bit 63, and the pair is corrected here instead of adding it.
+  logic              wrap;
+  logic              subtract;
+
+  assign wrap     = product_sum[64] ^ product_carry[64];
+  assign subtract = !drop && (sign_product ^ sign_addend);
+
+  // Dropped products and the addend's inversion are applied here, because
+  // their selects would otherwise fan out across the whole stage 2 adder.
   logic              s1_valid;
   logic [1:0]        s1_op;
-  logic [64:0]       s1_sum;
-  logic [64:0]       s1_carry;
+  logic [63:0]       s1_sum;
+  logic [63:0]       s1_carry;
+  logic              s1_wrap;
   logic [109:0]      s1_addend;
   logic signed [12:0] s1_weight;
-  logic              s1_drop;
   logic              s1_sign;
   logic              s1_subtract;
 
@@ -188,22 +198,22 @@ module arith_lane (
       s1_op       <= OP_FMA;
       s1_sum      <= '0;
       s1_carry    <= '0;
+      s1_wrap     <= 1'b0;
       s1_addend   <= '0;
       s1_weight   <= '0;
-      s1_drop     <= 1'b0;
       s1_sign     <= 1'b0;
       s1_subtract <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
       if (s0_valid) begin
         s1_op       <= s0_op;
-        s1_sum      <= product_sum[64:0];
-        s1_carry    <= product_carry[64:0];
-        s1_addend   <= stage1_addend;
+        s1_sum      <= drop ? '0 : product_sum[63:0];
+        s1_carry    <= drop ? '0 : product_carry[63:0];
+        s1_wrap     <= !drop && wrap;
+        s1_addend   <= subtract ? ~stage1_addend : stage1_addend;
         s1_weight   <= stage1_weight;
-        s1_drop     <= drop;
         s1_sign     <= drop ? sign_addend : sign_product;
-        s1_subtract <= !drop && (sign_product ^ sign_addend);
+        s1_subtract <= subtract;
       end
     end
   end
@@ -212,9 +222,6 @@ module arith_lane (
   // Stage 2: exact sum and magnitude
   // ==========================================================================
 
-  // The product is below 2^64, so bit 64 of its carry-save pair gives the
-  // carry out of bit 63, and the pair is corrected here instead of adding it.
-  logic               wrap;
   logic [WINDOW:0]    term_sum;
   logic [WINDOW:0]    term_carry;
   logic [WINDOW:0]    term_addend;
@@ -226,10 +233,9 @@ module arith_lane (
   logic               negative;
   logic [WINDOW-1:0]  magnitude;
 
-  assign wrap        = s1_sum[64] ^ s1_carry[64];
-  assign term_sum    = s1_drop ? '0 : {{48{wrap}}, s1_sum[63:0]};
-  assign term_carry  = s1_drop ? '0 : {48'd0, s1_carry[63:0]};
-  assign term_addend = s1_subtract ? ~{2'b00, s1_addend} : {2'b00, s1_addend};
+  assign term_sum    = {{48{s1_wrap}}, s1_sum};
+  assign term_carry  = {48'd0, s1_carry};
+  assign term_addend = {{2{s1_subtract}}, s1_addend};
 
   assign partial_sum      = term_sum ^ term_carry ^ term_addend;
   assign partial_majority = (term_sum & term_carry) | (term_sum & term_addend) | (term_carry & term_addend);
@@ -251,10 +257,25 @@ module arith_lane (
   assign negative       = total[WINDOW];
   assign magnitude      = negative ? ~total_less_one[WINDOW-1:0] : total[WINDOW-1:0];
 
+  // The Q16.16 shift is decoded here, so stage 3 starts its shifter at once.
+  logic signed [13:0] fix_shift;
+  logic [6:0]         fix_right;
+
+  assign fix_shift = 14'(s1_weight) + 14'sd16;
+
+  always_comb begin
+    if (fix_shift < -14'sd127)
+      fix_right = 7'd127;
+    else
+      fix_right = 7'(-fix_shift);
+  end
+
   logic               s2_valid;
   logic [1:0]         s2_op;
   logic [WINDOW-1:0]  s2_magnitude;
-  logic signed [13:0] s2_fix_shift;
+  logic               s2_fix_left;
+  logic [4:0]         s2_fix_left_amount;
+  logic [6:0]         s2_fix_right;
   logic signed [13:0] s2_exponent_base;
   logic signed [13:0] s2_overflow_zeros;
   logic signed [13:0] s2_underflow_zeros;
@@ -269,7 +290,9 @@ module arith_lane (
       s2_valid     <= 1'b0;
       s2_op        <= OP_FMA;
       s2_magnitude <= '0;
-      s2_fix_shift       <= '0;
+      s2_fix_left        <= 1'b0;
+      s2_fix_left_amount <= '0;
+      s2_fix_right       <= '0;
       s2_exponent_base   <= '0;
       s2_overflow_zeros  <= '0;
       s2_underflow_zeros <= '0;
@@ -280,7 +303,9 @@ module arith_lane (
       if (s1_valid) begin
         s2_op        <= s1_op;
         s2_magnitude <= magnitude;
-        s2_fix_shift       <= 14'(s1_weight) + 14'sd16;
+        s2_fix_left        <= fix_shift >= 0;
+        s2_fix_left_amount <= fix_shift[4:0];
+        s2_fix_right       <= fix_right;
         s2_exponent_base   <= 14'(s1_weight) + 14'sd110;
         s2_overflow_zeros  <= 14'(s1_weight) + 14'sd110 - 14'sd511;
         s2_underflow_zeros <= 14'(s1_weight) + 14'sd110 + 14'sd512;
@@ -322,7 +347,6 @@ module arith_lane (
   end
 
   // Q16.16 conversion of the exact sum
-  logic [6:0]         fix_right;
   logic [30:0]        fix_scaled;
   logic               clip;
   logic [30:0]        fix_magnitude;
@@ -331,21 +355,28 @@ module arith_lane (
   assign clip = !magnitude_zero && zeros <= s2_clip_zeros;
 
   always_comb begin
-    if (s2_fix_shift < -14'sd127)
-      fix_right = 7'd127;
+    if (s2_fix_left)
+      fix_scaled = s2_magnitude[30:0] << s2_fix_left_amount;
     else
-      fix_right = 7'(-s2_fix_shift);
-  end
-
-  always_comb begin
-    if (s2_fix_shift >= 0)
-      fix_scaled = s2_magnitude[30:0] << s2_fix_shift[4:0];
-    else
-      fix_scaled = 31'(s2_magnitude >> fix_right);
+      fix_scaled = 31'(s2_magnitude >> s2_fix_right);
   end
 
   assign fix_magnitude = clip ? 31'h7FFF_FFFF : fix_scaled;
-  assign fix_value     = s2_sign ? -{1'b0, fix_magnitude} : {1'b0, fix_magnitude};
+
+  // Negation flips every bit above the lowest set bit. Each bit's OR of the
+  // bits below it is written out, so the negation maps to a tree and not to
+  // a ripple chain at the end of the forward path.
+  logic [31:0] fix_unsigned;
+  logic [31:0] fix_lower_set;
+
+  assign fix_unsigned = {1'b0, fix_magnitude};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      fix_lower_set[i] = |(fix_unsigned & ((32'd1 << i) - 32'd1));
+  end
+
+  assign fix_value = s2_sign ? (fix_unsigned ^ fix_lower_set) : fix_unsigned;
 
   assign result_next = (s2_op == OP_FIX) ? {clip, 10'd0, fix_value} : float_result;
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module centroider #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -71,6 +71,7 @@ module centroider #(
   logic undist_busy;
   logic out_busy;
   logic bist_running;
+  logic mem_hold;
 
   logic run_valid;
   logic cmd_valid;
@@ -258,7 +259,6 @@ module centroider #(
 
   bist_bus_t   bist;
   logic [12:0] bist_fail;
-  logic        mem_hold;
 
   mbist_ctrl u_mbist (
     .clk         (clk),

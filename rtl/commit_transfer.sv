@@ -151,16 +151,19 @@ module commit_transfer (
   // Banks
   // ==========================================================================
 
-  // A bank takes a new set only while no frame in flight uses it. The first
-  // set waits for its frame start before a second may replace it, so that a
-  // frame never starts without a loaded bank.
+  // A new set goes to a bank that no frame in flight uses. Before the first
+  // frame after a core reset it also avoids the bank holding the eligible
+  // set, because that set must stay usable by a frame that starts during
+  // the copy.
   logic [2:0] in_flight [2];
   logic       active_valid;
   logic       fresh;
+  logic       fresh_bank;
+  logic       copy_bank;
   logic       enable_seen;
 
-  assign target      = !active_bank;
-  assign target_free = (in_flight[target] == 3'd0) && !(fresh && !active_valid);
+  assign target      = (fresh && !active_valid) ? !fresh_bank : !active_bank;
+  assign target_free = (in_flight[target] == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,15 +183,23 @@ module commit_transfer (
       active_bank  <= 1'b0;
       active_valid <= 1'b0;
       fresh        <= 1'b0;
+      fresh_bank   <= 1'b0;
+      copy_bank    <= 1'b0;
     end else begin
       if (frame_start && fresh) begin
-        active_bank  <= target;
+        active_bank  <= fresh_bank;
         active_valid <= 1'b1;
-        fresh        <= 1'b0;
-      end else if (load_start) begin
+      end
+
+      if (load_start) begin
+        copy_bank <= target;
+      end
+
+      if (load_done) begin
+        fresh      <= 1'b1;
+        fresh_bank <= copy_bank;
+      end else if (frame_start || (load_start && (target == fresh_bank))) begin
         fresh <= 1'b0;
-      end else if (load_done) begin
-        fresh <= 1'b1;
       end
     end
   end
@@ -196,7 +207,7 @@ module commit_transfer (
   // Frames in flight per bank, from frame start to trailer
   logic start_bank;
 
-  assign start_bank = fresh ? target : active_bank;
+  assign start_bank = fresh ? fresh_bank : active_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +236,7 @@ module commit_transfer (
       frame_in_progress <= 1'b0;
     end else begin
       enable_seen       <= enable;
-      frame_enable      <= enable_seen && (active_valid || fresh) && !(load_start && !active_valid);
+      frame_enable      <= enable_seen && (active_valid || fresh);
       bank_loaded       <= active_valid || fresh;
       frame_in_progress <= (in_flight[0] != 3'd0) || (in_flight[1] != 3'd0);
     end

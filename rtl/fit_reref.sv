@@ -22,15 +22,15 @@ module fit_reref (
   import centroider_pkg::*;
 
   localparam int REGISTERS = 20;
-  localparam int STEPS     = 52;
 
   // ==========================================================================
   // Step table
   // ==========================================================================
 
   // Every step is dst = (f << f_shift) +- ((k * g) << g_shift) modulo 2^36.
-  // The table is list-scheduled so that no step reads a result of the two
-  // steps before it, because a result is written three cycles after its read.
+  // The table from model/fit_schedule.py never lets a step read a result of
+  // the two steps before it, because a result is written three cycles after
+  // its read.
   typedef struct packed {
     logic       valid;
     logic [4:0] dst;
@@ -50,66 +50,6 @@ module fit_reref (
   localparam logic [1:0] EXTEND_35 = 2'd1;
   localparam logic [1:0] EXTEND_34 = 2'd2;
 
-  function automatic step_t table_step(input logic [5:0] pc);
-    step_t step;
-    case (pc)
-      6'd0:   step = '{1'b1, 5'd13, 5'd1 , 1'b0, 2'd0, 5'd0 , 2'd0, 2'd0, 1'b1, 2'd0};
-      6'd1:   step = '{1'b1, 5'd14, 5'd2 , 1'b0, 2'd0, 5'd0 , 2'd1, 2'd0, 1'b1, 2'd0};
-      6'd2:   step = '{1'b1, 5'd15, 5'd3 , 1'b0, 2'd0, 5'd1 , 2'd0, 2'd0, 1'b1, 2'd0};
-      6'd3:   step = '{1'b1, 5'd3 , 5'd4 , 1'b0, 2'd0, 5'd2 , 2'd0, 2'd0, 1'b1, 2'd0};
-      6'd4:   step = '{1'b1, 5'd4 , 5'd5 , 1'b0, 2'd0, 5'd2 , 2'd1, 2'd0, 1'b1, 2'd0};
-      6'd5:   step = '{1'b1, 5'd5 , 5'd15, 1'b0, 2'd0, 5'd13, 2'd0, 2'd0, 1'b1, 2'd0};
-      6'd6:   step = '{1'b1, 5'd15, 5'd3 , 1'b0, 2'd0, 5'd13, 2'd1, 2'd0, 1'b1, 2'd0};
-      6'd7:   step = '{1'b1, 5'd3 , 5'd4 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd0, 1'b1, 2'd0};
-      6'd8:   step = '{1'b1, 5'd4 , 5'd7 , 1'b0, 2'd0, 5'd6 , 2'd0, 2'd0, 1'b1, 2'd0};
-      6'd9:   step = '{1'b1, 5'd16, 5'd8 , 1'b0, 2'd0, 5'd6 , 2'd1, 2'd0, 1'b1, 2'd0};
-      6'd10:  step = '{1'b1, 5'd17, 5'd5 , 1'b0, 2'd0, 5'd3 , 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd11:  step = '{1'b1, 5'd18, 5'd7 , 1'b0, 2'd0, 5'd4 , 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd12:  step = '{1'b1, 5'd7 , 5'd8 , 1'b0, 2'd0, 5'd16, 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd13:  step = '{1'b1, 5'd8 , 5'd5 , 1'b0, 2'd1, 5'd17, 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd14:  step = '{1'b1, 5'd19, 5'd12, 1'b0, 2'd0, 5'd18, 2'd0, 2'd0, 1'b1, 2'd1};
-      6'd15:  step = '{1'b1, 5'd12, 5'd1 , 1'b0, 2'd0, 5'd13, 2'd2, 2'd1, 1'b0, 2'd0};
-      6'd16:  step = '{1'b1, 5'd18, 5'd15, 1'b0, 2'd1, 5'd1 , 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd17:  step = '{1'b1, 5'd19, 5'd19, 1'b0, 2'd0, 5'd7 , 2'd1, 2'd0, 1'b1, 2'd1};
-      6'd18:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd19:  step = '{1'b1, 5'd1 , 5'd3 , 1'b0, 2'd1, 5'd17, 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd20:  step = '{1'b1, 5'd7 , 5'd2 , 1'b0, 2'd0, 5'd14, 2'd2, 2'd1, 1'b0, 2'd0};
-      6'd21:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd1, 1'b0, 2'd0};
-      6'd22:  step = '{1'b1, 5'd12, 5'd15, 1'b0, 2'd1, 5'd2 , 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd23:  step = '{1'b1, 5'd1 , 5'd1 , 1'b0, 2'd0, 5'd7 , 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd24:  step = '{1'b1, 5'd2 , 5'd9 , 1'b0, 2'd0, 5'd8 , 2'd0, 2'd0, 1'b1, 2'd2};
-      6'd25:  step = '{1'b1, 5'd7 , 5'd0 , 1'b1, 2'd0, 5'd13, 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd26:  step = '{1'b1, 5'd1 , 5'd1 , 1'b0, 2'd0, 5'd13, 2'd0, 2'd1, 1'b0, 2'd0};
-      6'd27:  step = '{1'b1, 5'd2 , 5'd2 , 1'b0, 2'd0, 5'd18, 2'd1, 2'd0, 1'b1, 2'd2};
-      6'd28:  step = '{1'b1, 5'd7 , 5'd7 , 1'b0, 2'd0, 5'd14, 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd29:  step = '{1'b1, 5'd8 , 5'd10, 1'b0, 2'd0, 5'd1 , 2'd1, 2'd0, 1'b1, 2'd2};
-      6'd30:  step = '{1'b1, 5'd1 , 5'd0 , 1'b1, 2'd0, 5'd0 , 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd31:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd0 , 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd32:  step = '{1'b1, 5'd8 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd0, 2'd0, 1'b1, 2'd2};
-      6'd33:  step = '{1'b1, 5'd10, 5'd17, 1'b0, 2'd1, 5'd7 , 2'd2, 2'd2, 1'b0, 2'd0};
-      6'd34:  step = '{1'b1, 5'd7 , 5'd0 , 1'b1, 2'd0, 5'd5 , 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd35:  step = '{1'b1, 5'd12, 5'd0 , 1'b1, 2'd0, 5'd15, 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd36:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd1 , 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd37:  step = '{1'b1, 5'd7 , 5'd7 , 1'b0, 2'd0, 5'd15, 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd38:  step = '{1'b1, 5'd12, 5'd12, 1'b0, 2'd0, 5'd3 , 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd39:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd9 , 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd40:  step = '{1'b1, 5'd1 , 5'd2 , 1'b0, 2'd0, 5'd7 , 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd41:  step = '{1'b1, 5'd7 , 5'd8 , 1'b0, 2'd0, 5'd12, 2'd2, 2'd0, 1'b0, 2'd0};
-      6'd42:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd10, 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd43:  step = '{1'b1, 5'd12, 5'd0 , 1'b1, 2'd0, 5'd10, 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd44:  step = '{1'b1, 5'd10, 5'd11, 1'b0, 2'd0, 5'd1 , 2'd0, 2'd2, 1'b1, 2'd0};
-      6'd45:  step = '{1'b1, 5'd9 , 5'd0 , 1'b1, 2'd0, 5'd9 , 2'd0, 2'd0, 1'b0, 2'd0};
-      6'd46:  step = IDLE_STEP;
-      6'd47:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd7 , 2'd1, 2'd2, 1'b1, 2'd0};
-      6'd48:  step = '{1'b1, 5'd1 , 5'd9 , 1'b0, 2'd0, 5'd12, 2'd1, 2'd0, 1'b0, 2'd0};
-      6'd49:  step = IDLE_STEP;
-      6'd50:  step = IDLE_STEP;
-      6'd51:  step = '{1'b1, 5'd10, 5'd10, 1'b0, 2'd0, 5'd1 , 2'd2, 2'd0, 1'b1, 2'd0};
-      default: step = IDLE_STEP;
-    endcase
-    return step;
-  endfunction
-
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -117,6 +57,14 @@ module fit_reref (
   logic [5:0] pc;
   logic       running;
   logic [2:0] drain;
+  step_t      program_entry;
+  logic       program_last;
+
+  fit_reref_program u_program (
+    .step  (pc),
+    .last  (program_last),
+    .entry (program_entry)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +76,7 @@ module fit_reref (
       running <= 1'b1;
       drain   <= 3'd4;
     end else if (running) begin
-      if (pc != STEPS[5:0] - 1'b1) begin
+      if (!program_last) begin
         pc <= pc + 1'b1;
       end else begin
         running <= 1'b0;
@@ -212,7 +160,7 @@ module fit_reref (
     if (!rst_n) begin
       fetched <= IDLE_STEP;
     end else if (running) begin
-      fetched <= table_step(pc);
+      fetched <= program_entry;
     end else begin
       fetched <= IDLE_STEP;
     end

@@ -26,19 +26,15 @@ module fit_sequencer (
 
   import centroider_pkg::*;
 
-  localparam int REGISTERS      = 17;
-  localparam int INTENSITY_LAST = 19;
-  localparam int GAUSS_FIRST    = 20;
-  localparam int LAST_SUM       = 33;
-  localparam int GAUSS_LAST     = 146;
+  localparam int REGISTERS = 17;
 
   // ==========================================================================
   // Step table
   // ==========================================================================
 
-  // Operand codes below REGISTERS name a register. A distance of three steps
-  // to the producer uses the lane's forward path and four uses its result
-  // register, so the table is only valid for a lane latency of four.
+  // Operand codes below REGISTERS name a register. The table from
+  // model/fit_schedule.py reads a producer at the lane's forward distance
+  // through the forward path, and at the lane's latency from its result.
   localparam logic [4:0] S_ZERO    = 5'd28;
   localparam logic [4:0] S_ONE     = 5'd29;
   localparam logic [4:0] S_RESULT  = 5'd30;
@@ -82,176 +78,31 @@ module fit_sequencer (
 
   localparam step_t IDLE_STEP = '0;
 
-  function automatic step_t table_step(input logic [7:0] pc);
-    step_t step;
-    case (pc)
-      8'd0:   step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd28, 1'b0, 5'd28, 1'b0, 1'b0, 4'd5 , 5'd0 , 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd1:   step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd28, 1'b0, 5'd28, 1'b0, 1'b0, 4'd6 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd2:   step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd28, 1'b0, 5'd28, 1'b0, 1'b0, 4'd7 , 5'd0 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd3:   step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd3 , 2'd0, 2'd0};
-      8'd4:   step = IDLE_STEP;
-      8'd5:   step = IDLE_STEP;
-      8'd6:   step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd4 , 2'd0, 2'd0};
-      8'd7:   step = IDLE_STEP;
-      8'd8:   step = IDLE_STEP;
-      8'd9:   step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd3 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd3 , 1'b0, 1'b1, 5'd5 , 2'd0, 2'd0};
-      8'd10:  step = IDLE_STEP;
-      8'd11:  step = IDLE_STEP;
-      8'd12:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd3 , 2'd0, 2'd0};
-      8'd13:  step = IDLE_STEP;
-      8'd14:  step = IDLE_STEP;
-      8'd15:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd5 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd5 , 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd16:  step = IDLE_STEP;
-      8'd17:  step = IDLE_STEP;
-      8'd18:  step = '{1'b1, 2'd1, 1'b0, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd10, 5'd0 , 1'b0, 1'b0, 5'd0 , 2'd1, 2'd0};
-      8'd19:  step = '{1'b1, 2'd1, 1'b0, 1'b0, 5'd2 , 1'b0, 5'd30, 1'b0, 1'b0, 4'd10, 5'd0 , 1'b0, 1'b0, 5'd0 , 2'd2, 2'd0};
-      8'd20:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd0 , 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd21:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd13, 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd22:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd14, 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd23:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd5 , 1'b0, 1'b1, 5'd3 , 2'd0, 2'd0};
-      8'd24:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd15, 1'b0, 1'b1, 5'd4 , 2'd0, 2'd0};
-      8'd25:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd3 , 1'b0, 1'b1, 5'd5 , 2'd0, 2'd0};
-      8'd26:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd17, 1'b0, 1'b1, 5'd6 , 2'd0, 2'd0};
-      8'd27:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd6 , 1'b0, 1'b1, 5'd7 , 2'd0, 2'd0};
-      8'd28:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd4 , 1'b0, 1'b1, 5'd8 , 2'd0, 2'd0};
-      8'd29:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd16, 1'b0, 1'b1, 5'd9 , 2'd0, 2'd0};
-      8'd30:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd19, 1'b0, 1'b1, 5'd10, 2'd0, 2'd0};
-      8'd31:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd2 , 1'b0, 1'b1, 5'd11, 2'd0, 2'd0};
-      8'd32:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd8 , 1'b0, 1'b1, 5'd12, 2'd0, 2'd0};
-      8'd33:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd31, 1'b0, 5'd29, 1'b0, 1'b0, 4'd4 , 5'd10, 1'b0, 1'b1, 5'd13, 2'd0, 2'd0};
-      8'd34:  step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd0 , 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd14, 2'd0, 2'd0};
-      8'd35:  step = IDLE_STEP;
-      8'd36:  step = IDLE_STEP;
-      8'd37:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd15, 2'd0, 2'd0};
-      8'd38:  step = IDLE_STEP;
-      8'd39:  step = IDLE_STEP;
-      8'd40:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd14, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd14, 1'b0, 1'b1, 5'd16, 2'd0, 2'd0};
-      8'd41:  step = IDLE_STEP;
-      8'd42:  step = IDLE_STEP;
-      8'd43:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd14, 2'd0, 2'd0};
-      8'd44:  step = IDLE_STEP;
-      8'd45:  step = IDLE_STEP;
-      8'd46:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd16, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd16, 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd47:  step = IDLE_STEP;
-      8'd48:  step = IDLE_STEP;
-      8'd49:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd14, 2'd0, 2'd0};
-      8'd50:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd2 , 1'b0, 5'd30, 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd15, 2'd0, 2'd0};
-      8'd51:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd16, 2'd0, 2'd0};
-      8'd52:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd7 , 1'b0, 1'b0, 4'd0 , 5'd8 , 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd53:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd7 , 1'b0, 1'b0, 4'd0 , 5'd9 , 1'b0, 1'b1, 5'd8 , 2'd0, 2'd0};
-      8'd54:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd7 , 1'b0, 1'b0, 4'd0 , 5'd10, 1'b0, 1'b1, 5'd9 , 2'd0, 2'd0};
-      8'd55:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd14, 1'b0, 5'd2 , 1'b0, 1'b0, 4'd0 , 5'd4 , 1'b0, 1'b1, 5'd7 , 2'd0, 2'd0};
-      8'd56:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd14, 1'b0, 5'd6 , 1'b0, 1'b0, 4'd0 , 5'd11, 1'b0, 1'b1, 5'd4 , 2'd0, 2'd0};
-      8'd57:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd15, 1'b0, 5'd2 , 1'b0, 1'b0, 4'd0 , 5'd5 , 1'b0, 1'b1, 5'd10, 2'd0, 2'd0};
-      8'd58:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd15, 1'b0, 5'd6 , 1'b0, 1'b0, 4'd0 , 5'd12, 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd59:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd16, 1'b0, 5'd6 , 1'b0, 1'b0, 4'd0 , 5'd13, 1'b0, 1'b1, 5'd5 , 2'd0, 2'd0};
-      8'd60:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd14, 1'b0, 5'd1 , 1'b0, 1'b0, 4'd0 , 5'd3 , 1'b0, 1'b1, 5'd6 , 2'd0, 2'd1};
-      8'd61:  step = IDLE_STEP;
-      8'd62:  step = IDLE_STEP;
-      8'd63:  step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd64:  step = IDLE_STEP;
-      8'd65:  step = IDLE_STEP;
-      8'd66:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd3 , 2'd0, 2'd0};
-      8'd67:  step = IDLE_STEP;
-      8'd68:  step = IDLE_STEP;
-      8'd69:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd1 , 1'b0, 1'b1, 5'd11, 2'd0, 2'd0};
-      8'd70:  step = IDLE_STEP;
-      8'd71:  step = IDLE_STEP;
-      8'd72:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd73:  step = IDLE_STEP;
-      8'd74:  step = IDLE_STEP;
-      8'd75:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd11, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd11, 1'b0, 1'b1, 5'd3 , 2'd0, 2'd0};
-      8'd76:  step = IDLE_STEP;
-      8'd77:  step = IDLE_STEP;
-      8'd78:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd7 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd79:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd4 , 1'b0, 5'd30, 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd6 , 2'd0, 2'd0};
-      8'd80:  step = IDLE_STEP;
-      8'd81:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd4 , 1'b0, 1'b0, 4'd0 , 5'd2 , 1'b0, 1'b1, 5'd11, 2'd0, 2'd0};
-      8'd82:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd4 , 1'b0, 1'b0, 4'd0 , 5'd5 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd83:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b0, 1'b0, 4'd0 , 5'd8 , 1'b0, 1'b1, 5'd5 , 2'd0, 2'd0};
-      8'd84:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b0, 1'b0, 4'd0 , 5'd9 , 1'b0, 1'b1, 5'd8 , 2'd0, 2'd0};
-      8'd85:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd1 , 1'b0, 5'd7 , 1'b0, 1'b0, 4'd0 , 5'd10, 1'b0, 1'b1, 5'd6 , 2'd0, 2'd1};
-      8'd86:  step = IDLE_STEP;
-      8'd87:  step = IDLE_STEP;
-      8'd88:  step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd89:  step = IDLE_STEP;
-      8'd90:  step = IDLE_STEP;
-      8'd91:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd9 , 2'd0, 2'd0};
-      8'd92:  step = IDLE_STEP;
-      8'd93:  step = IDLE_STEP;
-      8'd94:  step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd1 , 1'b0, 1'b1, 5'd10, 2'd0, 2'd0};
-      8'd95:  step = IDLE_STEP;
-      8'd96:  step = IDLE_STEP;
-      8'd97:  step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd6 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd98:  step = IDLE_STEP;
-      8'd99:  step = IDLE_STEP;
-      8'd100: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd10, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd10, 1'b0, 1'b1, 5'd6 , 2'd0, 2'd0};
-      8'd101: step = IDLE_STEP;
-      8'd102: step = IDLE_STEP;
-      8'd103: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd11, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd104: step = IDLE_STEP;
-      8'd105: step = IDLE_STEP;
-      8'd106: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd0 , 1'b1, 5'd5 , 1'b0, 1'b0, 4'd0 , 5'd8 , 1'b0, 1'b1, 5'd9 , 2'd0, 2'd0};
-      8'd107: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd30, 1'b0, 5'd11, 1'b0, 1'b0, 4'd0 , 5'd2 , 1'b0, 1'b1, 5'd8 , 2'd0, 2'd1};
-      8'd108: step = IDLE_STEP;
-      8'd109: step = IDLE_STEP;
-      8'd110: step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd111: step = IDLE_STEP;
-      8'd112: step = IDLE_STEP;
-      8'd113: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd8 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd114: step = IDLE_STEP;
-      8'd115: step = IDLE_STEP;
-      8'd116: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd1 , 1'b0, 1'b1, 5'd10, 2'd0, 2'd0};
-      8'd117: step = IDLE_STEP;
-      8'd118: step = IDLE_STEP;
-      8'd119: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd8 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd120: step = IDLE_STEP;
-      8'd121: step = IDLE_STEP;
-      8'd122: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd10, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd10, 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd123: step = IDLE_STEP;
-      8'd124: step = IDLE_STEP;
-      8'd125: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd9 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd2};
-      8'd126: step = IDLE_STEP;
-      8'd127: step = IDLE_STEP;
-      8'd128: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd11, 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd5 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd129: step = '{1'b1, 2'd2, 1'b0, 1'b0, 5'd28, 1'b0, 5'd30, 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd5 , 2'd0, 2'd0};
-      8'd130: step = IDLE_STEP;
-      8'd131: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd0 , 1'b1, 5'd6 , 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd8 , 2'd0, 2'd0};
-      8'd132: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd133: step = IDLE_STEP;
-      8'd134: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd7 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd0 , 1'b0, 1'b1, 5'd6 , 2'd0, 2'd0};
-      8'd135: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd5 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd5 , 1'b0, 1'b1, 5'd0 , 2'd0, 2'd0};
-      8'd136: step = IDLE_STEP;
-      8'd137: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd4 , 1'b0, 5'd1 , 1'b0, 1'b0, 4'd0 , 5'd0 , 1'b1, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd138: step = '{1'b1, 2'd0, 1'b1, 1'b0, 5'd1 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd2 , 5'd0 , 1'b0, 1'b1, 5'd4 , 2'd0, 2'd0};
-      8'd139: step = IDLE_STEP;
-      8'd140: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd0 , 1'b1, 5'd3 , 1'b0, 1'b0, 4'd1 , 5'd0 , 1'b0, 1'b1, 5'd1 , 2'd0, 2'd0};
-      8'd141: step = '{1'b1, 2'd0, 1'b0, 1'b0, 5'd0 , 1'b0, 5'd0 , 1'b1, 1'b0, 4'd0 , 5'd0 , 1'b0, 1'b1, 5'd2 , 2'd0, 2'd0};
-      8'd142: step = IDLE_STEP;
-      8'd143: step = IDLE_STEP;
-      8'd144: step = IDLE_STEP;
-      8'd145: step = '{1'b1, 2'd1, 1'b1, 1'b0, 5'd1 , 1'b0, 5'd30, 1'b0, 1'b1, 4'd8 , 5'd0 , 1'b0, 1'b0, 5'd0 , 2'd1, 2'd0};
-      8'd146: step = '{1'b1, 2'd1, 1'b1, 1'b0, 5'd8 , 1'b0, 5'd2 , 1'b0, 1'b1, 4'd9 , 5'd0 , 1'b0, 1'b0, 5'd0 , 2'd2, 2'd0};
-      default: step = IDLE_STEP;
-    endcase
-    return step;
-  endfunction
-
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
   logic [7:0] pc;
-  logic [7:0] last_pc;
   logic       running;
   logic       in_gauss;
   logic [2:0] drain;
   step_t      step;
+  step_t      program_entry;
+  logic [7:0] gauss_first;
+  logic       program_last;
+  logic       sums_done;
+
+  fit_solve_program u_program (
+    .step        (pc),
+    .gauss_first (gauss_first),
+    .last        (program_last),
+    .sums_done   (sums_done),
+    .entry       (program_entry)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc       <= '0;
-      last_pc  <= '0;
       running  <= 1'b0;
       in_gauss <= 1'b0;
       drain    <= '0;
@@ -259,12 +110,11 @@ module fit_sequencer (
     end else begin
       done <= 1'b0;
       if (start) begin
-        pc       <= gauss ? 8'(GAUSS_FIRST) : 8'd0;
-        last_pc  <= gauss ? 8'(GAUSS_LAST) : 8'(INTENSITY_LAST);
+        pc       <= gauss ? gauss_first : 8'd0;
         in_gauss <= gauss;
         running  <= 1'b1;
       end else if (running) begin
-        if (pc != last_pc) begin
+        if (!program_last) begin
           pc <= pc + 1'b1;
         end else begin
           running <= 1'b0;
@@ -275,7 +125,6 @@ module fit_sequencer (
         if (drain == 3'd1) begin
           if (in_gauss && failed) begin
             pc       <= 8'd0;
-            last_pc  <= 8'(INTENSITY_LAST);
             in_gauss <= 1'b0;
             running  <= 1'b1;
           end else begin
@@ -291,7 +140,7 @@ module fit_sequencer (
     if (!rst_n) begin
       step <= IDLE_STEP;
     end else if (running) begin
-      step <= table_step(pc);
+      step <= program_entry;
     end else begin
       step <= IDLE_STEP;
     end
@@ -327,7 +176,7 @@ module fit_sequencer (
   logic [42:0] b_value;
 
   // The last local sum is read in this cycle, so the re-reference can take the next word
-  assign sums_read = running && in_gauss && (pc == 8'(LAST_SUM + 1));
+  assign sums_read = running && in_gauss && sums_done;
 
   assign sum_index = step.c;
   assign in_a      = operand(step.a, regs, out_result, sum_value[35]);

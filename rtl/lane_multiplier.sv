@@ -68,39 +68,41 @@ module lane_multiplier (
     return count;
   endfunction
 
-  logic [65:0] tree [0:LEVELS][0:17];
+  // Every level has its own row array, because Verilator evaluates one array
+  // built level by level as circular logic.
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+    localparam int COUNT = rows_at(l);
 
-  for (genvar r = 0; r < 18; r++) begin : g_input
-    assign tree[0][r] = rows[r];
+    logic [65:0] row [0:COUNT-1];
+
+    if (l == 0) begin : g_input
+      for (genvar r = 0; r < COUNT; r++) begin : g_row
+        assign row[r] = rows[r];
+      end
+    end else begin : g_reduce
+      localparam int GROUPS = rows_at(l - 1) / 3;
+      localparam int REST   = rows_at(l - 1) % 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_counter
+        logic [65:0] x;
+        logic [65:0] y;
+        logic [65:0] z;
+        logic [65:0] majority;
+        assign x = g_level[l - 1].row[3 * g];
+        assign y = g_level[l - 1].row[3 * g + 1];
+        assign z = g_level[l - 1].row[3 * g + 2];
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign row[2 * g]     = x ^ y ^ z;
+        assign row[2 * g + 1] = {majority[64:0], 1'b0};
+      end
+
+      for (genvar p = 0; p < REST; p++) begin : g_pass
+        assign row[2 * GROUPS + p] = g_level[l - 1].row[3 * GROUPS + p];
+      end
+    end
   end
 
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int GROUPS = rows_at(l) / 3;
-    localparam int REST   = rows_at(l) % 3;
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_counter
-      logic [65:0] x;
-      logic [65:0] y;
-      logic [65:0] z;
-      logic [65:0] majority;
-      assign x = tree[l][3 * g];
-      assign y = tree[l][3 * g + 1];
-      assign z = tree[l][3 * g + 2];
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign tree[l + 1][2 * g]     = x ^ y ^ z;
-      assign tree[l + 1][2 * g + 1] = {majority[64:0], 1'b0};
-    end
-
-    for (genvar p = 0; p < REST; p++) begin : g_pass
-      assign tree[l + 1][2 * GROUPS + p] = tree[l][3 * GROUPS + p];
-    end
-
-    for (genvar u = rows_at(l + 1); u < 18; u++) begin : g_unused
-      assign tree[l + 1][u] = '0;
-    end
-  end
-
-  assign sum   = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  assign sum   = g_level[LEVELS].row[0];
+  assign carry = g_level[LEVELS].row[1];
 
 endmodule

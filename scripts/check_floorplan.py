@@ -15,32 +15,55 @@ import sys
 
 UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.04
-NOTCH = (0.0, 0.0, 1040.0, 800.0)
 MIN_METAL5_FREE = 0.75
 METAL5_PITCH = 0.42
 TOP_SIGNAL_LAYER = "Metal5"
 CHAINS = 8
 TAP_FRACTIONS = (0.1, 0.3, 0.5, 0.7, 0.9)
-
-# Pin groups by edge: the notch's east-facing inner edge, the north edge and
-# the east edge of the bounding box.
-PIN_EDGES = [
-    (r"^(pix_|clk$|rst_n$)", "notch", "x", 1040.0, (0.0, 800.0)),
-    (r"^(ahb_|m_axis_|hclk$|hresetn$)", "north", "y", 2000.0, (0.0, 2600.0)),
-    (r"^(scan_|mbist_|test_mode$)", "east", "x", 2600.0, (0.0, 2000.0)),
-]
-
-# Wrapper name, DEF orientation, and where the macro must sit (x0, y0, x1, y1
-# window that holds its whole box).
-MACRO_RULES = {
-    "u_lb0": ("FS", (1040.0, 0.0, 1800.0, 250.0)),
-    "u_lb1": ("FS", (1800.0, 0.0, 2600.0, 250.0)),
-    "u_rt": ("N", (1800.0, 500.0, 2600.0, 784.0)),
-    "u_pt": ("N", (1450.0, 600.0, 1850.0, 784.0)),
-}
 STRIP_COLUMNS = {0: (0, 1, 2, 3, 4), 1: (5, 6, 7, 8)}
-STRIP_FLOOR = 896.0
+STRIP_BAND = 0.05
 CORRIDOR = 160.0
+
+
+class Outline:
+    """Bounding box and southwest notch of the L in DIE_AREA."""
+
+    def __init__(self, config):
+        numbers = [float(v) for v in config.get("DIE_AREA", "").split()]
+        xs = sorted(set(numbers[0::2]))
+        ys = sorted(set(numbers[1::2]))
+        self.width = xs[-1]
+        self.height = ys[-1]
+        self.notch_east = xs[1]
+        self.notch_north = ys[1]
+        self.notch = (0.0, 0.0, self.notch_east, self.notch_north)
+
+    def pin_edges(self):
+        # Pin groups by edge: the notch's east-facing inner edge, the north
+        # edge and the east edge of the bounding box.
+        return [
+            (r"^(pix_|clk$|rst_n$)", "notch", "x", self.notch_east, (0.0, self.notch_north)),
+            (r"^(ahb_|m_axis_|hclk$|hresetn$)", "north", "y", self.height, (0.0, self.width)),
+            (r"^(scan_|mbist_|test_mode$)", "east", "x", self.width, (0.0, self.height)),
+        ]
+
+    def macro_rules(self):
+        # Wrapper name, DEF orientation, and the window (x0, y0, x1, y1) that
+        # holds the macro's whole box.
+        middle = (self.notch_east + self.width) / 2
+        quarter = self.notch_east + (self.width - self.notch_east) / 4
+        top = self.notch_north - 16.0
+        return {
+            "u_lb0": ("FS", (self.notch_east, 0.0, middle, 250.0)),
+            "u_lb1": ("FS", (middle, 0.0, self.width, 250.0)),
+            "u_rt": ("N", (middle, self.notch_north - 300.0, self.width, top)),
+            "u_pt": ("N", (quarter, self.notch_north - 200.0, self.width - 685.0, top)),
+        }
+
+    def strip_floor(self):
+        # One row of snapping below the band at the bend
+        return self.notch_north + STRIP_BAND * self.height - 3.78
+
 
 DEF_TO_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                  "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -235,33 +258,35 @@ def check_utilization(design, config, sizes, report):
 
 
 def check_notch(design, config, sizes, report):
+    notch = Outline(config).notch
     problems = []
     for name, component in design.components.items():
-        if component[0] in sizes and overlaps(component_box(component, sizes), NOTCH):
+        if component[0] in sizes and overlaps(component_box(component, sizes), notch):
             problems.append("cell " + name)
     for x, y, count_x, count_y, step in design.rows:
         row = (x, y, x + count_x * step, y + 3.78 * count_y)
-        if overlaps(row, NOTCH):
+        if overlaps(row, notch):
             problems.append("row at (%.2f, %.2f)" % (x, y))
     for name, pins in design.pins.items():
         for pin in pins:
-            if NOTCH[0] < pin["x"] < NOTCH[2] and NOTCH[1] < pin["y"] < NOTCH[3]:
+            if notch[0] < pin["x"] < notch[2] and notch[1] < pin["y"] < notch[3]:
                 problems.append("pin " + name)
     for net, layer, width, x0, y0, x1, y1 in design.special:
         box = (min(x0, x1) - width / 2, min(y0, y1) - width / 2, max(x0, x1) + width / 2, max(y0, y1) + width / 2)
-        if overlaps(box, NOTCH):
+        if overlaps(box, notch):
             problems.append("%s wire on %s at (%.2f, %.2f)" % (net, layer, x0, y0))
     report("notch", not problems, "nothing in the notch" if not problems else ", ".join(problems[:5]))
 
 
 def check_pins(design, config, sizes, report):
+    edges = Outline(config).pin_edges()
     problems = []
     placed = 0
     for name, pins in design.pins.items():
         signal = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
         if not signal or name in ("VDD", "VSS"):
             continue
-        rule = next((r for r in PIN_EDGES if re.match(r[0], name)), None)
+        rule = next((r for r in edges if re.match(r[0], name)), None)
         if rule is None:
             problems.append("%s has no edge" % name)
             continue
@@ -290,6 +315,9 @@ def check_supply_pins(design, config, sizes, report):
 
 
 def check_macros(design, config, sizes, report):
+    outline = Outline(config)
+    rules = outline.macro_rules()
+    strip_floor = outline.strip_floor()
     problems = []
     strips = {}
     found = 0
@@ -304,10 +332,10 @@ def check_macros(design, config, sizes, report):
         if match:
             strips[int(match.group(1))] = (box, orient)
             continue
-        if wrapper not in MACRO_RULES:
+        if wrapper not in rules:
             problems.append("%s has no rule" % name)
             continue
-        wanted, window = MACRO_RULES[wrapper]
+        wanted, window = rules[wrapper]
         if orient != wanted:
             problems.append("%s is %s, not %s" % (wrapper, DEF_TO_ORIENT.get(orient, orient), DEF_TO_ORIENT[wanted]))
         if not (window[0] <= box[0] and window[1] <= box[1] and box[2] <= window[2] and box[3] <= window[3]):
@@ -324,8 +352,8 @@ def check_macros(design, config, sizes, report):
             if k not in strips:
                 continue
             box, orient = strips[k]
-            if box[1] < STRIP_FLOOR:
-                problems.append("strip %d below y %.0f" % (k, STRIP_FLOOR))
+            if box[1] < strip_floor:
+                problems.append("strip %d below y %.0f" % (k, strip_floor))
             if abs(box[0] - columns[column][0]) > 0.5:
                 problems.append("strip %d is out of its column" % k)
         ordered = sorted((strips[k] for k in members if k in strips), key=lambda s: s[0][1])

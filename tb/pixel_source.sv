@@ -92,6 +92,9 @@ module pixel_source (
 
   // Sends the rows of one frame without its blanking, or only its first
   // row_limit rows to cut it short
+  // Lines with pix_valid gaps still keep the minimum blanking between lines
+  localparam int MIN_LINE_BLANK = 2;
+
   task automatic send_rows(input int frame, input int row_limit);
     logic [26:0] want;
     logic [26:0] key;
@@ -135,8 +138,10 @@ module pixel_source (
       end
 
       lines_sent++;
-      if (line(frame) > used)
+      if (line(frame) - used > MIN_LINE_BLANK)
         idle(line(frame) - used);
+      else
+        idle(MIN_LINE_BLANK);
     end
 
     if (line(frame) <= LINE_PAIRS)

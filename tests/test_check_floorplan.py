@@ -46,7 +46,7 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_pixel_pin_on_north_edge(self):
         broken, count = re.subn(r"(- pix_valid .*?FIXED \( )\d+ \d+",
-                                r"\g<1>1500000 2000000", self.good, count=1, flags=re.S)
+                                r"\g<1>1500000 2580000", self.good, count=1, flags=re.S)
         self.assertEqual(count, 1)
         self.assert_fails(broken, "pin_sides")
 
@@ -70,7 +70,7 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_missing_supply_tap(self):
         broken, count = re.subn(r"\s+\+ PORT\s+\+ LAYER TopMetal2 \( -10000 -10000 \) \( 10000 10000 \)\s+"
-                                r"\+ FIXED \( 1300000 \d+ \) N", "", self.good, count=1)
+                                r"\+ FIXED \( 1680000 \d+ \) N", "", self.good, count=1)
         self.assertEqual(count, 1)
         self.assert_fails(broken, "supply_taps")
 

@@ -1,0 +1,66 @@
+# centroider
+
+The centroider is the distortion-corrected subpixel centroid path of an
+LED-target tracking camera controller. It takes two 10-bit pixels per clock
+from a 1024 x 1024 global-shutter sensor, labels the bright blobs of each
+frame, accumulates their moments and Gaussian-edge fit sums in nine SRAM
+strips, fits each blob's centroid, removes lens distortion by four Newton
+iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
+blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
+hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
+
+![Placed L-shaped block](runs/img/placed.png)
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the reference model and
+the flow through placement are complete and run in CI. The table gives every
+target against its measured figure, with the run that produced it.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock, slow corner | 120 MHz | open, see placement record | |
+| Utilization over the L | 52% | open | |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | open | |
+| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | open | |
+| Undistortion latency | at most 160 cycles | 153 cycles by schedule, RTL assertion | |
+| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis) | runs/first_synthesis.rst |
+| Idle power / full load | at most 15% | not measured yet | |
+| Partial load / full load | at most 35% | not measured yet | |
+| Flops behind clock gates | at least 92% | not measured yet | |
+| Static IR drop per rail | at most 2% at 1.25 x full load | not measured yet | |
+| Setup and hold, all modes and corners | no violation | not run yet | |
+| DRC and LVS | clean | not run yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench, twelve runs |
+| `model/` | bit-accurate Python reference model and the case generator |
+| `tests/cases/` | generated test cases (`make cases`) and check inputs |
+| `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
+| `flow/` | ORFS settings and the project's own Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface and design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only its SIGNOFF PASS counts as signed off. It also needs Verilator, Yosys
+with `read_slang`, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP
+SG13G2 kit (`$PDK_ROOT`), KLayout and Python 3 with NumPy.
+
+## Test command
+
+    bash .ci/run
+
+which runs `make ci`: the model's self-check and case check, `signoff run
+signoff/centroider.toml --only lock,design,bench`, the mutant check, the flow
+through global placement with its own checks and `signoff run --early` on the
+placed database, and the floorplan check's test on a bad input.
+
+`make cases` rebuilds the generated test cases from `model/make_cases.py`.
