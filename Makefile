@@ -7,7 +7,7 @@ LANES   ?= 1
 CONFIG  := signoff/centroider.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all cases model-check bench mutants coverage early ci signoff clean
+.PHONY: all cases programs model-check bench mutants coverage early ci signoff clean
 
 all: bench
 
@@ -17,6 +17,10 @@ all: bench
 
 cases:
 	$(PYTHON) model/make_cases.py
+
+programs:
+	$(PYTHON) -m model.fit_schedule
+	$(PYTHON) -m model.undistort --program > rtl/undistort_program.sv
 
 model-check:
 	$(PYTHON) -m model.centroider_model --selftest

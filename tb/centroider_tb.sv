@@ -10,16 +10,15 @@ module centroider_tb;
   // Bench settings
   // ==========================================================================
 
-  // Minimum reset lengths
-  localparam int  CORE_RESET_CLK    = 16;
-  localparam int  CORE_RESET_HCLK   = 8;
-  localparam int  FABRIC_RESET_HCLK = 8;
-
   // Inputs change after the edge that samples them
   localparam realtime SKEW = 1ns;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_PHASE  = 3.217;
+
+  // Minimum length of either reset, alone or together
+  localparam realtime RESET_MIN         = 60ns;
+  localparam int      FABRIC_RESET_HCLK = int'($ceil(RESET_MIN / HCLK_PERIOD));
 
   // Register map
   localparam logic [11:0] ID            = 12'h000;
@@ -36,6 +35,7 @@ module centroider_tb;
   localparam logic [11:0] FRAME_SKIP    = 12'h030;
   localparam logic [11:0] MBIST         = 12'h040;
   localparam logic [11:0] WIN_X0        = 12'h100;
+  localparam logic [11:0] WIN_Y0        = 12'h104;
   localparam logic [11:0] THRESHOLD     = 12'h110;
   localparam logic [11:0] BLACK_LEVEL   = 12'h118;
 
@@ -239,18 +239,24 @@ module centroider_tb;
   // Resets
   // ==========================================================================
 
-  // rst_n is asserted at an edge of clk and must also cover its hclk cycles
+  realtime core_reset_start = 0;
+
   task automatic core_reset_assert();
     @(posedge clk);
     rst_n <= #(SKEW) 1'b0;
+    core_reset_start = $realtime;
   endtask
 
+  task automatic core_reset_wait();
+    realtime left;
+    left = core_reset_start + RESET_MIN - $realtime;
+    if (left > 0)
+      #(left);
+  endtask
+
+  // rst_n is released asynchronously, so its length is exact
   task automatic core_reset_release();
-    fork
-      repeat (CORE_RESET_CLK) @(posedge clk);
-      repeat (CORE_RESET_HCLK) @(posedge hclk);
-    join
-    @(posedge clk);
+    core_reset_wait();
     rst_n <= #(SKEW) 1'b1;
   endtask
 
@@ -262,8 +268,11 @@ module centroider_tb;
     hresetn <= #(SKEW) 1'b1;
   endtask
 
+  // Records are dropped only once rst_n is low, since a beat may still be
+  // taken on the edge that asserts it
   task automatic core_reset();
     core_reset_assert();
+    @(negedge clk);
     u_records.abandon();
     core_reset_release();
   endtask
@@ -390,10 +399,14 @@ module centroider_tb;
     offset = int'(data);
   endtask
 
+  // A frame of 256 saturated blobs that all close at its end drains in
+  // about 53,000 cycles at one lane
+  localparam int DRAIN_CYCLES = 60_000;
+
   // Sends frames first to last-1 of the loaded case and waits for their trailers
   task automatic send_frames(input int first, input int last);
     for (int f = first; f < last; f++) begin
-      allow_cycles(longint'(u_pixels.rows(f)) * u_pixels.line(f) * 2 + u_pixels.blank(f) + 400_000);
+      allow_cycles(longint'(u_pixels.rows(f)) * u_pixels.line(f) * 2 + u_pixels.blank(f) + DRAIN_CYCLES * 2);
       u_pixels.send_rows(f, 1 << 30);
       fork
         u_pixels.idle(u_pixels.blank(f));
@@ -403,14 +416,17 @@ module centroider_tb;
         end
       join
     end
-    wait_trailers(300_000);
+    wait_trailers(DRAIN_CYCLES);
   endtask
 
   task automatic wait_trailers(input int cycles);
-    for (int i = 0; i < cycles && !u_records.done(); i++)
+    int waited;
+    for (waited = 0; waited < cycles && !u_records.done(); waited++)
       @(posedge clk);
     if (!u_records.done())
       fail($sformatf("trailers missing %0d cycles after the last frame", cycles));
+    else
+      $display("records: last trailer %0d cycles after the last frame", waited);
     repeat (20) @(posedge clk);
   endtask
 
@@ -495,11 +511,13 @@ module centroider_tb;
   // Memory BIST, then a frame without reset
   // ==========================================================================
 
+  localparam int BIST_CYCLES = 5_127;
+
   task automatic test_mbist();
     logic [31:0] data;
     int          cycles;
 
-    allow_cycles(500_000);
+    allow_cycles(BIST_CYCLES * 4);
     @(posedge clk);
     mbist_en <= #(SKEW) 1'b1;
     repeat (16) @(posedge clk);
@@ -519,7 +537,7 @@ module centroider_tb;
     end
 
     cycles = 0;
-    while (!mbist_done && cycles < 400_000) begin
+    while (!mbist_done && cycles < BIST_CYCLES * 2) begin
       @(posedge clk);
       cycles++;
     end
@@ -589,7 +607,7 @@ module centroider_tb;
     logic        write_error;
     logic        read_error;
 
-    allow_cycles(400_000);
+    allow_cycles(100_000);
 
     // reset values
     for (int i = 0; i < RO_COUNT; i++)
@@ -683,12 +701,10 @@ module centroider_tb;
   // or after the reads, whichever is later
   task automatic core_reset_with_reads();
     core_reset_assert();
+    @(negedge clk);
     u_records.abandon();
     fork
-      begin
-        repeat (CORE_RESET_CLK) @(posedge clk);
-        repeat (CORE_RESET_HCLK) @(posedge hclk);
-      end
+      core_reset_wait();
       begin
         expect_error(1'b0, STATUS, 3'd2);
         expect_error(1'b0, FRAME_COUNT, 3'd2);
@@ -696,7 +712,6 @@ module centroider_tb;
         expect_read(RW_ADDR[2], RW_RESET[2], 32'h0);
       end
     join
-    @(posedge clk);
     rst_n <= #(SKEW) 1'b1;
   endtask
 
@@ -747,6 +762,8 @@ module centroider_tb;
     rows = u_pixels.rows(0);
 
     // core reset in mid-frame, reads while it lasts
+    u_records.load(case_path(reset_case), 0, 1'b0, 1);
+    u_records.set_cut_last();
     cut = rows / 3 + $urandom_range(rows / 3);
     allow_cycles(longint'(rows) * u_pixels.line(0) * 2 + 100_000);
     fork
@@ -770,7 +787,7 @@ module centroider_tb;
     frame_offset(cut);
     u_pixels.rewind();
     u_records.load(case_path(reset_case), cut, 1'b1, 1);
-    allow_cycles(longint'(rows) * u_pixels.line(0) * 2 + 400_000);
+    allow_cycles(longint'(rows) * u_pixels.line(0) * 2 + DRAIN_CYCLES * 2);
     fork
       u_pixels.send_rows(0, rows);
       begin
@@ -779,10 +796,13 @@ module centroider_tb;
       end
     join
     u_pixels.idle(u_pixels.blank(0));
-    wait_trailers(300_000);
+    wait_trailers(DRAIN_CYCLES);
     program_case();
 
     // both resets at minimum length from a random point in a frame
+    frame_offset(cut);
+    u_records.load(case_path(reset_case), cut, 1'b1, 1);
+    u_records.set_cut_last();
     cut = 1 + $urandom_range(rows - 2);
     u_pixels.rewind();
     fork
@@ -798,7 +818,7 @@ module centroider_tb;
     // each reset alone and both, in each cycle around a commit transfer
     for (int kind = 0; kind < 3; kind++)
       for (int k = 0; k < SWEEP_CYCLES; k++) begin
-        allow_cycles(200_000);
+        allow_cycles(20_000);
         program_writes(0);
         fork
           begin
@@ -833,25 +853,30 @@ module centroider_tb;
     run_case("full_load", 1 << 30);
   endtask
 
-  // The overload frame is the case's first frame filled with stripes, sent
-  // while tready is held low, so that runs, labels, the run FIFO and the fit
-  // queue all overflow. The real frame after it must be exact.
+  // The overload frame has the size of the case's first frame, with stripes
+  // in its first rows, and is sent while tready is held low, so that runs,
+  // labels, the run FIFO and the fit queue all overflow. The stripes close
+  // in the window's dark rows, while the output is still held. The real
+  // frame after it must be exact.
+  localparam int STRIPE_ROWS = 8;
+
   task automatic test_overflow();
     logic [31:0] counts [5];
     logic [11:0] counter [5] = '{LABEL_SHORT, ROW_LIMIT, FIFO_OVERFLOW, FIT_DROP, FRAME_SKIP};
+    logic [31:0] top;
     int          offset;
 
     load_case(overflow_case);
     program_case();
     u_records.expect_overload(0);
+    read_ok(WIN_Y0, top);
 
-    allow_cycles(longint'(u_pixels.rows(0)) * u_pixels.line(0) * 4 + 400_000);
+    allow_cycles(longint'(u_pixels.rows(0)) * u_pixels.line(0) * 2 + DRAIN_CYCLES * 2);
     hold = 1'b1;
-    u_pixels.send_stripes(u_pixels.rows(0), u_pixels.line(0));
+    u_pixels.send_stripes(u_pixels.rows(0), int'(top) + STRIPE_ROWS, u_pixels.line(0));
     u_pixels.idle(u_pixels.blank(0));
-    repeat (20_000) @(posedge clk);
     hold = 1'b0;
-    wait_trailers(300_000);
+    wait_trailers(DRAIN_CYCLES);
 
     for (int i = 0; i < 5; i++)
       read_ok(counter[i], counts[i]);
@@ -900,16 +925,23 @@ module centroider_tb;
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
-    // both resets fall after time 0, so that every asynchronous reset sees its edge
+    // both resets fall after time 0, so that every asynchronous reset sees
+    // its edge, and last their minimum from the random start state
     #(SKEW);
     rst_n   = 1'b0;
     hresetn = 1'b0;
-
-    repeat (CORE_RESET_CLK + 4) @(posedge clk);
-    repeat (FABRIC_RESET_HCLK) @(posedge hclk);
-    hresetn <= #(SKEW) 1'b1;
-    @(posedge clk);
-    rst_n <= #(SKEW) 1'b1;
+    fork
+      begin
+        #(RESET_MIN);
+        rst_n = 1'b1;
+      end
+      begin
+        do
+          @(posedge hclk);
+        while ($realtime < RESET_MIN);
+        hresetn <= #(SKEW) 1'b1;
+      end
+    join
     repeat (4) @(posedge clk);
     check_x = 1'b1;
 
@@ -933,7 +965,7 @@ module centroider_tb;
     int total;
     u_records.report();
     $display("FIGURE cycles %0d", u_sink.cycle);
-    total = errors + u_ahb.errors + u_ahb_monitor.errors + u_sink.errors + u_records.errors;
+    total = errors + u_pixels.errors + u_ahb.errors + u_ahb_monitor.errors + u_sink.errors + u_records.errors;
     $display("bench: %0d errors, %0d AHB transfers, %0d stream beats, %0d stalled cycles",
              total, u_ahb.transfers, u_sink.beats, u_sink.stall_cycles);
     if (total == 0)

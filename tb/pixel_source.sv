@@ -74,10 +74,6 @@ module pixel_source (
     return {word[63:56], word[49:40], word[32:24]};
   endfunction
 
-  // ==========================================================================
-  // Driving
-  // ==========================================================================
-
   // Pairs change on the falling edge, half a cycle before they are taken
 
   task automatic idle(input int cycles);
@@ -90,11 +86,41 @@ module pixel_source (
     end
   endtask
 
-  // Sends the rows of one frame without its blanking, or only its first
-  // row_limit rows to cut it short
-  // Lines with pix_valid gaps still keep the minimum blanking between lines
-  localparam int MIN_LINE_BLANK = 2;
+  // ==========================================================================
+  // Line blanking check
+  // ==========================================================================
 
+  localparam int MIN_LINE_BLANK  = 2;
+  localparam int MIN_LINE_PERIOD = LINE_PAIRS + MIN_LINE_BLANK;
+
+  int errors      = 0;
+  int idle_cycles = MIN_LINE_BLANK;
+  int line_cycles = MIN_LINE_PERIOD;
+
+  // pix_valid gaps must not eat into the blanking before the next line
+  always @(posedge clk) begin
+    if (pix_valid && pix_line_start) begin
+      if (idle_cycles < MIN_LINE_BLANK || line_cycles < MIN_LINE_PERIOD) begin
+        errors++;
+        $display("ERROR: pixels: line start after %0d idle cycles, %0d cycles after the last one, at %t",
+                 idle_cycles, line_cycles, $time);
+      end
+      line_cycles = 0;
+    end
+    if (line_cycles < MIN_LINE_PERIOD)
+      line_cycles++;
+    idle_cycles = pix_valid ? 0 : idle_cycles + 1;
+    if (idle_cycles > MIN_LINE_BLANK)
+      idle_cycles = MIN_LINE_BLANK;
+  end
+
+  // ==========================================================================
+  // Driving
+  // ==========================================================================
+
+  // Sends the rows of one frame without its blanking, or only its first
+  // row_limit rows to cut it short. Gaps in a line push its blanking later
+  // but never shorten it below the minimum.
   task automatic send_rows(input int frame, input int row_limit);
     logic [26:0] want;
     logic [26:0] key;
@@ -149,17 +175,18 @@ module pixel_source (
   endtask
 
   // Overload pattern: every even pixel at full scale, every odd pixel dark,
-  // so each row of the window holds 512 one-pixel runs
-  task automatic send_stripes(input int row_count, input int line_cycles);
+  // so each striped row holds 512 one-pixel runs. The rows after the first
+  // stripe_rows are dark.
+  task automatic send_stripes(input int row_count, input int stripe_rows, input int line_period);
     for (int y = 0; y < row_count; y++) begin
       for (int pair = 0; pair < LINE_PAIRS; pair++) begin
         @(negedge clk);
         pix_valid       = 1'b1;
         pix_frame_start = (pair == 0 && y == 0);
         pix_line_start  = (pair == 0);
-        pix_data        = 20'h003FF;
+        pix_data        = (y < stripe_rows) ? 20'h003FF : 20'h0;
       end
-      idle(line_cycles - LINE_PAIRS);
+      idle(line_period - LINE_PAIRS);
     end
     idle(1);
   endtask

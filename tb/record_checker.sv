@@ -37,6 +37,7 @@ module record_checker (
   int           frame_count   [$];
   logic [63:0]  frame_trailer [$];
   bit           frame_loose   [$];
+  bit           frame_cut     [$];
   bit           frame_anybank [$];
   int           frame_seen    [$];
   int           frame_bank    [$];
@@ -69,6 +70,7 @@ module record_checker (
         frame_count.push_back(expected.size() - first);
         frame_trailer.push_back({words[index][63:16], words[index][15:0] + 16'(offset)});
         frame_loose.push_back(1'b0);
+        frame_cut.push_back(1'b0);
         frame_anybank.push_back(any_bank);
         frame_seen.push_back(0);
         frame_bank.push_back(-1);
@@ -100,6 +102,12 @@ module record_checker (
         frame_loose[f] = 1'b1;
   endtask
 
+  // Records of a frame that a core reset cuts short may leave before the
+  // reset. Any that do must be expected ones, but none is missed.
+  task automatic set_cut_last();
+    frame_cut[frames - 1] = 1'b1;
+  endtask
+
   // An overloaded frame made by the bench has no expected records, and its
   // trailer must show a loss
   task automatic expect_overload(input int number);
@@ -107,6 +115,7 @@ module record_checker (
     frame_count.push_back(0);
     frame_trailer.push_back({8'hA5, 7'b0, 1'b0, 8'b0, 8'b0, 8'h01, 16'b0, 16'(number)});
     frame_loose.push_back(1'b1);
+    frame_cut.push_back(1'b0);
     frame_anybank.push_back(1'b1);
     frame_seen.push_back(0);
     frame_bank.push_back(-1);
@@ -231,7 +240,10 @@ module record_checker (
     if (frame_bank[frame] >= 0 && frame_bank[frame] != int'(data[51]))
       fail($sformatf("trailer of frame %0d with another bank than its records", data[15:0]));
 
-    if (frame_loose[frame]) begin
+    if (frame_cut[frame]) begin
+      if (data[63:52] != want[63:52])
+        fail($sformatf("trailer %016h of a cut frame, expected %016h", data, want));
+    end else if (frame_loose[frame]) begin
       if (want[50:32] != 0 && data[50:32] == 0)
         fail($sformatf("trailer of frame %0d shows no loss: %016h", data[15:0], data));
     end else begin
