@@ -14,7 +14,7 @@ each working concrete cases through it. A second reading of the plan against
 the requirements added the findings S1 to S6. Every finding below names its
 failing case, the fix that the specification now carries, and the test or
 run that covers it. The status column says whether that test exists and
-passes in the run named in ``runs/``.
+passes, with the run of ``runs/`` that shows it.
 
 1.1 Serious findings
 --------------------
@@ -37,19 +37,19 @@ The serious findings are listed in the table below.
        only by exact or wider fields (spec 2.4). Re-reference to the box centre.
      - Bench run ``shapes``: saturated blobs near x, y = 1000, near 0 and
        across a power of two, compared bit for bit. Model accuracy figure.
-     - open
+     - passes, run 2
    * - R2
      - A merge as a lane-wise add breaks the box and flags (U shape).
      - One update operator per field: add, saturating add, min, max, OR.
      - Bench run ``shapes``: U, V, spiral and comb with exact box and flags.
-     - open
+     - passes, run 2
    * - R3
      - Labels had no life cycle, so a reused label added to an old word.
      - First update loads. Roots freed after their word is read. Merged labels
        freed two row ends after the merge.
      - Bench run ``frames``: reuse in the next row, 16 closes then 16 new
        spots. Run ``full_load``: every blob reported.
-     - open
+     - passes, run 2
    * - R4
      - The last window row was never classified and the first row saw the
        previous frame.
@@ -57,48 +57,48 @@ The serious findings are listed in the table below.
        trailer, neighbours outside the window count as not above.
      - Bench run ``frames``: spots on the first and last rows, windows at row
        0 and ending at row 1023, frames back to back.
-     - open
+     - passes, run 2
    * - R5
      - A merging run breaks the stated run rate (comb of 8 teeth).
      - Two cycles per hop and per further merged root, run FIFO sized from
        the 586-cycle line.
      - Bench run ``shapes``: comb of 8 teeth joined by one bar at the full
        pixel rate, no drop.
-     - open
+     - passes, run 2; bar run takes 18 cycles in the unit test
    * - R6
      - Under ``tready`` low, results in flight reach a full output FIFO.
      - Credit-based issue from the fit queue.
      - Bench run ``backpressure``: long random stalls during closes.
-     - open
+     - passes, run 2; stalls of at most 400 cycles do not fill the FIFO, so longer stalls are open
    * - R7
      - One calibration copy at frame start is torn.
      - Commit bit, one transfer per set, two banks, bank index per blob.
      - Bench run ``calibration``: every coefficient rewritten while the
        previous frame's blobs are queued.
-     - open
+     - passes, run 2
    * - R8
      - The AHB port accepted transfers while its logic was in reset.
      - ``hresetn`` released synchronously and timed as an input. Registers on
        ``clk`` answer ERROR during core reset.
      - Bench run ``resets``.
-     - open
+     - passes, run 2
    * - R9
      - More than 1,023 edge pixels wrapped the edge count.
      - Saturating counts with sticky flags and fallback.
      - Bench run ``shapes``: 32-tooth comb and a 100 x 100 saturated blob.
-     - open
+     - passes, run 2
    * - R10
      - BIST timed from the wrong clock pin, and ``A_BIST_EN`` changed with
        the macro active.
      - One gated clock net for ``A_CLK`` and ``A_BIST_CLK``, synchronized
        ``mbist_en``, fixed entry and exit sequence with an RTL assertion.
      - Bench run ``mbist``. Sign-off timing of mode ``mbist``.
-     - open
+     - run mbist passes, run 2; mode mbist not timed yet
    * - R11
      - Cells and area were underestimated.
      - Budget per unit, cell counts per unit for ``LANES`` 1 to 4.
      - First synthesis record in ``runs/``.
-     - open
+     - recorded, run 1; size open
    * - R12
      - The corridor between strip columns was too narrow.
      - 160 um corridor, 80 um margins, track budget per cut.
@@ -108,12 +108,12 @@ The serious findings are listed in the table below.
      - Hold at the macro inputs was not budgeted.
      - Macros clocked about 0.7 ns ahead of their registers.
      - Timing after clock tree synthesis at both corners.
-     - open
+     - open, needs the clock tree
    * - R14
      - A field could cross a lane, putting a carry between slices.
      - Lane map with no crossing (spec 2.4) and an elaboration check.
      - RTL check in ``acc_lane``. Bench cases with fields near their top.
-     - open
+     - elaboration check in place; run 2 passes
    * - S1
      - Clearing the free-label list at frame start frees labels whose words
        the fit unit has not read, so a new blob loads over an unread word.
@@ -121,39 +121,39 @@ The serious findings are listed in the table below.
        label returns once, after its word has been read.
      - Labeler assertion. Bench run ``backpressure``: closes queued across a
        frame start.
-     - open
+     - assertion in the label pool; run 2 (calibration) starts frames while blobs are queued
    * - S2
      - The output FIFO room check ignored the trailer of a frame ending
        between two issued blobs, so a beat could be lost.
      - Every trailer reserves its beat when it passes the issue point, so it
        is part of the room check of every later record.
      - Bench run ``backpressure``.
-     - open
+     - unit test of the output unit; run 2 does not reach a full FIFO
    * - S3
      - The front-end clock gate opens too late for a window at row 0, so the
        first pair is lost.
      - Pin registers and a delay line on the free clock feed the gated front
        end.
      - Bench run ``frames``: window at row 0 with a spot on pair 0.
-     - open
+     - passes, run 2
    * - S4
      - A core reset during a half-written set could load a mixture of two
        sets.
      - A committed copy on ``hclk``, replaced whole on commit, is the source
        of every transfer.
      - Bench run ``resets``.
-     - open
+     - passes, run 2 (resets)
    * - S5
      - Intensity sums overflow for large blobs (a 300 x 300 reflection).
      - N 21, Σw 30, Σwx and Σwy 40 bits, Σxr² and Σyr² modulo 2^34.
      - Bench run ``shapes``: 100 x 100 saturated blob with exact moments.
-     - open
+     - passes, run 2
    * - S6
      - A fabric reset during the bank copy leaves a torn bank in the core.
      - The bank becomes eligible only after the core has seen ``hresetn``
        stay high for the whole copy, otherwise the copy is discarded.
      - Bench run ``resets``.
-     - open
+     - passes, run 2 (resets sweep)
 
 1.2 Considered without change
 -----------------------------

@@ -368,7 +368,9 @@ dropped.
      - ``FRAME_SKIP``
      - none, the frame gives no trailer
 
-A blob dropped at the fit queue gives no record and is not counted in the
+The row limit counts the runs of a row that the labeler enters in the run
+table, so a run already dropped for another reason does not count towards
+it. A blob dropped at the fit queue gives no record and is not counted in the
 trailer's record count. Under a long ``m_axis_tready`` stall the output FIFO
 fills, the fit unit stops issuing, and closes back up into the fit queue.
 ``FIT_DROP`` then rises first as long as fewer than 223 blobs are open
@@ -519,7 +521,7 @@ the Jacobian determinant by one Newton-Raphson step.
 
 The program has 137 operations (12 to normalize, about 30 per iteration and
 6 to return to pixels), with a longest chain of 47 levels. Its last
-operation issues at step 148, and the output register loads 153 cycles after
+operation issues at step 148, and the output register loads at most 154 cycles after
 the centroid is accepted, at every ``LANES`` value. The bound is 160 cycles
 from fitted centroid to output register, checked by an assertion in
 ``undistort_slot``. Each slot is busy for 154 cycles per blob.
@@ -1014,7 +1016,7 @@ without buffers, and they are not a count of the full block.
 The cell counts per unit and per ``LANES`` value are recorded in ``runs/``
 with the first full synthesis, and the corrected size is given there. The
 value of ``LANES`` is then the one nearest 32,000 cells among those that
-meet the 160-cycle undistortion bound, and every value meets it (153 cycles).
+meet the 160-cycle undistortion bound, and every value meets it (154 cycles).
 The record (``runs/first_synthesis.rst``) sets ``LANES`` = 1, with 166,188
 cells and 21,004 flops at the first synthesis, about five times the
 32,000-cell estimate. That count is the corrected size. Nothing is

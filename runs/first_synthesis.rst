@@ -64,7 +64,7 @@ ABC leaves and the floorplan stage removes, so about 121,000 logic cells,
 
 ``LANES`` is set to 1, the value nearest 32,000 cells. Every value meets the
 160-cycle undistortion bound, because each undistortion lane works on one blob
-with a fixed 153-cycle schedule. The throughput goals then bind per lane:
+with a fixed schedule of at most 154 cycles. The throughput goals then bind per lane:
 a saturated blob every 240 cycles and an unsaturated one every 160.
 
 The design is about four times the 32,000-cell estimate and above the

@@ -847,10 +847,32 @@ module centroider_tb;
   // Stalls, overload and random traffic
   // ==========================================================================
 
+  // The hold outlasts the frame by far, so the fit unit must stop issuing
+  // once the output FIFO has no room for a whole record
+  localparam int LONG_STALL_CYCLES = 6_000;
+
   task automatic test_backpressure();
+    int offset;
+
     ready_max = 40;
     stall_max = 400;
     run_case("full_load", 1 << 30);
+
+    // the eight blobs of a frame close during one long stall
+    ready_max = 1;
+    stall_max = 0;
+    load_case("partial_load");
+    program_case();
+    frame_offset(offset);
+    u_records.load(case_path("partial_load"), offset, 1'b1, 1);
+    hold = 1'b1;
+    fork
+      send_frames(0, 1);
+      begin
+        repeat (u_pixels.rows(0) * u_pixels.line(0) + LONG_STALL_CYCLES) @(posedge clk);
+        hold = 1'b0;
+      end
+    join
   endtask
 
   // The overload frame has the size of the case's first frame, with stripes
@@ -862,12 +884,16 @@ module centroider_tb;
 
   task automatic test_overflow();
     logic [31:0] counts [5];
+    logic [31:0] start_counts [5];
     logic [11:0] counter [5] = '{LABEL_SHORT, ROW_LIMIT, FIFO_OVERFLOW, FIT_DROP, FRAME_SKIP};
     logic [31:0] top;
     int          offset;
+    int          dropped;
 
     load_case(overflow_case);
     program_case();
+    for (int i = 0; i < 5; i++)
+      read_ok(counter[i], start_counts[i]);
     u_records.expect_overload(0);
     read_ok(WIN_Y0, top);
 
@@ -893,6 +919,13 @@ module centroider_tb;
       fail("a trailer shows a row over the limit but ROW_LIMIT is 0");
     if (u_records.loss_flags[2] && counts[2] == 0)
       fail("a trailer shows a FIFO overflow but FIFO_OVERFLOW is 0");
+
+    // runs dropped in the trailer, saturated, against the run counters
+    dropped = int'(counts[0] - start_counts[0]) + int'(counts[1] - start_counts[1]) + int'(counts[2] - start_counts[2]);
+    if (dropped > 255)
+      dropped = 255;
+    if (int'(u_records.last_run_drops) != dropped)
+      fail($sformatf("trailer shows %0d runs dropped, counters rose by %0d", u_records.last_run_drops, dropped));
 
     // the next frame is exact
     frame_offset(offset);

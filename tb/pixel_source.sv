@@ -100,10 +100,13 @@ module pixel_source (
   // pix_valid gaps must not eat into the blanking before the next line
   always @(posedge clk) begin
     if (pix_valid && pix_line_start) begin
-      if (idle_cycles < MIN_LINE_BLANK || line_cycles < MIN_LINE_PERIOD) begin
+      if (idle_cycles < MIN_LINE_BLANK) begin
         errors++;
-        $display("ERROR: pixels: line start after %0d idle cycles, %0d cycles after the last one, at %t",
-                 idle_cycles, line_cycles, $time);
+        $display("ERROR: pixels: line start after %0d idle cycles at %t", idle_cycles, $time);
+      end
+      if (line_cycles < MIN_LINE_PERIOD) begin
+        errors++;
+        $display("ERROR: pixels: line period of %0d cycles at %t", line_cycles, $time);
       end
       line_cycles = 0;
     end

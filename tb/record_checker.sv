@@ -15,6 +15,7 @@ module record_checker (
   localparam int         WORDS        = 1 << 18;
   localparam logic [7:0] TRAILER_MARK = 8'hA5;
   localparam int         BANK_BIT     = 192 + 54;
+  localparam int         LOST_BIT     = 128 + 60;
 
   int errors = 0;
 
@@ -39,6 +40,7 @@ module record_checker (
   bit           frame_loose   [$];
   bit           frame_cut     [$];
   bit           frame_anybank [$];
+  bit           frame_lost    [$];
   int           frame_seen    [$];
   int           frame_bank    [$];
   int           frames     = 0;
@@ -72,6 +74,7 @@ module record_checker (
         frame_loose.push_back(1'b0);
         frame_cut.push_back(1'b0);
         frame_anybank.push_back(any_bank);
+        frame_lost.push_back(1'b0);
         frame_seen.push_back(0);
         frame_bank.push_back(-1);
         frames++;
@@ -109,7 +112,8 @@ module record_checker (
   endtask
 
   // An overloaded frame made by the bench has no expected records, and its
-  // trailer must show a loss
+  // trailer must show a loss. Its runs are dropped in its first row, so
+  // every record of it carries LOST.
   task automatic expect_overload(input int number);
     frame_first.push_back(expected.size());
     frame_count.push_back(0);
@@ -117,6 +121,7 @@ module record_checker (
     frame_loose.push_back(1'b1);
     frame_cut.push_back(1'b0);
     frame_anybank.push_back(1'b1);
+    frame_lost.push_back(1'b1);
     frame_seen.push_back(0);
     frame_bank.push_back(-1);
     frames++;
@@ -177,6 +182,8 @@ module record_checker (
     end
 
     frame_seen[frame]++;
+    if (frame_lost[frame] && !data[LOST_BIT])
+      fail($sformatf("record without LOST in frame %0d: %064h", frame_of_index(frame), data));
     if (frame_bank[frame] < 0)
       frame_bank[frame] = int'(data[BANK_BIT]);
     else if (frame_bank[frame] != int'(data[BANK_BIT]))
@@ -214,6 +221,7 @@ module record_checker (
   logic [2:0] loss_flags = '0;
   int         fit_drops  = 0;
   int         run_drops  = 0;
+  logic [7:0] last_run_drops = '0;
 
   task automatic take_trailer(input logic [63:0] data);
     int          frame;
@@ -223,6 +231,7 @@ module record_checker (
     loss_flags |= data[50:48];
     fit_drops  += int'(data[39:32]);
     run_drops  += int'(data[47:40]);
+    last_run_drops = data[47:40];
 
     frame = next_frame;
     if (frame >= frames) begin

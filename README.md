@@ -21,9 +21,9 @@ target against its measured figure, with the run that produced it.
 | --- | --- | --- | --- |
 | Core clock, slow corner | 120 MHz | open, see placement record | |
 | Utilization over the L | 52% | open | |
-| Saturated blob spacing x LANES / 2 | at most 120 cycles | open | |
-| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | open | |
-| Undistortion latency | at most 160 cycles | 153 cycles by schedule, RTL assertion | |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | bench run full_load, 951d6d0 |
+| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 951d6d0 |
+| Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 951d6d0 |
 | Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis) | runs/first_synthesis.rst |
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial load / full load | at most 35% | not measured yet | |
