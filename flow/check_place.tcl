@@ -144,6 +144,12 @@ if {$mode eq "func"} {
   }
 
   write_def $results/3_place.def
+
+  # Placed timing at the slow corner
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
 }
 
 # ============================================================================

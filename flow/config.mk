@@ -24,6 +24,10 @@ export SDC_FILE           = $(ROOT)/constraints/func.sdc
 
 export NUM_CORES ?= 4
 
+# The stage reports take about four minutes each at this size; timing is
+# read in the checks and the global route instead.
+export SKIP_REPORT_METRICS = 1
+
 # ============================================================================
 # Libraries and corners
 # ============================================================================
@@ -51,6 +55,8 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(ROOT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL     = 0
+# ABC_AREA = 1 selects the kit's abc_area.script, which in spite of its name
+# maps for delay (map, buffer, upsize).
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 

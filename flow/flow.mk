@@ -36,6 +36,7 @@ flow-groute: flow-place
 	  $(OPENROAD_RUN) flow/global_route.tcl > $(FLOW_LOGS)/3_6_global_route.log 2>&1 || \
 	  (tail -20 $(FLOW_LOGS)/3_6_global_route.log; exit 1)
 	grep -A12 "Final congestion report" $(FLOW_LOGS)/3_6_global_route.log
+	grep -E "^(worst slack|tns)" $(FLOW_LOGS)/3_6_global_route.log
 
 # ============================================================================
 # Checks
@@ -45,10 +46,10 @@ ci-place: flow-place
 	for mode in func shift mbist; do \
 	  cd $(FLOW_ROOT) && CHECK_MODE=$$mode RESULTS_DIR=$(FLOW_RESULTS) $(OPENROAD_RUN) flow/check_place.tcl \
 	    > $(FLOW_LOGS)/3_7_check_$$mode.log 2>&1 || { grep check_place $(FLOW_LOGS)/3_7_check_$$mode.log; exit 1; }; \
-	  grep check_place $(FLOW_LOGS)/3_7_check_$$mode.log; \
+	  grep -E "check_place|^worst slack|^tns" $(FLOW_LOGS)/3_7_check_$$mode.log; \
 	done
 	cd $(FLOW_ROOT) && python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
-	cd $(FLOW_ROOT) && signoff run signoff/centroider.toml --early $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_ROOT) && signoff run signoff/centroider.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan:
 	cd $(FLOW_ROOT) && python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk

@@ -8,6 +8,8 @@ set view {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Layers/TopMetal2" visible true
   gui::set_display_controls "Layers/Metal3" visible true

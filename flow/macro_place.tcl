@@ -52,7 +52,7 @@ proc put {wrapper x y orientation} {
 # Outline
 # ============================================================================
 
-# Width, height and notch from the die polygon; every position below is
+# Height and notch from the die polygon; every position below is
 # taken from these, so the macros follow the outline.
 set die_x {}
 set die_y {}
@@ -61,7 +61,6 @@ for {set i 0} {$i < [$points size]} {incr i} {
   lappend die_x [expr {double([[$points get $i] getX]) / $dbu}]
   lappend die_y [expr {double([[$points get $i] getY]) / $dbu}]
 }
-set die_width   [tcl::mathfunc::max {*}$die_x]
 set die_height  [tcl::mathfunc::max {*}$die_y]
 set notch_east  [lindex [lsort -real -unique $die_x] 1]
 set notch_north [lindex [lsort -real -unique $die_y] 1]
@@ -81,9 +80,9 @@ set parent_width    236.8
 set parent_height   118.78
 set core_margin [expr {double([$core xMin]) / $dbu}]
 set core_west   [expr {ceil(($notch_east + $core_margin) / 0.48) * 0.48}]
-set core_east [expr {double([$core xMax]) / $dbu}]
-set east_x    [expr {floor(($core_east - $two_port_width) / 0.48) * 0.48}]
-set table_top [expr {$notch_north - 20.0}]
+set core_east   [expr {double([$core xMax]) / $dbu}]
+set east_x      [expr {floor(($core_east - $two_port_width) / 0.48) * 0.48}]
+set table_top   [expr {$notch_north - 20.0}]
 
 put u_lb0 $core_west $row_y0 MX
 put u_lb1 $east_x    $row_y0 MX

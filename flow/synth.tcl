@@ -11,10 +11,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ============================================================================
 
 # The adder map is read by the techmap step of the fine label, so it goes
-# with the second call. Wide adds then map to Kogge-Stone prefix trees.
+# with the second call. Wide adds then map to Kogge-Stone prefix trees. The
+# generic ABC pass of that label is skipped, because it restructures the
+# prefix trees for area; the mapping below sees them as built.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -run :fine
-synth -top $::env(DESIGN_NAME) -run fine: -extra-map $adder_map
+synth -top $::env(DESIGN_NAME) -run fine: -noabc -extra-map $adder_map
 
 chformal -remove
 delete t:\$print
