@@ -832,13 +832,15 @@ running. The results are given by ``mbist_done``, ``mbist_fail`` and the
 
 The outline is an L inside a bounding box of W x H = 1.3 : 1, with the
 notch in the southwest corner covering 0.4 W x 0.4 H, so the L's area is
-0.84 WH. The macros take 1.319 mm² (3 x 150,650 + 9 x 93,180 + 28,127 um²).
-With an estimated 0.95 mm² of routed standard cells, a utilization of 52%
-over the L needs 4.36 mm². That gives W = 2,600 um and H = 2,000 um, with a
-notch of 1,040 x 800 um and an L of 4.368 mm². The core sits 10 um inside
-every edge. These figures rest on the cell estimate. They are derived again
-from the first synthesis (section 12), and the outline is frozen at RTL
-freeze.
+0.84 WH. The plan sized it for an estimated 0.95 mm² of standard cells. The
+first synthesis (``runs/first_synthesis.rst``) gave 1.937 mm² of standard
+cells without the buffers that ABC leaves. Scan adds about 0.313 mm², since
+20,891 flops grow from 49 to 64 um², and the tree and repair buffers about
+10% more, so about 2.475 mm² of cells are placed. With the macros' 1.319 mm²
+(3 x 150,650 + 9 x 93,180 + 28,127 um²) that is 3.794 mm², which needs an L
+of 7.296 mm² at 52%. The outline is therefore W = 3,360 um by H = 2,580 um,
+with a notch of 1,344 x 1,032 um and an L of 7.282 mm². The core sits 10 um
+inside every edge. The outline is frozen at RTL freeze.
 
 The die is drawn as the L polygon. The notch holds the sensor receiver and
 its pad group. Origin is the southwest corner of the bounding box.
@@ -863,19 +865,19 @@ cells are kept 10 um off every macro.
      - MX, pins north
      - beside the pixel pins, facing the front end
    * - ``u_rt``
-     - east arm, flush with the east core edge, top at y 780
+     - east arm, flush with the east core edge, about 20 um below the notch top
      - R0, pins south
      - facing the labeler
    * - ``u_pt``
-     - east arm, x 1550, top at y 780
+     - east arm, 120 um west of the run table
      - R0, pins south
      - beside the labeler
    * - ``u_strip_0`` to ``u_strip_4``
-     - north arm, column at x 80, from y 900
+     - north arm, column at x 80, from 0.05 H above the notch top
      - facing pairs
      - each pair shares one channel for its two lanes
    * - ``u_strip_5`` to ``u_strip_8``
-     - north arm, column at x 1025, from y 900
+     - north arm, column at x 1025, from 0.05 H above the notch top
      - facing pairs
      - as above
 
@@ -887,8 +889,8 @@ apart, so pairs repeat every 417.56 um. The two strip columns leave a 160 um
 corridor between them and 80 um margins beside them.
 
 The pixel front end sits in the east arm between the line buffers and the run
-table, against the pixel pins, with the labeler east of it. The band from
-y 800 to 900 at the bend is kept for the run expansion, the accumulator
+table, against the pixel pins, with the labeler east of it. The band of
+0.05 H (129 um) above the notch top is kept for the run expansion, the accumulator
 control, the broadcast registers, the clock root and the unit clock gates.
 The fit unit, undistortion, output and configuration fill the north arm east
 of the strips, under the AHB and stream pins.
@@ -903,11 +905,11 @@ The signal pins are placed on three edges, as listed below.
    ======================================  ========================  =========  ===============================
    Pins                                    Edge                      Layer      Position
    ======================================  ========================  =========  ===============================
-   ``pix_*``                               notch inner, x 1040       Metal3     from y 300.30, 10.08 um apart
-   ``clk``, ``rst_n``                      notch inner, x 1040       Metal3     y 740.04 and 760.20
-   ``m_axis_*``                            north, y 2000             Metal4     from x 1900.32, 4.32 um apart
-   ``hclk``, ``hresetn``, ``ahb_*``        north, y 2000             Metal4     from x 2200.32, 4.32 um apart
-   ``test_mode``, ``scan_*``, ``mbist_*``  east, x 2600              Metal3     from y 820.26, 4.20 um apart
+   ``pix_*``                               notch inner, x 1344       Metal3     from 0.375 of the notch height, 10.08 um apart
+   ``clk``, ``rst_n``                      notch inner, x 1344       Metal3     at 0.925 of the notch height, 20.16 um apart
+   ``m_axis_*``                            north, y 2580             Metal4     from 0.73 W, 4.32 um apart
+   ``hclk``, ``hresetn``, ``ahb_*``        north, y 2580             Metal4     from 0.846 W, 4.32 um apart
+   ``test_mode``, ``scan_*``, ``mbist_*``  east, x 3360              Metal3     above the notch height, 4.20 um apart
    ``VDD``, ``VSS``                        north                     TopMetal2  five taps per rail
    ======================================  ========================  =========  ===============================
 

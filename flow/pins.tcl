@@ -20,8 +20,13 @@ proc port_names {pattern} {
 }
 
 # Spread names along one edge from start, step um apart. The edge is given by
-# the fixed coordinate and the axis along which the pins advance.
-proc place_row {names layer axis fixed start step size} {
+# the fixed coordinate and the axis along which the pins advance; inward is
+# the sign of the step into the die. The pin's centre sits half its depth
+# inside, because a pin centred on the edge is half outside the die, which
+# the global router reports (GRT-0036).
+proc place_row {names layer axis fixed inward start step size} {
+  set depth [expr {$axis eq "x" ? [lindex $size 1] : [lindex $size 0]}]
+  set fixed [expr {$fixed + $inward * $depth / 2.0}]
   set position $start
   foreach name $names {
     if {$axis eq "x"} {
@@ -66,8 +71,8 @@ set pixel_pins [concat [port_names pix_data*] [port_names pix_valid] \
                        [port_names pix_line_start] [port_names pix_frame_start]]
 set pixel_start [on_track [expr {0.375 * $notch_north}] 0.42]
 set clock_start [on_track [expr {0.925 * $notch_north}] 0.42]
-place_row $pixel_pins Metal3 y $notch_east $pixel_start 10.08 {1.0 0.3}
-place_row {clk rst_n} Metal3 y $notch_east $clock_start 20.16 {1.0 0.3}
+place_row $pixel_pins Metal3 y $notch_east 1 $pixel_start 10.08 {1.0 0.3}
+place_row {clk rst_n} Metal3 y $notch_east 1 $clock_start 20.16 {1.0 0.3}
 
 # ============================================================================
 # North edge
@@ -79,8 +84,8 @@ set fabric_pins [concat {hclk hresetn} [port_names ahb_*]]
 set stream_pins [port_names m_axis_*]
 set stream_start [on_track [expr {0.73 * $die_width}] 0.48]
 set fabric_start [on_track [expr {0.846 * $die_width}] 0.48]
-place_row $stream_pins Metal4 x $die_height $stream_start 4.32 {0.3 1.0}
-place_row $fabric_pins Metal4 x $die_height $fabric_start 4.32 {0.3 1.0}
+place_row $stream_pins Metal4 x $die_height -1 $stream_start 4.32 {0.3 1.0}
+place_row $fabric_pins Metal4 x $die_height -1 $fabric_start 4.32 {0.3 1.0}
 
 # ============================================================================
 # East edge
@@ -88,4 +93,4 @@ place_row $fabric_pins Metal4 x $die_height $fabric_start 4.32 {0.3 1.0}
 
 set test_pins [concat {test_mode} [port_names scan_*] [port_names mbist_*]]
 set test_start [on_track [expr {$notch_north + 20.0}] 0.42]
-place_row $test_pins Metal3 y $die_width $test_start 4.20 {1.0 0.3}
+place_row $test_pins Metal3 y $die_width -1 $test_start 4.20 {1.0 0.3}

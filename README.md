@@ -14,17 +14,22 @@ hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 ## Status
 
 The block is not signed off. The RTL, the testbench, the reference model and
-the flow through placement are complete and run in CI. The table gives every
-target against its measured figure, with the run that produced it.
+the flow through placement and a global route run on the full design, and CI
+runs them through placement. Placed timing misses 120 MHz, the global route
+overflows, the design is about four times the 32,000-cell estimate, and the
+mutant check catches too few mutants; these stand in `signoff/pending` and
+the records in `runs/`. Clock tree, routing, GDS and the full sign-off have
+not been run yet. The table gives every target against its measured figure,
+with the run that produced it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz | open, see placement record | |
-| Utilization over the L | 52% | open | |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -3.49 ns, TNS -522 ns; worst logic path -1.27 ns | runs/placement_1.rst, cca3bb2 |
+| Utilization over the L | 52% | 53.0% after placement | runs/placement_1.rst, cca3bb2 |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | bench run full_load, 951d6d0 |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 951d6d0 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 951d6d0 |
-| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis) | runs/first_synthesis.rst |
+| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); about 121,000 in the flow's synthesis | runs/first_synthesis.rst, 03864c2 |
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial load / full load | at most 35% | not measured yet | |
 | Flops behind clock gates | at least 92% | not measured yet | |
