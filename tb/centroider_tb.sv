@@ -927,6 +927,10 @@ module centroider_tb;
     if (int'(u_records.last_run_drops) != dropped)
       fail($sformatf("trailer shows %0d runs dropped, counters rose by %0d", u_records.last_run_drops, dropped));
 
+    // a few dozen runs dropped in a row behind a long merge, so that the
+    // trailer's count is below saturation
+    check_burst_drops(int'(top));
+
     // the next frame is exact
     frame_offset(offset);
     u_records.load(case_path(overflow_case), offset, 1'b1, 1);
@@ -937,6 +941,40 @@ module centroider_tb;
     repeat (20) @(posedge hclk);
     for (int i = 0; i < 4; i++)
       expect_read(counter[i], 32'h0, '1);
+  endtask
+
+  localparam int COMB_TEETH = 48;
+  localparam int BURST_RUNS = 42;
+
+  task automatic check_burst_drops(input int top);
+    logic [31:0] counts [3];
+    logic [31:0] start_counts [3];
+    logic [11:0] counter [3] = '{LABEL_SHORT, ROW_LIMIT, FIFO_OVERFLOW};
+    logic [31:0] left;
+    int          frame;
+    int          dropped;
+
+    for (int i = 0; i < 3; i++)
+      read_ok(counter[i], start_counts[i]);
+    read_ok(WIN_X0, left);
+    frame_offset(frame);
+    u_records.expect_overload(frame);
+
+    allow_cycles(longint'(u_pixels.rows(0)) * u_pixels.line(0) * 2 + DRAIN_CYCLES * 2);
+    u_pixels.send_comb_burst(u_pixels.rows(0), top, int'(left) / 2, COMB_TEETH, BURST_RUNS, u_pixels.line(0));
+    u_pixels.idle(u_pixels.blank(0));
+    wait_trailers(DRAIN_CYCLES);
+
+    for (int i = 0; i < 3; i++)
+      read_ok(counter[i], counts[i]);
+    dropped = 0;
+    for (int i = 0; i < 3; i++)
+      dropped += int'(counts[i] - start_counts[i]);
+    $display("overflow: %0d runs dropped behind the comb, trailer shows %0d", dropped, u_records.last_run_drops);
+    if (counts[2] == start_counts[2] || dropped > 254)
+      fail($sformatf("the comb and burst dropped %0d runs, FIFO_OVERFLOW unchanged or over 254", dropped));
+    if (int'(u_records.last_run_drops) != dropped)
+      fail($sformatf("trailer shows %0d runs dropped, counters rose by %0d", u_records.last_run_drops, dropped));
   endtask
 
   task automatic test_random();

@@ -194,6 +194,33 @@ module pixel_source (
     idle(1);
   endtask
 
+  // Merge stall pattern: a comb of one-pixel teeth at a 4-pixel pitch on row
+  // top, joined by a bar on the row below. Behind the bar, on the same row,
+  // come one-pixel runs at one per cycle, which reach the run FIFO while the
+  // labeler still merges the teeth. All other rows are dark.
+  task automatic send_comb_burst(input int row_count, input int top, input int left_pair, input int teeth,
+                                 input int burst, input int line_period);
+    int offset;
+    for (int y = 0; y < row_count; y++) begin
+      for (int pair = 0; pair < LINE_PAIRS; pair++) begin
+        @(negedge clk);
+        offset          = pair - left_pair;
+        pix_valid       = 1'b1;
+        pix_frame_start = (pair == 0 && y == 0);
+        pix_line_start  = (pair == 0);
+        pix_data        = '0;
+        if (y == top && offset >= 0 && offset < 2 * teeth && offset % 2 == 0)
+          pix_data = 20'h003FF;
+        if (y == top + 1 && offset >= 0 && offset < 2 * teeth)
+          pix_data = 20'hFFFFF;
+        if (y == top + 1 && offset > 2 * teeth && offset <= 2 * teeth + burst)
+          pix_data = 20'h003FF;
+      end
+      idle(line_period - LINE_PAIRS);
+    end
+    idle(1);
+  endtask
+
   // A replayed case starts from its first pixel again
   task automatic rewind();
     next_pixel = 1;
