@@ -54,6 +54,35 @@ figures and the goals are listed below.
    ``unsat_blob_cycles_two_lanes``  77.5      at most 80
    ===============================  ========  ===========
 
-The first mutant run caught 20 of 30 mutants over all modules (85% needed)
-and 15 of 20 in control logic, so better tests for the survivors are open.
 Coverage, gate-level simulation and every later check were not run.
+
+4 Mutants
+=========
+
+``signoff run signoff/centroider.toml --only mutants`` caught 20 of 30
+mutants over all modules (85% needed) and 15 of 20 in control logic on the
+first run. New checks for LOST on an overloaded frame, a calibration frame
+with the threshold just above the black level, and a whole frame closing
+under a held ``m_axis_tready`` raised it to 23 of 30, with 15 of 20 in
+control logic (864 s with 4 jobs). The survivors and what is known of each
+are listed below. "Judged" means read from the RTL and the model, not proven.
+
+.. table:: Surviving mutants
+
+   ======  =======================================  ===================================================================
+   Number  Place                                    Status
+   ======  =======================================  ===================================================================
+   2       arith_lane, s1_sum not reset             judged invisible: stage 2 reads it only after stage 1 loads it
+   10      pixel_front, flush step during a read    no legal input found: the flush ends 2 to 4 cycles before the next read
+   12, 97  top, clock-gate enables stuck at 1       power only, no functional effect
+   13      run_fifo, dropped-run count bit 4        a burst test kills it when every FIFO slot is mutated, but the
+                                                    drawn mutant sits in one slot that the burst does not reach
+   23      fit_queue, frame taken at a token push   judged invisible: no token push coincides with a read of it
+   27      status_sync, acknowledge stuck at 1      refreshes faster than specified; a crossing hazard that needs real timing
+   30      line buffer BIST clock inverted          mbist run passes; judged invisible in zero-delay simulation
+   92      label_pool, label 49 merge free          needs merges on label 49 and a frame that uses every label; not written
+   93      accumulator, strip enable stuck at 1     power only, no functional effect
+   94      commit_transfer, check count inverted    needs a fabric reset in the second check cycle with a new set; not written
+   109     pixel_classify, column on markers        judged invisible: the next pair always overwrites it
+   ======  =======================================  ===================================================================
+
