@@ -33,7 +33,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,goals --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) --only mutants --out build/signoff/mutants -j 8
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage

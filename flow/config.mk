@@ -22,7 +22,7 @@ export VERILOG_FILES      = $(ROOT)/rtl/centroider_pkg.sv \
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE           = $(ROOT)/constraints/func.sdc
 
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 
 # The stage reports take about four minutes each at this size; timing is
 # read in the checks and the global route instead.

@@ -15,6 +15,10 @@ module acc_lane
   input  logic [63:0] rdata,
   output logic [63:0] capture,
 
+  // Fit read-out chain
+  input  logic        shift,
+  input  logic [63:0] shift_in,
+
   // Update
   input  logic [63:0] operand,
   input  logic        op_valid,
@@ -61,11 +65,15 @@ module acc_lane
   logic [63:0] patch;
   logic [1:0]  overflow_next;
 
+  // The capture register sits at the strip pins and is also one stage of
+  // the fit read-out chain, so read data never crosses the die in one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else if (capture_load) begin
       capture <= rdata;
+    end else if (shift) begin
+      capture <= shift_in;
     end
   end
 

@@ -206,10 +206,21 @@ module accumulator
   assign reads_now   = reads(token_kind[READ_STAGE]);
   assign capture_now = reads(token_kind[CAPTURE_STAGE]);
   assign writes_now  = writes(token_kind[WRITE_STAGE]);
-  assign op_valid    = writes(token_kind[OP_STAGE]);
   assign op_bypass   = token_bypass[OP_STAGE];
-  assign op_merge    = token_kind[OP_STAGE] == TOKEN_MERGE;
-  assign op_load     = token_kind[OP_STAGE] == TOKEN_LOAD;
+
+  // Operator selects are decoded a stage early, because each one fans out
+  // to every bit of the nine lanes ahead of the update adders
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_merge <= 1'b0;
+      op_load  <= 1'b0;
+    end else begin
+      op_valid <= writes(token_kind[OP_STAGE - 1]);
+      op_merge <= token_kind[OP_STAGE - 1] == TOKEN_MERGE;
+      op_load  <= token_kind[OP_STAGE - 1] == TOKEN_LOAD;
+    end
+  end
 
   // ==========================================================================
   // Lanes
@@ -218,6 +229,7 @@ module accumulator
   logic [STRIPS-1:0][63:0] capture;
   logic [STRIPS-1:0][63:0] wdata;
   logic [STRIPS-1:0][1:0]  overflow;
+  logic                    readout_shift;
 
   for (genvar k = 0; k < STRIPS; k++) begin : lane
 
@@ -229,6 +241,8 @@ module accumulator
       .capture_load (capture_now),
       .rdata        (st_rdata[k]),
       .capture      (capture[k]),
+      .shift        (readout_shift),
+      .shift_in     ((k == STRIPS - 1) ? capture[k] : capture[(k + 1) % STRIPS]),
       .operand      (operand[k]),
       .op_valid     (op_valid),
       .op_bypass    (op_bypass),
@@ -250,12 +264,15 @@ module accumulator
   // Fit read-out
   // ==========================================================================
 
+  // The captured lanes shift down the chain one lane per cycle and leave
+  // from lane 0, which is why no strip read may start until the hold ends
   logic       readout_active;
   logic [3:0] readout_lane;
   logic [7:0] readout_label;
   logic       fit_captured;
 
-  assign fit_captured = token_kind[OP_STAGE] == TOKEN_FIT;
+  assign fit_captured  = token_kind[OP_STAGE] == TOKEN_FIT;
+  assign readout_shift = fit_captured || readout_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +298,7 @@ module accumulator
       end else if (readout_active) begin
         rd_valid     <= 1'b1;
         rd_lane      <= readout_lane;
-        rd_data      <= capture[readout_lane];
+        rd_data      <= capture[0];
         readout_lane <= readout_lane + 1'b1;
         if (readout_lane == 4'(STRIPS - 1)) begin
           readout_active <= 1'b0;

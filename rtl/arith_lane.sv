@@ -41,6 +41,22 @@ module arith_lane (
   logic [42:0] s0_b;
   logic [54:0] s0_c;
 
+  // Held and new operands are merged ahead of the forward select, so the
+  // stage 3 result reaches the operand registers through one multiplexer.
+  logic        forward_a;
+  logic        forward_b;
+  logic        forward_c;
+  logic [42:0] direct_a;
+  logic [42:0] direct_b;
+  logic [54:0] direct_c;
+
+  assign forward_a = in_valid & in_forward_a;
+  assign forward_b = in_valid & in_forward_b;
+  assign forward_c = in_valid & in_forward_c;
+  assign direct_a  = in_valid ? in_a : s0_a;
+  assign direct_b  = in_valid ? in_b : s0_b;
+  assign direct_c  = in_valid ? in_c : s0_c;
+
   // A forwarded operand takes the result leaving stage 3 in the same edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,10 +73,10 @@ module arith_lane (
         s0_op          <= in_op;
         s0_neg_product <= in_neg_product;
         s0_neg_addend  <= in_neg_addend;
-        s0_a           <= in_forward_a ? result_next : in_a;
-        s0_b           <= in_forward_b ? result_next : in_b;
-        s0_c           <= in_forward_c ? {result_next, 12'd0} : in_c;
       end
+      s0_a <= forward_a ? result_next : direct_a;
+      s0_b <= forward_b ? result_next : direct_b;
+      s0_c <= forward_c ? {result_next, 12'd0} : direct_c;
     end
   end
 

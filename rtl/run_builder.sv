@@ -354,31 +354,53 @@ module run_builder (
   logic  product_load;
   logic  emit;
   run_t  open_run;
-  run_t  base;
+  run_t  product;
+  run_t  sum;
   run_t  total;
 
   assign product_load = product_control.valid & (product_control.kind == RK_RUN) & product_control.any;
-  assign base         = product_control.run_start ? '0 : open_run;
   assign emit         = product_control.valid
                       & ((product_control.kind != RK_RUN) | (product_control.any & product_control.run_end));
 
+  // pair sums as a run
   always_comb begin
-    total         = base;
-    total.x_start = product_control.run_start ? product_control.tag[19:10] : open_run.x_start;
-    total.x_end   = product_control.tag[9:0];
-    total.n       = base.n + 11'(product_n);
-    total.sw      = base.sw + 20'(product_sw);
-    total.swx     = base.swx + 30'(product_swx);
-    total.sat     = base.sat + 11'(product_sat);
-    total.e       = base.e + 11'(product_e);
-    total.sx      = base.sx + 20'(product_sx);
-    total.sxx     = base.sxx + 30'(product_sxx);
-    total.sxxx    = base.sxxx + 34'(product_sxxx);
-    total.sxxxx   = base.sxxxx + product_sxxxx;
-    total.sl      = base.sl + 22'(product_sl);
-    total.sxl     = base.sxl + 32'(product_sxl);
-    total.sxxl    = base.sxxl + product_sxxl;
+    product         = '0;
+    product.x_start = product_control.tag[19:10];
+    product.x_end   = product_control.tag[9:0];
+    product.n       = 11'(product_n);
+    product.sw      = 20'(product_sw);
+    product.swx     = 30'(product_swx);
+    product.sat     = 11'(product_sat);
+    product.e       = 11'(product_e);
+    product.sx      = 20'(product_sx);
+    product.sxx     = 30'(product_sxx);
+    product.sxxx    = 34'(product_sxxx);
+    product.sxxxx   = product_sxxxx;
+    product.sl      = 22'(product_sl);
+    product.sxl     = 32'(product_sxl);
+    product.sxxl    = product_sxxl;
   end
+
+  always_comb begin
+    sum         = open_run;
+    sum.x_end   = product.x_end;
+    sum.n       = open_run.n + product.n;
+    sum.sw      = open_run.sw + product.sw;
+    sum.swx     = open_run.swx + product.swx;
+    sum.sat     = open_run.sat + product.sat;
+    sum.e       = open_run.e + product.e;
+    sum.sx      = open_run.sx + product.sx;
+    sum.sxx     = open_run.sxx + product.sxx;
+    sum.sxxx    = open_run.sxxx + product.sxxx;
+    sum.sxxxx   = open_run.sxxxx + product.sxxxx;
+    sum.sl      = open_run.sl + product.sl;
+    sum.sxl     = open_run.sxl + product.sxl;
+    sum.sxxl    = open_run.sxxl + product.sxxl;
+  end
+
+  // The run start selects after the adders, so its wide fanout runs beside
+  // the carry chains instead of ahead of them.
+  assign total = product_control.run_start ? product : sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,10 +18,18 @@ module run_expand
   // A run takes three steps after its load: products of y (first), products
   // of those (second) and the e terms (third). Loads come at most every
   // second cycle, so the first and third steps of neighbouring runs share a
-  // cycle and the second step always falls in the other one. Each multiplier
-  // serves one job of the second step and one of the first or third, with
-  // its operands chosen by second_valid. Sums kept modulo 2^k only need
-  // their factors modulo 2^k, so products are truncated to the field width.
+  // cycle and the second step always falls in the other one. Five
+  // multipliers serve the first and second steps. Their factors and addends
+  // are registers, loaded with the run at the load and with the first step
+  // results after it, so no select sits in front of a multiplier. Sums kept
+  // modulo 2^k only need their factors modulo 2^k, so products are
+  // truncated to the field width.
+  //
+  // Second step products are held in carry-save form and added on their
+  // way into the operand in the third step, which leaves the multiply and
+  // the wide add in separate cycles. The operand is first read a cycle
+  // after the third step, so nothing waits for them. The y^3 e term of SYR2
+  // is formed as y^2 times y e in the second step for the same reason.
 
   // ==========================================================================
   // Run register
@@ -75,16 +83,18 @@ module run_expand
     return propagate_bits ^ {group_generate[34:0], 1'b0};
   endfunction
 
-  // wide * narrow + addend, modulo 2^36, with size the used width of
-  // narrow. The partial products are reduced by rows of full adders before
-  // the one carry-propagate add, because the default mapping of a multiply
-  // chains one adder per row. Unused high bits fold away at each call.
+  // wide * narrow + addends, modulo 2^36 and reduced to two rows, with
+  // size the used width of narrow. The partial products are reduced by rows
+  // of full adders, because the default mapping of a multiply chains one
+  // adder per row. Unused high bits fold away at each call.
   localparam int unsigned ROWS = 21;
 
-  function automatic logic [35:0] multiply_add(input logic [35:0] wide,
-                                               input logic [19:0] narrow,
-                                               input logic [35:0] addend,
-                                               input int          size);
+  function automatic logic [71:0] multiply_rows(input logic [35:0] wide,
+                                                input logic [19:0] narrow,
+                                                input logic [35:0] addend,
+                                                input logic [35:0] second_addend,
+                                                input int          size,
+                                                input int          addends);
     logic [35:0] rows [ROWS];
     logic [35:0] reduced [ROWS];
     int          count;
@@ -99,7 +109,10 @@ module run_expand
       end
     end
     rows[size] = addend;
-    count = size + 1;
+    if (addends > 1) begin
+      rows[size + 1] = second_addend;
+    end
+    count = size + addends;
     while (count > 2) begin
       groups = count / 3;
       rest   = count % 3;
@@ -124,90 +137,156 @@ module run_expand
         rows[i] = reduced[i];
       end
     end
-    return prefix_add(rows[0], rows[1]);
+    return {rows[1], rows[0]};
+  endfunction
+
+  function automatic logic [35:0] multiply_add(input logic [35:0] wide,
+                                               input logic [19:0] narrow,
+                                               input logic [35:0] addend,
+                                               input int          size);
+    logic [71:0] pair;
+    pair = multiply_rows(wide, narrow, addend, 36'd0, size, 1);
+    return prefix_add(pair[35:0], pair[71:36]);
+  endfunction
+
+  function automatic logic [35:0] pair_sum(input logic [71:0] pair);
+    return prefix_add(pair[35:0], pair[71:36]);
   endfunction
 
   // ==========================================================================
-  // Shared multipliers
+  // Factors
   // ==========================================================================
 
+  logic [19:0] factor_sw;
+  logic [20:0] factor_e;
+  logic [29:0] factor_sx;
+  logic [31:0] factor_sl;
+  logic [35:0] factor_sxx;
+  logic [33:0] addend_sxxx;
+  logic [34:0] addend_sxxl;
+  logic [35:0] addend_sxxxx;
   logic [19:0] y_square;
-  logic [20:0] y_e;
-  logic [29:0] y_sx;
-  logic [31:0] y_sl;
-  logic [34:0] y_sxx;
-  logic [29:0] y_cube;
   logic [35:0] y_fourth;
   logic [10:0] e_held;
 
+  logic [71:0] square_or_sw_rows;
+  logic [71:0] e_or_ye_rows;
+  logic [71:0] sx_or_sxr2_rows;
+  logic [71:0] sl_or_sr2l_rows;
+  logic [71:0] sxx_or_sr4_rows;
+  logic [71:0] syr2_rows_next;
   logic [35:0] square_or_sw;
   logic [35:0] e_or_ye;
   logic [35:0] sx_or_sxr2;
   logic [35:0] sl_or_sr2l;
   logic [35:0] sxx_or_sr4;
-  logic [35:0] cube_or_syr2;
   logic [35:0] y_fourth_next;
   logic [35:0] sr4;
+  logic [71:0] swy_rows;
+  logic [71:0] syy_rows;
+  logic [71:0] sxr2_rows;
+  logic [71:0] sr2l_rows;
+  logic [71:0] sr4_rows;
+  logic [71:0] syr2_rows;
 
-  // First step (y times run sums) or second step (y times first products,
-  // plus the run sum that completes the field)
-  assign square_or_sw = multiply_add(second_valid ? 36'(sums.sw) : 36'(row), 20'(row), 36'd0, 10);
-  assign e_or_ye      = multiply_add(second_valid ? 36'(y_e) : 36'(sums.e), 20'(row), 36'd0, 10);
-  assign sx_or_sxr2   = multiply_add(second_valid ? 36'(y_sx) : 36'(sums.sx), 20'(row),
-                                     second_valid ? 36'(sums.sxxx) : 36'd0, 10);
-  assign sl_or_sr2l   = multiply_add(second_valid ? 36'(y_sl) : 36'(sums.sl), 20'(row),
-                                     second_valid ? 36'(sums.sxxl) : 36'd0, 10);
-  assign sxx_or_sr4   = multiply_add(second_valid ? {y_sxx, 1'b0} : 36'(sums.sxx), 20'(row),
-                                     second_valid ? sums.sxxxx : 36'd0, 10);
-
-  // Second step (y cubed) or third step (y sxx plus e times y cubed)
-  assign cube_or_syr2 = multiply_add(second_valid ? 36'(y_square) : 36'(y_cube),
-                                     second_valid ? 20'(row) : 20'(e_held),
-                                     second_valid ? 36'd0 : 36'(y_sxx), 11);
-
-  // Unshared: y to the fourth, then e times it
-  assign y_fourth_next = multiply_add(36'(y_square), y_square, 36'd0, 20);
-  assign sr4           = multiply_add(y_fourth, 20'(e_held), operand[L_SR4][B_SR4 +: W_SR4], 11);
-
-  // ==========================================================================
-  // First step
-  // ==========================================================================
+  // The first step squares y in the multiplier that later takes sw
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_sw    <= '0;
+      factor_e     <= '0;
+      factor_sx    <= '0;
+      factor_sl    <= '0;
+      factor_sxx   <= '0;
+      addend_sxxx  <= '0;
+      addend_sxxl  <= '0;
+      addend_sxxxx <= '0;
+    end else if (load) begin
+      factor_sw    <= 20'(y);
+      factor_e     <= 21'(run.e);
+      factor_sx    <= 30'(run.sx);
+      factor_sl    <= 32'(run.sl);
+      factor_sxx   <= 36'(run.sxx);
+      addend_sxxx  <= '0;
+      addend_sxxl  <= '0;
+      addend_sxxxx <= '0;
+    end else if (first_valid) begin
+      factor_sw    <= sums.sw;
+      factor_e     <= 21'(e_or_ye);
+      factor_sx    <= 30'(sx_or_sxr2);
+      factor_sl    <= 32'(sl_or_sr2l);
+      factor_sxx   <= {35'(sxx_or_sr4), 1'b0};
+      addend_sxxx  <= sums.sxxx;
+      addend_sxxl  <= sums.sxxl;
+      addend_sxxxx <= sums.sxxxx;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_square <= '0;
-      y_e      <= '0;
-      y_sx     <= '0;
-      y_sl     <= '0;
-      y_sxx    <= '0;
       e_held   <= '0;
     end else if (first_valid) begin
       y_square <= 20'(square_or_sw);
-      y_e      <= 21'(e_or_ye);
-      y_sx     <= 30'(sx_or_sxr2);
-      y_sl     <= 32'(sl_or_sr2l);
-      y_sxx    <= 35'(sxx_or_sr4);
       e_held   <= sums.e;
     end
   end
 
   // ==========================================================================
-  // Second and third steps
+  // Multipliers
   // ==========================================================================
 
-  logic [9:0] e_clamped;
+  // First step (y times run sums) or second step (y times first products,
+  // plus the run sum that completes the field)
+  assign square_or_sw_rows = multiply_rows(36'(factor_sw), 20'(row), 36'd0, 36'd0, 10, 1);
+  assign e_or_ye_rows      = multiply_rows(36'(factor_e), 20'(row), 36'd0, 36'd0, 10, 1);
+  assign sx_or_sxr2_rows   = multiply_rows(36'(factor_sx), 20'(row), 36'(addend_sxxx), 36'd0, 10, 1);
+  assign sl_or_sr2l_rows   = multiply_rows(36'(factor_sl), 20'(row), 36'(addend_sxxl), 36'd0, 10, 1);
+  assign sxx_or_sr4_rows   = multiply_rows(factor_sxx, 20'(row), addend_sxxxx, 36'd0, 10, 1);
+
+  assign square_or_sw = pair_sum(square_or_sw_rows);
+  assign e_or_ye      = pair_sum(e_or_ye_rows);
+  assign sx_or_sxr2   = pair_sum(sx_or_sxr2_rows);
+  assign sl_or_sr2l   = pair_sum(sl_or_sr2l_rows);
+  assign sxx_or_sr4   = pair_sum(sxx_or_sr4_rows);
+
+  // Second step: y sxx plus y^2 times y e, and y to the fourth
+  assign syr2_rows_next = multiply_rows(36'(factor_e), y_square, 36'(factor_sxx[35:1]), 36'd0, 20, 1);
+  assign y_fourth_next  = multiply_add(36'(y_square), y_square, 36'd0, 20);
+
+  // Third step: e times y to the fourth plus the held second step
+  assign sr4 = pair_sum(multiply_rows(y_fourth, 20'(e_held), sr4_rows[35:0], sr4_rows[71:36], 11, 2));
+
+  // ==========================================================================
+  // Second step
+  // ==========================================================================
+
+  logic [9:0]  e_clamped;
 
   assign e_clamped = sums.e[10] ? 10'h3FF : sums.e[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_cube   <= '0;
-      y_fourth <= '0;
+      y_fourth  <= '0;
+      swy_rows  <= '0;
+      syy_rows  <= '0;
+      sxr2_rows <= '0;
+      sr2l_rows <= '0;
+      sr4_rows  <= '0;
+      syr2_rows <= '0;
     end else if (second_valid) begin
-      y_cube   <= 30'(cube_or_syr2);
-      y_fourth <= y_fourth_next;
+      y_fourth  <= y_fourth_next;
+      swy_rows  <= square_or_sw_rows;
+      syy_rows  <= e_or_ye_rows;
+      sxr2_rows <= sx_or_sxr2_rows;
+      sr2l_rows <= sl_or_sr2l_rows;
+      sr4_rows  <= sxx_or_sr4_rows;
+      syr2_rows <= syr2_rows_next;
     end
   end
+
+  // ==========================================================================
+  // Operand
+  // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,18 +295,13 @@ module run_expand
       operand[L_SWX][B_SWX +: W_SWX]    <= W_SWX'(sums.swx);
       operand[L_SX][B_SX +: W_SX]       <= W_SX'(sums.sx);
       operand[L_FLAG][B_FLAG + F_EOVF]  <= sums.e[10];
-      operand[L_SWY][B_SWY +: W_SWY]    <= W_SWY'(square_or_sw);
-      operand[L_SY][B_SY +: W_SY]       <= W_SY'(y_e);
-      operand[L_SXR2][B_SXR2 +: W_SXR2] <= W_SXR2'(sx_or_sxr2);
+      operand[L_SY][B_SY +: W_SY]       <= W_SY'(factor_e);
       operand[L_SW][B_SW +: W_SW]       <= W_SW'(sums.sw);
       operand[L_SXX][B_SXX +: W_SXX]    <= W_SXX'(sums.sxx);
       operand[L_SXL][B_SXL +: W_SXL]    <= W_SXL'(sums.sxl);
-      operand[L_SYL][B_SYL +: W_SYL]    <= W_SYL'(y_sl);
-      operand[L_SXY][B_SXY +: W_SXY]    <= W_SXY'(y_sx);
-      operand[L_SYY][B_SYY +: W_SYY]    <= W_SYY'(e_or_ye);
-      operand[L_SR4][B_SR4 +: W_SR4]    <= W_SR4'(sxx_or_sr4);
+      operand[L_SYL][B_SYL +: W_SYL]    <= W_SYL'(factor_sl);
+      operand[L_SXY][B_SXY +: W_SXY]    <= W_SXY'(factor_sx);
       operand[L_SL][B_SL +: W_SL]       <= W_SL'(sums.sl);
-      operand[L_SR2L][B_SR2L +: W_SR2L] <= W_SR2L'(sl_or_sr2l);
       operand[L_N][B_N +: W_N]          <= W_N'(sums.n);
       operand[L_SAT][B_SAT +: W_SAT]    <= W_SAT'(sums.sat);
       operand[L_E][B_E +: W_E]          <= e_clamped;
@@ -236,7 +310,11 @@ module run_expand
       operand[L_YMIN][B_YMIN +: W_YMIN] <= row;
       operand[L_YMAX][B_YMAX +: W_YMAX] <= row;
     end else if (third_valid) begin
-      operand[L_SYR2][B_SYR2 +: W_SYR2] <= W_SYR2'(cube_or_syr2);
+      operand[L_SWY][B_SWY +: W_SWY]    <= W_SWY'(pair_sum(swy_rows));
+      operand[L_SYY][B_SYY +: W_SYY]    <= W_SYY'(pair_sum(syy_rows));
+      operand[L_SXR2][B_SXR2 +: W_SXR2] <= W_SXR2'(pair_sum(sxr2_rows));
+      operand[L_SR2L][B_SR2L +: W_SR2L] <= W_SR2L'(pair_sum(sr2l_rows));
+      operand[L_SYR2][B_SYR2 +: W_SYR2] <= W_SYR2'(pair_sum(syr2_rows));
       operand[L_SR4][B_SR4 +: W_SR4]    <= W_SR4'(sr4);
     end
   end

@@ -154,10 +154,12 @@ module run_fifo
   // Entries and their drop counts are written with an enable only. A folded
   // frame end rewrites the tail entry with the incoming marker, so every
   // entry has a single data source.
-  entry_t     store [DEPTH];
-  logic [7:0] drops [DEPTH];
-  logic [8:0] drops_sum;
-  logic [7:0] drops_written;
+  entry_t           store [DEPTH];
+  logic [7:0]       drops [DEPTH];
+  logic [DEPTH-1:0] entry_writes;
+  logic [DEPTH-1:0] drops_writes;
+  logic [8:0]       drops_sum;
+  logic [7:0]       drops_written;
 
   assign drops_sum     = {1'b0, drops[tail_ptr]} + {1'b0, pending_drops};
   assign drops_written = !fold ? pending_drops :
@@ -172,6 +174,9 @@ module run_fifo
                          (fold_frame && tail_ptr == PTR_BITS'(i));
     assign drops_write = (write_entry && write_ptr == PTR_BITS'(i)) ||
                          (fold && tail_ptr == PTR_BITS'(i));
+
+    assign entry_writes[i] = entry_write;
+    assign drops_writes[i] = drops_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -210,13 +215,19 @@ module run_fifo
   end
 
   // ==========================================================================
-  // Head outputs
+  // Head register
   // ==========================================================================
 
-  // The read pointer is decoded once, so the head is a plain AND-OR over
-  // the entries
+  // The head is a copy of the entry at the read pointer, loaded a cycle
+  // ahead from the entry after it, so the labeler sees only register
+  // outputs. A write into the slot that becomes the head is taken from the
+  // input instead, because the store only holds it at the next edge.
   logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] next_select;
+  entry_t           next_entry;
+  logic [7:0]       next_drops;
   entry_t           head;
+  logic [10:0]      head_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,17 +240,51 @@ module run_fifo
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       read_select[i] = read_ptr == PTR_BITS'(i);
+      next_select[i] = read_ptr == PTR_BITS'((i + DEPTH - 1) % DEPTH);
     end
   end
 
   always_comb begin
-    head       = '0;
-    head_drops = '0;
+    next_entry = '0;
+    next_drops = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head       = head | (store[i] & {$bits(entry_t){read_select[i]}});
-      head_drops = head_drops | (drops[i] & {8{read_select[i]}});
+      next_entry = next_entry | (store[i] & {$bits(entry_t){next_select[i]}});
+      next_drops = next_drops | (drops[i] & {8{next_select[i]}});
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head        <= '0;
+      head_length <= '0;
+      head_drops  <= '0;
+    end else if (taken) begin
+      if ((entry_writes & next_select) != 0) begin
+        head        <= incoming;
+        head_length <= {1'b0, incoming.payload.x_end} - {1'b0, incoming.payload.x_start} + 11'd1;
+      end else begin
+        head        <= next_entry;
+        head_length <= {1'b0, next_entry.payload.x_end} - {1'b0, next_entry.payload.x_start} + 11'd1;
+      end
+      if ((drops_writes & next_select) != 0) begin
+        head_drops <= drops_written;
+      end else begin
+        head_drops <= next_drops;
+      end
+    end else begin
+      if ((entry_writes & read_select) != 0) begin
+        head        <= incoming;
+        head_length <= {1'b0, incoming.payload.x_end} - {1'b0, incoming.payload.x_start} + 11'd1;
+      end
+      if ((drops_writes & read_select) != 0) begin
+        head_drops <= drops_written;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head outputs
+  // ==========================================================================
 
   assign head_valid = count != 0;
   assign head_kind  = head.kind;
@@ -251,7 +296,7 @@ module run_fifo
     head_run         = '0;
     head_run.x_start = head.payload.x_start;
     head_run.x_end   = head.payload.x_end;
-    head_run.n       = {1'b0, head.payload.x_end} - {1'b0, head.payload.x_start} + 11'd1;
+    head_run.n       = head_length;
     head_run.sw      = head.payload.sw;
     head_run.swx     = head.payload.swx;
     head_run.sat     = head.payload.sat;

@@ -79,28 +79,6 @@ module undistort #(
   end
 
   // ==========================================================================
-  // Offsets from the principal point
-  // ==========================================================================
-
-  logic [42:0] start_dx;
-  logic [42:0] start_dy;
-
-  function automatic logic [42:0] offset_operand(input logic [31:0] centroid, input logic [31:0] centre);
-    logic signed [33:0] difference;
-    logic [33:0]        magnitude;
-    difference = 34'(signed'(centroid)) - 34'(signed'({1'b0, centre}));
-    magnitude  = difference[33] ? -difference : difference;
-    // Halved when over 32 bits, dropping the lowest bit.
-    if (magnitude[32])
-      return {difference[33], 10'd17, magnitude[32:1]};
-    else
-      return {difference[33], 10'd15, magnitude[31:0]};
-  endfunction
-
-  assign start_dx = offset_operand(und_xc, und_bank ? cal1.cx : cal0.cx);
-  assign start_dy = offset_operand(und_yc, und_bank ? cal1.cy : cal0.cy);
-
-  // ==========================================================================
   // Slots
   // ==========================================================================
 
@@ -138,8 +116,6 @@ module undistort #(
       .start_yc           (und_yc),
       .start_beat2        (und_beat2),
       .start_beat3        (und_beat3),
-      .start_dx           (start_dx),
-      .start_dy           (start_dy),
       .bank_multiplicands (bank_multiplicands),
       .bank_addends       (bank_addends),
       .busy               (slot_busy[i]),

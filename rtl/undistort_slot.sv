@@ -12,8 +12,6 @@ module undistort_slot (
   input  logic [31:0]  start_yc,
   input  logic [63:0]  start_beat2,
   input  logic [63:0]  start_beat3,
-  input  logic [42:0]  start_dx,
-  input  logic [42:0]  start_dy,
 
   // multiplicand and addend constants of both banks
   input  logic [42:0]  bank_multiplicands [0:1][0:7],
@@ -57,6 +55,33 @@ module undistort_slot (
   logic [42:0] dy;
   logic [31:0] xu;
   logic        clip_x;
+  logic [31:0] centre_x;
+  logic [31:0] centre_y;
+
+  // Both differences are formed side by side, so no negation follows the
+  // subtraction. The result holds the sign in bit 42 and the magnitude below.
+  function automatic logic [42:0] offset_magnitude(input logic [31:0] centroid, input logic [31:0] centre);
+    logic signed [33:0] difference;
+    logic signed [33:0] reverse;
+    difference = 34'(signed'(centroid)) - 34'(signed'({1'b0, centre}));
+    reverse    = 34'(signed'({1'b0, centre})) - 34'(signed'(centroid));
+    return {difference[33], 8'd0, (difference[33] ? reverse : difference)};
+  endfunction
+
+  // Halved when over 32 bits, dropping the lowest bit.
+  function automatic logic [42:0] offset_operand(input logic [42:0] offset);
+    if (offset[32])
+      return {offset[42], 10'd17, offset[32:1]};
+    else
+      return {offset[42], 10'd15, offset[31:0]};
+  endfunction
+
+  // The offset registers take the bank's principal point in step 0, the
+  // signed difference in step 1 and the lane operand in step 2, because the
+  // bank select arrives late from the fit unit. The program reads them from
+  // step 3 on.
+  assign centre_x = bank_addends[bank][8][31:0];
+  assign centre_y = bank_addends[bank][9][31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,11 +102,21 @@ module undistort_slot (
       yc    <= start_yc;
       beat2 <= start_beat2;
       beat3 <= start_beat3;
-      dx    <= start_dx;
-      dy    <= start_dy;
     end else if (busy) begin
       busy <= !finish;
       step <= step + 8'd1;
+      if (step == 8'd0) begin
+        dx <= 43'(centre_x);
+        dy <= 43'(centre_y);
+      end
+      if (step == 8'd1) begin
+        dx <= offset_magnitude(xc, dx[31:0]);
+        dy <= offset_magnitude(yc, dy[31:0]);
+      end
+      if (step == 8'd2) begin
+        dx <= offset_operand(dx);
+        dy <= offset_operand(dy);
+      end
     end
   end
 
@@ -218,6 +253,13 @@ module undistort_slot (
   assign finish = busy && lane_valid && (pending[4] == TO_YU);
   assign clip   = clip_x | lane_result[42];
   assign record = {beat3, beat2 | (64'(clip) << 61), yc, xc, lane_result[31:0], xu};
+
+  // offsets are read only after step 2
+  always @(posedge clk) begin
+    if (rst_n && busy && issue && step <= 8'd2)
+      assert (source_a != DX && source_a != DY)
+        else $error("offset read before it is formed");
+  end
 
   // elapsed cycles from acceptance to the output register
   always @(posedge clk) begin
