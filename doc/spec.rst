@@ -299,7 +299,10 @@ The cost of each kind of work is listed below.
    ==============================  ============================================
 
 A fit read returns lanes 0 to 8 in 9 consecutive cycles, starting 4 cycles
-after it is accepted. A comb of 8 teeth joined by one bar costs 18 cycles for
+after it is accepted. The nine capture registers at the strip pins form a
+read-out chain, each lane shifting into the one below it, and the 64-bit bus
+is loaded from lane 0's register alone, so no multiplexer spans the strip
+field. A comb of 8 teeth joined by one bar costs 18 cycles for
 the bar run.
 
 The labeler keeps up with a line of period ``L`` cycles when
@@ -310,7 +313,8 @@ holds for that row. In the 586-cycle row, 256 runs leave room for about 35
 hops or merges, or about 7 fit reads. Bursts above this rate are absorbed by
 the run FIFO.
 
-The run FIFO has 20 entries, 18 for runs and 2 kept for markers. The worst
+The run FIFO has 20 entries, 18 for runs and 2 kept for markers. Its head is
+a register loaded one cycle ahead, so the labeler sees register outputs only. The worst
 burst is a row of 32 one-pixel teeth at a 2-pixel pitch, which arrive one
 per cycle and are labeled at 2 cycles each, and its measured peak is 18
 entries. When the FIFO is nearly full, a row-end marker folds into a marker

@@ -64,8 +64,12 @@ mutants over all modules (85% needed) and 15 of 20 in control logic on the
 first run. New checks for LOST on an overloaded frame, a calibration frame
 with the threshold just above the black level, and a whole frame closing
 under a held ``m_axis_tready`` raised it to 23 of 30, with 15 of 20 in
-control logic (864 s with 4 jobs). The survivors and what is known of each
-are listed below. "Judged" means read from the RTL and the model, not proven.
+control logic (864 s with 4 jobs). After the timing changes of the RTL the
+draw moved slightly, and CI's run at commit 3bcf7fd caught 24 of 30, with
+16 of 20 in control logic (438 s with 8 jobs); its survivors are the same
+places, less the dropped-run count and the marker column. The survivors of
+the earlier draw and what is known of each are listed below, by that draw's
+numbers. "Judged" means read from the RTL and the model, not proven.
 
 .. table:: Surviving mutants
 
