@@ -15,8 +15,9 @@ hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 
 The block is not signed off. The RTL, the testbench, the reference model and
 the flow through placement and a global route run on the full design, and CI
-runs them through placement. Placed timing misses 120 MHz, the global route
-overflows, the design is about four times the 32,000-cell estimate, and the
+runs them through placement (about 43 minutes in all). Placed timing misses
+120 MHz by 0.66 ns, the last global route overflowed, the design is about
+four times the 32,000-cell estimate, and the
 mutant check catches too few mutants; these stand in `signoff/pending` and
 the records in `runs/`. Clock tree, routing, GDS and the full sign-off have
 not been run yet. The table gives every target against its measured figure,
@@ -24,8 +25,8 @@ with the run that produced it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -3.49 ns, TNS -522 ns; worst logic path -1.27 ns | runs/placement_1.rst, cca3bb2 |
-| Utilization over the L | 52% | 53.0% after placement | runs/placement_1.rst, cca3bb2 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -0.66 ns, TNS -134 ns (target for this stage -0.42 ns) | runs/placement_2.rst, 3bcf7fd |
+| Utilization over the L | 52% | 53.2% after placement | runs/placement_2.rst, 3bcf7fd |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | bench run full_load, 951d6d0 |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 951d6d0 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 951d6d0 |
