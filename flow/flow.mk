@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = openroad -no_init -threads 4 -exit
 
-.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-route flow-final views \
+.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-route flow-final views \
         ci-place flow-image check-floorplan test-floorplan count-cells flow-clean
 
 # ============================================================================
@@ -72,6 +72,9 @@ flow-place: flow-inputs
 
 flow-cts: flow-inputs
 	$(ORFS) cts
+
+flow-grt: flow-inputs
+	$(ORFS) grt
 
 flow-route: flow-inputs
 	$(ORFS) route

@@ -17,5 +17,8 @@ export CTS_SNAPSHOTS = 1
 # is 0.7 ns shorter, and the nets that are left above the fanout limit of 8
 # are split after the tree (flow/clock_fanout_split.tcl). Obstruction-aware
 # buffering pushed a tree buffer of the labeler off the strip column.
+# The tree's nets get no non-default rule: in run 12 global routing gave
+# the rule up a few nets at a time, each time after 30 congestion
+# iterations, and did not finish in 2 h 15 min (runs/route_1.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 400 -no_obstruction_aware
+                  -distance_between_buffers 400 -no_obstruction_aware -apply_ndr none
