@@ -73,7 +73,7 @@ clean:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench ci-place test-floorplan
+CI_STEPS := model-check cases-check bench coverage ci-place test-floorplan
 
 cases-check:
 	$(PYTHON) -m model.centroider_model --check tests/cases/full_load tests/cases/partial_load \

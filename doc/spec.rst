@@ -1057,3 +1057,14 @@ cells and 21,004 flops at the first synthesis, about five times the
 32,000-cell estimate. That count is the corrected size. Nothing is
 padded or cut to reach a size, and the outline of section 9.1 is derived
 again from the recorded count.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 20ca2ee, the last change to ``rtl/`` (the
+labeler's run engine, recorded in ``runs/rtl_labeler_engine.rst``). At that
+RTL the testbench reaches 99.84% of lines and 99.46% of branches, and each
+point left out of the count has its reason in ``signoff/centroider.toml``.
+From the freeze on, coverage runs in CI, and a change to ``rtl/`` must name
+the report, review finding or failing test that calls for it in its commit
+message and in the run record that follows it.

@@ -41,13 +41,20 @@ produced it.
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 73189f2 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 73189f2 |
 | Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); 153,369 placed cells in run 11 | runs/first_synthesis.rst, 03864c2; run 11, 73189f2 |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.46% of branches | runs/bench_second_pass.rst, e6fe9e4 |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.46% of branches at the frozen RTL | `make coverage` at 5f70362 (RTL 20ca2ee) |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | runs/bench_third_pass.rst, f06bb3f |
 | Idle power / full load | at most 15% | not measured yet (no final netlist) | |
 | Partial load / full load | at most 35% | not measured yet (no final netlist) | |
 | Static IR drop per rail | at most 2% at 1.25 x full load | not measured yet | |
 | Setup and hold, all modes and corners | no violation | not run yet | |
 | DRC and LVS | clean | not run yet | |
+
+## RTL freeze
+
+The RTL is frozen at commit 20ca2ee (specification, section 13). Coverage
+runs in CI from then on, and every change to `rtl/` needs a reason from a
+report, a review finding or a failing test, named in its commit and run
+record.
 
 ## Layout of the repository
 
@@ -76,7 +83,7 @@ SG13G2 kit (`$PDK_ROOT`), KLayout and Python 3 with NumPy.
     bash .ci/run
 
 which runs `make ci`: the model's self-check and case check, `signoff run
-signoff/centroider.toml --only lock,design,bench`, the mutant check, the flow
+signoff/centroider.toml --only lock,design,bench`, the coverage check, the mutant check, the flow
 through global placement with its own checks and `signoff run --early` on the
 placed database, and the floorplan check's test on a bad input.
 
