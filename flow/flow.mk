@@ -30,15 +30,16 @@ OPENROAD_RUN = openroad -no_init -threads 4 -exit
 # change to the RTL, the constraints, config.mk or a script of synthesis,
 # floorplan or placement starts the flow again from synthesis; a change to
 # the clock tree's scripts or settings starts it at the tree, on the same
-# placement; any other flow script or route.mk starts it at global routing.
+# placement; a routing hook or route.mk starts it at global routing. Check
+# and picture scripts are no input of any stage.
 FRONT_SCRIPTS = synth floorplan make_tracks fastroute pins macro_place pdn power_pins \
                 scan_stitch detail_place
 TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split
 FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/* \
                 $(foreach s,$(FRONT_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl)
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk
-ROUTE_INPUTS  = $(filter-out $(foreach s,$(FRONT_SCRIPTS) $(TREE_SCRIPTS),%/$(s).tcl), \
-                  $(wildcard $(FLOW_ROOT)/flow/*.tcl)) $(FLOW_ROOT)/flow/route.mk
+ROUTE_SCRIPTS = pre_grt
+ROUTE_INPUTS  = $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/route.mk
 FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/centroider/$(FLOW_VARIANT)
 FLOW_SUMS     = $(FLOW_WORK)/inputs-$(FLOW_VARIANT)
 
@@ -136,8 +137,11 @@ test-floorplan:
 count-cells:
 	cd $(FLOW_ROOT) && python3 scripts/count_cells.py --lanes 1,2,3,4 --out $(FLOW_WORK)/count
 
+IMAGE_STAGE ?= 3_place
+
 flow-image:
-	cd $(FLOW_ROOT) && RESULTS_DIR=$(FLOW_RESULTS) IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	cd $(FLOW_ROOT) && RESULTS_DIR=$(FLOW_RESULTS) IMAGE_STAGE=$(IMAGE_STAGE) IMAGE=$(FLOW_WORK)/$(IMAGE_STAGE).png \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl
 
 flow-clean:

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# image.tcl    picture of the placed L
+# image.tcl    picture of the L at a flow stage
 # ----------------------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).odb
 
 set view {
   gui::fit
