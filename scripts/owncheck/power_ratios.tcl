@@ -12,10 +12,11 @@ set workloads {full_load idle partial_load}
 # Activity files
 # ============================================================================
 
-# Each workload gives a VCD or a SAIF of the netlist, dumped below the
-# bench instance of the design.
+# Each workload gives a VCD or a SAIF of the netlist. The netlist bench
+# of own-idle-enables wraps the block testbench, and Verilator dumps the
+# whole hierarchy from that top, so the design sits two levels down.
 set activity_dir [file normalize [setting ACTIVITY $repository/build/own_sim/activity]]
-set scope [string map {. /} [setting SCOPE centroider_tb.dut]]
+set scope [string map {. /} [setting SCOPE netlist_bench.centroider_tb.dut]]
 set min_annotated [setting MIN_ANNOTATED 0.9]
 set activity_of {}
 foreach workload $workloads {
@@ -85,7 +86,7 @@ foreach workload $workloads {
   utl::redirectStringBegin
   report_activity_annotation
   set counts [parse_counts [utl::redirectStringEnd]]
-  if {![dict exists $counts $format] || ![dict exists $counts unannotated]} {
+  if {![dict exists $counts unannotated]} {
     lappend failures "report_activity_annotation not understood after $path"
     finish $check
   }
@@ -93,7 +94,9 @@ foreach workload $workloads {
   dict for {origin count} $counts {
     incr pins $count
   }
-  set annotated [dict get $counts $format]
+
+  # A scope that matches nothing in the file leaves no line for its format
+  set annotated [expr {[dict exists $counts $format] ? [dict get $counts $format] : 0}]
   set coverage [expr {$pins ? double($annotated) / $pins : 0.0}]
   dict set power_of $workload coverage $coverage
   if {$coverage < $min_annotated} {

@@ -44,11 +44,12 @@ def write_vcd(path, toggle_rate, cycles, seed):
 
     with open(path, "w") as handle:
         handle.write("$timescale 1ps $end\n")
-        handle.write("$scope module centroider_tb $end\n$scope module dut $end\n")
+        handle.write("$scope module netlist_bench $end\n$scope module centroider_tb $end\n"
+                     "$scope module dut $end\n")
         for name, width in ports:
             suffix = "" if width == 1 else " [%d:0]" % (width - 1)
             handle.write("$var wire %d %s %s%s $end\n" % (width, codes[name], name, suffix))
-        handle.write("$upscope $end\n$upscope $end\n$enddefinitions $end\n")
+        handle.write("$upscope $end\n$upscope $end\n$upscope $end\n$enddefinitions $end\n")
 
         # Initial values
         values = {name: 0 for name, _ in DATA_PORTS}
