@@ -33,6 +33,7 @@ proc arrival {pin_name} {
 # counting the loads of every net and collecting register and macro clock
 # pins.
 set fanout_of {}
+set diodes 0
 set sinks {}
 set macro_sinks {}
 foreach clock [all_clocks] {
@@ -63,8 +64,15 @@ foreach clock [all_clocks] {
       if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
         continue
       }
-      incr loads
       set load [$iterm getInst]
+
+      # Routing puts antenna diodes on long clock nets. They add wire load
+      # but are no fanout, so they are counted apart.
+      if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+        continue
+      }
+      incr loads
       set master [[$load getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[dict exists $macro_clocks $master] && $pin in [dict get $macro_clocks $master]} {
@@ -193,6 +201,7 @@ puts ""
 puts [format "%-24s %8d" "clock nets" [dict size $fanout_of]]
 puts [format "%-24s %8d  (%s)" "largest fanout" [lindex $ranked 1] [lindex $ranked 0]]
 puts [format "%-24s %8d  (at most %d loads)" "nets over the limit" $over $max_fanout]
+puts [format "%-24s %8d" "antenna diodes" $diodes]
 foreach {net loads} [lrange $ranked 0 19] {
   if {$loads > $max_fanout} {
     puts [format "  %-50s %6d" $net $loads]
