@@ -48,6 +48,10 @@ set block [read_design $check [setting ODB $flow_results/6_final.odb]]
 read_slow_corner $check $block
 read_constraints $check [setting SDC $repository/constraints/func.sdc]
 
+# The tree is built, and the placement estimate leaves out the nets of
+# ideal clocks
+set_propagated_clock [all_clocks]
+
 read_parasitics $check [setting SPEF $flow_results/6_final.spef]
 
 # ============================================================================
