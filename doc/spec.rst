@@ -890,7 +890,11 @@ beside them would get no TopMetal1 strap. In each strip pair the lower strip
 is mirrored (MX) with pins up and the upper one is upright (R0) with pins
 down, around a 140 um channel. The backs of neighbouring pairs are 40 um
 apart, so pairs repeat every 417.56 um. The two strip columns leave a 160 um
-corridor between them and 80 um margins beside them.
+corridor between them and 80 um margins beside them. No standard cell is
+placed between the backs of two pairs, and global placement leaves the
+corridor empty (a soft blockage, which repair buffers may still use),
+because the wires of any cell there must cross a strip to reach the rest of
+its net.
 
 The pixel front end sits in the east arm between the line buffers and the run
 table, against the pixel pins, with the labeler east of it. The band of

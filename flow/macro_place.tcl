@@ -124,12 +124,36 @@ foreach {column x count} [list 0 $column_x0 5 1 $column_x1 4] {
 }
 
 # ============================================================================
+# Strip field blockages
+# ============================================================================
+
+# The strips block Metal1 to Metal4, so a cell placed between the backs of
+# two pairs, or in the corridor, has wires that cross a strip to reach its
+# neighbours. The back gaps hold no pins and take no cells at all. The
+# corridor is kept for the lane, clock and read wires: global placement
+# leaves it empty, and repair buffers may still go there.
+set halo [expr {round(10.0 * $dbu)}]
+foreach {below above} {1 2  3 4  6 7} {
+  set lower [[dict get $macros u_strip_$below] getBBox]
+  set upper [[dict get $macros u_strip_$above] getBBox]
+  odb::dbBlockage_create $block [expr {[$lower xMin] - $halo}] [$lower yMax] \
+    [expr {[$lower xMax] + $halo}] [$upper yMin]
+}
+
+set west_column [[dict get $macros u_strip_0] getBBox]
+set east_column [[dict get $macros u_strip_5] getBBox]
+set east_top    [[dict get $macros u_strip_8] getBBox]
+set corridor [odb::dbBlockage_create $block \
+  [expr {[$west_column xMax] + $halo}] [expr {[$west_column yMin] - $halo}] \
+  [expr {[$east_column xMin] - $halo}] [expr {[$east_top yMax] + $halo}]]
+$corridor setSoft
+
+# ============================================================================
 # Halos
 # ============================================================================
 
 # Keep standard cells 10 um off every macro, so pin access and the grid
 # vias over the macro edges have room.
-set halo [expr {round(10.0 * $dbu)}]
 dict for {wrapper inst} $macros {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
