@@ -35,6 +35,7 @@ the stage each run reached and its main figures, at the slow corner with the
    14   cddc501               placement         -0.42      -32                                53.1% of the L   rtl_labeler_engine.rst
    15   5f70362               global route      -0.47      -179       +0.03  15,723              175,557 cells    route_2.rst (tree stage figures)
    15t  0f07ad9               global route                                     353                                 route_2.rst (trial placement, 6 threads)
+   15c  af62156               own checks                                                                       own_checks_1.rst (run 15's databases)
    ===  ====================  ================  =========  ==========  ====  ========  =====  ===============  ===========================
 
 Empty cells were not measured in that run. Hold is not judged before the
