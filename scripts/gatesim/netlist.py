@@ -35,6 +35,7 @@ class NetlistError(Exception):
 
 STATEMENT_HEAD = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\{[^}]*\}|\\\S+\s*|[^()]*?)\s*\)", re.S)
+ALIAS = re.compile(r"^\s*assign\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)\s*=\s*(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)\s*$", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -73,13 +74,18 @@ class Netlist:
         self.loads = {}
         self.drivers = {}
         self.assigns = 0
+        aliases = []
 
         body = text.split(";")
         for statement in body:
             head = STATEMENT_HEAD.match(statement)
             if not head or head.group(1) in KEYWORDS:
                 if re.match(r"^\s*assign\b", statement):
-                    self.assigns += 1
+                    alias = ALIAS.match(statement + " ")
+                    if alias:
+                        aliases.append((clean_net(alias.group(1)), clean_net(alias.group(2))))
+                    else:
+                        self.assigns += 1
                 continue
             cell = head.group(1)
             name = head.group(2).strip()
@@ -104,6 +110,19 @@ class Netlist:
 
         if self.assigns:
             raise NetlistError(f"{path}: {self.assigns} assign statements, which the tracer does not follow")
+
+        # An output port joined to an internal net by an assign takes over
+        # that net, so that tracing reaches the port by its own name.
+        for port, net in aliases:
+            if port in self.drivers or port in self.loads:
+                raise NetlistError(f"{path}: assign to {port.strip()}, which is also connected to a cell")
+            for instance, pin in self.loads.pop(net, []):
+                instance.pins[pin] = port
+                self.loads.setdefault(port, []).append((instance, pin))
+            if net in self.drivers:
+                instance, pin = self.drivers.pop(net)
+                instance.pins[pin] = port
+                self.drivers[port] = (instance, pin)
         if not self.instances:
             raise NetlistError(f"{path}: no instances")
 
