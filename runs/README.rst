@@ -12,31 +12,33 @@ the stage each run reached and its main figures, at the slow corner with the
 
 .. table:: Runs
 
-   ===  ====================  ================  =========  ==========  ====  ========  =====  ===============  ===========================
-   Run  Commit                Stage reached     WNS, ns    TNS, ns     Hold  Overflow  DRC    Area             Record
-   ===  ====================  ================  =========  ==========  ====  ========  =====  ===============  ===========================
-   1    03864c2               synthesis                                                       166,188 cells    first_synthesis.rst
-   2    2f1ae03               RTL bench                                                                        bench_first_pass.rst
-   2b   e6fe9e4               RTL bench                                                                        bench_second_pass.rst
-   2c   f06bb3f               RTL bench                                                                        bench_third_pass.rst
-   3    cca3bb2               global route      -3.49      -522                    3,675      53.0% of the L   placement_1.rst
-   4    3bcf7fd               placement         -0.66      -134                               53.2% of the L   placement_2.rst
-   5    e709195               global route      -0.91      -119                    3,340      52.8% of the L   placement_3.rst
-   6    5d5b600               placement         -0.80      -188                               52.6% of the L   placement_3.rst
-   7    8a17b3d               global route      -0.54      -39                     6,480      53.1% of the L   placement_3.rst
-   8    7ff3b3d               placement         -0.15      -7                                 58.6% of the L   placement_4.rst (no inferred gates, invalid)
-   9    846ffb6               global route      -0.47      -31                     4,177      53.0% of the L   placement_4.rst
-   9t   846ffb6               trial clock tree  -6.45                                                          clock_tree_1.rst
-   10   1251a93               placement         -0.64      -183                               53.1% of the L   placement_4.rst
-   11   73189f2               global route      -0.45      -16                     5,462      53.1% of the L   placement_4.rst
-   12   1785f40               clock tree        -1.49      -650       +0.02                   176,167 cells    clock_tree_2.rst
-   12g  d3549af               global route                                                                     route_1.rst (stopped, did not converge)
-   13   20ca2ee               RTL labeler                                                                      rtl_labeler_engine.rst
-   14   cddc501               placement         -0.42      -32                                53.1% of the L   rtl_labeler_engine.rst
-   15   5f70362               global route      -0.47      -179       +0.03  15,723              175,557 cells    route_2.rst (tree stage figures)
-   15t  0f07ad9               global route                                     353                                 route_2.rst (trial placement, 6 threads)
-   15c  af62156               own checks                                                                       own_checks_1.rst (run 15's databases)
-   ===  ====================  ================  =========  ==========  ====  ========  =====  ===============  ===========================
+   ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
+   Run  Commit   Stage reached     WNS, ns  TNS, ns  Hold   Overflow  DRC  Area            Record
+   ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
+   1    03864c2  synthesis                                                 166,188 cells   first_synthesis.rst
+   2    2f1ae03  RTL bench                                                                 bench_first_pass.rst
+   2b   e6fe9e4  RTL bench                                                                 bench_second_pass.rst
+   2c   f06bb3f  RTL bench                                                                 bench_third_pass.rst
+   3    cca3bb2  global route      -3.49    -522            3,675          53.0% of the L  placement_1.rst
+   4    3bcf7fd  placement         -0.66    -134                           53.2% of the L  placement_2.rst
+   5    e709195  global route      -0.91    -119            3,340          52.8% of the L  placement_3.rst
+   6    5d5b600  placement         -0.80    -188                           52.6% of the L  placement_3.rst
+   7    8a17b3d  global route      -0.54    -39             6,480          53.1% of the L  placement_3.rst
+   8    7ff3b3d  placement         -0.15    -7                             58.6% of the L  placement_4.rst (no inferred gates, invalid)
+   9    846ffb6  global route      -0.47    -31             4,177          53.0% of the L  placement_4.rst
+   9t   846ffb6  trial clock tree  -6.45                                                   clock_tree_1.rst
+   10   1251a93  placement         -0.64    -183                           53.1% of the L  placement_4.rst
+   11   73189f2  global route      -0.45    -16             5,462          53.1% of the L  placement_4.rst
+   12   1785f40  clock tree        -1.49    -650     +0.02                 176,167 cells   clock_tree_2.rst
+   12g  d3549af  global route                                                              route_1.rst (stopped, did not converge)
+   13   20ca2ee  RTL labeler                                                               rtl_labeler_engine.rst
+   14   cddc501  placement         -0.42    -32                            53.1% of the L  rtl_labeler_engine.rst
+   15   5f70362  global route      -0.47    -179     +0.03  15,723         175,557 cells   route_2.rst (tree stage figures)
+   15t  0f07ad9  global route                               353                            route_2.rst (trial placement, 6 threads)
+   15c  af62156  own checks                                                                own_checks_1.rst (run 15's databases)
+   16   0f07ad9  global route      -1.22    -225     +0.02  7,185          53.1% of the L  route_3.rst (tree stage figures, placed -0.47)
+   16b  0f07ad9  global route      -1.29    -263     +0.02  7,006                          route_3.rst (trial tree buffer list, 6 threads)
+   ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the
 clock tree, and DRC is not run before detailed routing.
