@@ -9,42 +9,40 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 
-![Placed L-shaped block](runs/img/placed.png)
+![Run 16 after the clock tree: global-route overflow in black where a tile has no capacity, orange where it has some](runs/img/route_run16.png)
 
 ## Status
 
 The block is not signed off. The RTL, the testbench, the reference model and
-the flow through placement, the clock tree and a global route run on the full
-design, and CI runs them through placement. The placement of run 14, with
-the reworked labeler engine, meets the placement target of -0.42 ns
-(-0.417 ns), the design is about four
-times the 32,000-cell estimate, and the mutant check catches one mutant too
-few. The clock tree of run 12 is balanced by the project's own script to
-about 4.4 ns with the SRAMs clocked 0.7 to 0.9 ns ahead, and that stage ends
-at -1.49 ns, mostly on the labeler's run engine, whose RTL has since been
-reworked (20ca2ee, runs/rtl_labeler_engine.rst) and taken through placement
-only. Global routing overflows, most of it in tiles without capacity
-over the SRAMs and in the notch, and the global route of run 12's tree did
-not converge while its clock nets kept their non-default rule. Detailed
-routing, GDS and the full sign-off have not yet been run. The misses stand in `signoff/pending` and the records in `runs/`. The
-table gives every target against its measured figure, with the run that
-produced it.
+the flow through placement, the clock tree and global routing run on the
+full design, and CI runs them through placement. The RTL is frozen. The
+design is about four times the 32,000-cell estimate, and the mutant check
+catches one mutant too few. Run 16 (0f07ad9) keeps standard cells out of
+the gaps behind the strip pairs and global placement out of the corridor,
+which brought the global-route overflow of the placement from 3,470 to 353
+and that after the tree from 15,723 to 7,185. The tree stage ends at
+-1.22 ns on a chain of 45 repair buffers, and hold is met. Detailed routing,
+GDS and the full sign-off have not yet been run, and partial-load power
+misses its limit on the tree database (44.7% of full load, 43.3% with
+smaller tree buffers). The misses stand in `signoff/pending` and the records
+in `runs/`. The table gives every target against its measured figure, with
+the run that produced it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -0.417 ns, TNS -31.7 ns (stage target -0.42 ns met); on run 11's placement, after the clock tree -1.49 ns, TNS -650 ns, hold +0.02 ns (placement parasitics); no route yet | runs/rtl_labeler_engine.rst, run 14, cddc501; runs/clock_tree_2.rst, run 12, 1785f40 |
-| Utilization over the L | 52% | 53.1% after placement | runs/rtl_labeler_engine.rst, run 14, cddc501 |
-| Flops behind clock gates | at least 92% | 97.55% (21,383 of 21,920) after placement | runs/placement_4.rst, run 11, 73189f2 |
-| Global route overflow | none | 5,462 (892 in tiles with capacity), -6.25 ns on the routed estimate | runs/placement_4.rst, run 11, 73189f2 |
-| SRAM clock lead (review R13) | about 0.7 ns | 0.68 to 0.89 ns on the balanced tree, clk insertion 4.13 to 5.67 ns (mean 4.39 ns), no clock net above 8 loads | runs/clock_tree_2.rst, run 12, 1785f40 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -0.47 ns, TNS -61.1 ns; after the clock tree -1.22 ns, TNS -225 ns, hold +0.02 ns (placement parasitics); no route yet | runs/route_3.rst, run 16, 0f07ad9 |
+| Utilization over the L | 52% | 53.1% after placement | runs/route_3.rst, run 16, 0f07ad9 |
+| Flops behind clock gates | at least 92% | 97.55% (21,382 of 21,919) after the clock tree | runs/own_checks_1.rst, run 15, 5f70362 |
+| Global route overflow | none | 7,185 after the clock tree (353 on the placement) | runs/route_3.rst, run 16, 0f07ad9 |
+| SRAM clock lead (review R13) | about 0.7 ns | 0.45 to 0.83 ns on run 15's balanced tree, clk insertion 4.22 to 5.60 ns (mean 4.50 ns), no clock net above 8 loads | runs/route_2.rst, run 15, 5f70362 |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | bench run full_load, 73189f2 |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 73189f2 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 73189f2 |
-| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); 153,369 placed cells in run 11 | runs/first_synthesis.rst, 03864c2; run 11, 73189f2 |
+| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); 154,121 placed cells in run 16, 175,557 after run 15's clock tree | runs/first_synthesis.rst, 03864c2; runs/route_3.rst, run 16, 0f07ad9 |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.46% of branches at the frozen RTL | `make coverage` at 5f70362 (RTL 20ca2ee) |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | runs/bench_third_pass.rst, f06bb3f |
-| Idle power / full load | at most 15% | not measured yet (no final netlist) | |
-| Partial load / full load | at most 35% | not measured yet (no final netlist) | |
+| Idle power / full load | at most 15% | 12.6% on run 15's tree database (placement parasitics), not yet on a final netlist | runs/own_checks_1.rst, run 15c, af62156 |
+| Partial load / full load | at most 35% | not met: 44.7% on run 15's tree database, 43.3% with the trial tree of run 16b (placement parasitics) | runs/own_checks_1.rst, runs/route_3.rst |
 | Static IR drop per rail | at most 2% at 1.25 x full load | not measured yet | |
 | Setup and hold, all modes and corners | no violation | not run yet | |
 | DRC and LVS | clean | not run yet | |
