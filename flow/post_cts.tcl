@@ -38,6 +38,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Slew and load first, then setup and hold apart. Setup repair works on the
 # worst share of the failing endpoints only, because at this size a full
 # pass over every endpoint takes hours; the rest is left to global routing.
+#
+# Chains of repair buffers that placement's repair left (84 rebuffer cells
+# in run 16) are taken out first, and those that setup repair strings on
+# the tree are taken out after it, and the paths repaired once more without
+# new buffering, so that no chain comes back (flow/rebuffer_chains.tcl).
+source $::env(CENTROIDER_ROOT)/flow/rebuffer_chains.tcl
+remove_rebuffer_chains placement 3
+
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
@@ -45,6 +53,15 @@ detailed_placement
 estimate_parasitics -placement
 set ::env(TNS_END_PERCENT) $::env(CENTROIDER_REPAIR_TNS_PERCENT)
 repair_timing_helper -setup
+report_worst_slack -max
+if {[remove_rebuffer_chains tree 3] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+  repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+  report_worst_slack -max
+  remove_rebuffer_chains tree_final 3
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

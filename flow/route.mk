@@ -24,3 +24,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # at this size, so the rounds and the iterations are bounded.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Setup repair passes at global route, empty for no bound
+export CENTROIDER_GRT_MAX_PASSES ?=
