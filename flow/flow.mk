@@ -33,9 +33,8 @@ OPENROAD_RUN = openroad -no_init -threads 4 -exit
 # placement; a routing hook or route.mk starts it at global routing. Check
 # and picture scripts are no input of any stage.
 FRONT_SCRIPTS = synth floorplan make_tracks fastroute pins macro_place pdn power_pins \
-                scan_stitch detail_place
-TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split \
-                rebuffer_chains
+                scan_stitch detail_place rebuffer_chains
+TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split
 FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/* \
                 $(foreach s,$(FRONT_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl)
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk
