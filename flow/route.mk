@@ -16,6 +16,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
                            -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
+# No timing repair on the routed estimate. After the tree, one setup pass
+# over a tenth of the failing endpoints took 44 minutes with placement
+# parasitics, and the routed estimate reads setup worse than extraction
+# does. Timing is repaired after detailed routing, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ============================================================================
 # Detailed route
 # ============================================================================
@@ -24,6 +30,3 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # at this size, so the rounds and the iterations are bounded.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
-
-# Setup repair passes at global route, empty for no bound
-export CENTROIDER_GRT_MAX_PASSES ?=
