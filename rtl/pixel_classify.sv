@@ -76,6 +76,7 @@ module pixel_classify (
   logic        inner;
   logic        classify;
   logic        right;
+  logic        context_change;
 
   // A column without a right neighbour is classified on its own in the next
   // cycle, whether or not the first column of the next row arrives with it.
@@ -83,6 +84,10 @@ module pixel_classify (
   assign inner    = current_valid & !tail & pair_arrival;
   assign classify = tail | inner;
   assign right    = inner & center_word[10];
+
+  // Row and frame fields load only when they change
+  assign context_change = (in_row != current_row) | (in_threshold != current_threshold)
+                        | (in_black != current_black) | (in_frame != current_frame);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +108,6 @@ module pixel_classify (
       if (pair_arrival) begin
         current_valid      <= 1'b1;
         current_col        <= in_col;
-        current_row        <= in_row;
         current_above      <= {center_word[22], center_word[10]};
         current_sat        <= {center_word[23], center_word[11]};
         current_value_even <= center_word[9:0];
@@ -111,9 +115,12 @@ module pixel_classify (
         current_up         <= in_up_mask ? 2'b00 : {up_word[22], up_word[10]};
         current_down       <= in_down;
         current_left       <= inner & current_above[1];
-        current_threshold  <= in_threshold;
-        current_black      <= in_black;
-        current_frame      <= in_frame;
+        if (context_change) begin
+          current_row       <= in_row;
+          current_threshold <= in_threshold;
+          current_black     <= in_black;
+          current_frame     <= in_frame;
+        end
       end else if (tail) begin
         current_valid <= 1'b0;
       end

@@ -425,6 +425,13 @@ module pixel_front (
   logic [8:0]  read_addr;
   logic [9:0]  issue_threshold;
   logic [9:0]  issue_black;
+  logic        issue_fresh;
+  logic [9:0]  next_row;
+  logic [9:0]  next_threshold;
+  logic [9:0]  next_black;
+  frame_t      next_frame;
+  logic        row_change;
+  logic        frame_change;
 
   logic        write_valid;
   logic        write_buffer;
@@ -437,6 +444,18 @@ module pixel_front (
   assign reading      = read_step | flush_step;
   assign next_center  = read_step ? !pair_row[0] : flush.row[0];
   assign next_up_mask = read_step ? up_masked : flush.up_mask;
+
+  assign next_row       = read_step ? pair_row[9:0] - 10'd1 : flush.row;
+  assign next_threshold = read_step ? context_threshold : flush.threshold;
+  assign next_black     = read_step ? context_black : flush.black;
+  assign next_frame     = read_step ? context_frame : flush.frame;
+
+  // Row and frame fields change once per row or frame. They load only when
+  // the new value differs, and each stage behind copies them only in the
+  // cycle after the stage ahead took a new value (issue_fresh, mid_fresh).
+  assign row_change   = reading & ((next_row != issue_row) | (next_threshold != issue_threshold)
+                                  | (next_black != issue_black));
+  assign frame_change = (reading | flush_end) & (next_frame != issue_frame);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,24 +472,27 @@ module pixel_front (
       read_addr       <= '0;
       issue_threshold <= '0;
       issue_black     <= '0;
+      issue_fresh     <= 1'b0;
     end else begin
       issue_valid     <= reading | flush_end;
       issue_frame_end <= flush_end;
+      issue_fresh     <= row_change | frame_change;
       lb0_a_en        <= reading & (!next_center | !next_up_mask);
       lb1_a_en        <= reading & (next_center | !next_up_mask);
       if (reading) begin
-        issue_col       <= read_step ? pair_index[8:0] : flush_col;
-        issue_row       <= read_step ? pair_row[9:0] - 10'd1 : flush.row;
-        issue_center    <= next_center;
-        issue_up_mask   <= next_up_mask;
-        issue_down      <= read_step ? {above_odd, above_even} : 2'b00;
-        read_addr       <= read_step ? pair_index[8:0] : flush_col;
-        issue_threshold <= read_step ? context_threshold : flush.threshold;
-        issue_black     <= read_step ? context_black : flush.black;
-        issue_frame     <= read_step ? context_frame : flush.frame;
+        issue_col     <= read_step ? pair_index[8:0] : flush_col;
+        issue_center  <= next_center;
+        issue_up_mask <= next_up_mask;
+        issue_down    <= read_step ? {above_odd, above_even} : 2'b00;
+        read_addr     <= read_step ? pair_index[8:0] : flush_col;
       end
-      if (flush_end)
-        issue_frame <= flush.frame;
+      if (row_change) begin
+        issue_row       <= next_row;
+        issue_threshold <= next_threshold;
+        issue_black     <= next_black;
+      end
+      if (frame_change)
+        issue_frame <= next_frame;
     end
   end
 
@@ -530,6 +552,7 @@ module pixel_front (
   frame_t      mid_frame;
   logic [9:0]  mid_threshold;
   logic [9:0]  mid_black;
+  logic        mid_fresh;
 
   logic        read_valid;
   logic        read_frame_end;
@@ -544,10 +567,12 @@ module pixel_front (
   logic [31:0] read_word0;
   logic [31:0] read_word1;
 
-  // Read data is registered at the macro pins with no logic in front
+  // Read data is registered at the macro pins with no logic in front. Its
+  // load enable drives the register group's clock gate, not a multiplexer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mid_valid      <= 1'b0;
+      mid_fresh      <= 1'b0;
       mid_frame_end  <= 1'b0;
       mid_col        <= '0;
       mid_row        <= '0;
@@ -572,26 +597,37 @@ module pixel_front (
     end else begin
       mid_valid      <= issue_valid;
       mid_frame_end  <= issue_frame_end;
-      mid_col        <= issue_col;
-      mid_row        <= issue_row;
-      mid_center     <= issue_center;
-      mid_up_mask    <= issue_up_mask;
-      mid_down       <= issue_down;
-      mid_frame      <= issue_frame;
-      mid_threshold  <= issue_threshold;
-      mid_black      <= issue_black;
+      mid_fresh      <= issue_fresh;
       read_valid     <= mid_valid;
       read_frame_end <= mid_frame_end;
-      read_col       <= mid_col;
-      read_row       <= mid_row;
-      read_center    <= mid_center;
-      read_up_mask   <= mid_up_mask;
-      read_down      <= mid_down;
-      read_frame     <= mid_frame;
-      read_threshold <= mid_threshold;
-      read_black     <= mid_black;
-      read_word0     <= lb0_a_rdata;
-      read_word1     <= lb1_a_rdata;
+
+      if (issue_valid) begin
+        mid_col     <= issue_col;
+        mid_center  <= issue_center;
+        mid_up_mask <= issue_up_mask;
+        mid_down    <= issue_down;
+      end
+      if (issue_fresh) begin
+        mid_row       <= issue_row;
+        mid_frame     <= issue_frame;
+        mid_threshold <= issue_threshold;
+        mid_black     <= issue_black;
+      end
+
+      if (mid_valid) begin
+        read_col     <= mid_col;
+        read_center  <= mid_center;
+        read_up_mask <= mid_up_mask;
+        read_down    <= mid_down;
+        read_word0   <= lb0_a_rdata;
+        read_word1   <= lb1_a_rdata;
+      end
+      if (mid_fresh) begin
+        read_row       <= mid_row;
+        read_frame     <= mid_frame;
+        read_threshold <= mid_threshold;
+        read_black     <= mid_black;
+      end
     end
   end
 
