@@ -110,8 +110,6 @@ module pixel_classify (
         current_col        <= in_col;
         current_above      <= {center_word[22], center_word[10]};
         current_sat        <= {center_word[23], center_word[11]};
-        current_value_even <= center_word[9:0];
-        current_value_odd  <= center_word[21:12];
         current_up         <= in_up_mask ? 2'b00 : {up_word[22], up_word[10]};
         current_down       <= in_down;
         current_left       <= inner & current_above[1];
@@ -124,6 +122,12 @@ module pixel_classify (
       end else if (tail) begin
         current_valid <= 1'b0;
       end
+
+      // values only of above pixels
+      if (pair_arrival & center_word[10])
+        current_value_even <= center_word[9:0];
+      if (pair_arrival & center_word[22])
+        current_value_odd <= center_word[21:12];
     end
   end
 
@@ -220,14 +224,18 @@ module pixel_classify (
         out_tag  <= {3'd0, row_end_frame};
       end else if (emit_pair) begin
         out_kind  <= RK_RUN;
-        out_row   <= current_row;
-        out_tag   <= {x_start, x_end};
-        out_col   <= current_col;
         out_above <= current_above;
-        out_sat   <= current_sat & current_above;
-        out_fit   <= fit;
-        out_start <= run_start;
-        out_end   <= run_end;
+        if (current_row != out_row)
+          out_row <= current_row;
+        // the run builder reads the other fields of a pair only with an above pixel
+        if (|current_above) begin
+          out_tag   <= {x_start, x_end};
+          out_col   <= current_col;
+          out_sat   <= current_sat & current_above;
+          out_fit   <= fit;
+          out_start <= run_start;
+          out_end   <= run_end;
+        end
       end else if (emit_frame_end) begin
         out_kind <= RK_FRAME_END;
         out_tag  <= {3'd0, frame_end_waiting ? frame_end_tag : in_frame};

@@ -511,17 +511,30 @@ module pixel_front (
     end else begin
       write_valid <= write_step;
       if (write_step) begin
-        write_buffer <= pair_row[0];
-        write_addr   <= pair_index[8:0];
-        write_data   <= {sat_odd, above_odd, value_odd, sat_even, above_even, value_even};
+        write_buffer      <= pair_row[0];
+        write_addr        <= pair_index[8:0];
+        write_data[23:22] <= {sat_odd, above_odd};
+        write_data[11:10] <= {sat_even, above_even};
       end
+
+      // A value is read back only with its above bit set, so the value of a
+      // pixel that is not above is not written and the word keeps an older one
+      if (above_even)
+        write_data[9:0] <= value_even;
+      if (above_odd)
+        write_data[21:12] <= value_odd;
 
       lb0_b_en <= write_valid & !write_buffer;
       lb1_b_en <= write_valid & write_buffer;
       if (write_valid) begin
-        port_b_addr <= write_addr;
-        port_b_data <= write_data;
+        port_b_addr        <= write_addr;
+        port_b_data[23:22] <= write_data[23:22];
+        port_b_data[11:10] <= write_data[11:10];
       end
+      if (write_valid & write_data[10])
+        port_b_data[9:0] <= write_data[9:0];
+      if (write_valid & write_data[22])
+        port_b_data[21:12] <= write_data[21:12];
     end
   end
 

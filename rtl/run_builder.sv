@@ -44,6 +44,17 @@ module run_builder (
     logic [1:0]  fit;
   } control_t;
 
+  // Row, tag, column, run bounds and fit bits are read only for markers and
+  // for pairs with an above pixel, so only those load them
+  function automatic control_t follow(input control_t held, input control_t next);
+    follow       = held;
+    follow.valid = next.valid;
+    follow.kind  = next.kind;
+    follow.any   = next.any;
+    if (next.valid & ((next.kind != RK_RUN) | next.any))
+      follow = next;
+  endfunction
+
   function automatic logic [9:0] normalize(input logic [9:0] value);
     casez (value)
       10'b1?????????: normalize = {4'd9, value[8:3]};
@@ -96,7 +107,7 @@ module run_builder (
       pair_log_even   <= '0;
       pair_log_odd    <= '0;
     end else begin
-      pair_control <= in_control;
+      pair_control <= follow(pair_control, in_control);
       if (in_load) begin
         pair_sw         <= (in_above[0] ? 11'(in_weight_even) : 11'd0) + (in_above[1] ? 11'(in_weight_odd) : 11'd0);
         pair_weight_odd <= in_above[1] ? in_weight_odd : 10'd0;
@@ -226,7 +237,7 @@ module run_builder (
       log_square_even <= '0;
       log_square_odd  <= '0;
     end else begin
-      log_control <= pair_control;
+      log_control <= follow(log_control, pair_control);
       if (pair_load) begin
         log_sw          <= pair_sw;
         log_swx         <= pair_sw * {pair_control.col, 1'b0} + 21'(pair_weight_odd);
@@ -289,7 +300,7 @@ module run_builder (
       partial_odd_low   <= '0;
       partial_odd_high  <= '0;
     end else begin
-      partial_control <= log_control;
+      partial_control <= follow(partial_control, log_control);
       if (log_load) begin
         partial_sw        <= log_sw;
         partial_swx       <= log_swx;
@@ -347,7 +358,7 @@ module run_builder (
       product_sxl     <= '0;
       product_sxxl    <= '0;
     end else begin
-      product_control <= partial_control;
+      product_control <= follow(product_control, partial_control);
       if (partial_load) begin
         product_sw    <= partial_sw;
         product_swx   <= partial_swx;
