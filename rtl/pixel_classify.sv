@@ -13,6 +13,7 @@ module pixel_classify (
   input  logic        in_center,
   input  logic        in_up_mask,
   input  logic [1:0]  in_down,
+  input  logic        in_lit,
   input  centroider_pkg::frame_t in_frame,
   input  logic [9:0]  in_threshold,
   input  logic [9:0]  in_black,
@@ -27,6 +28,7 @@ module pixel_classify (
   output logic [1:0]  out_above,
   output logic [1:0]  out_sat,
   output logic [1:0]  out_fit,
+  output logic        out_lit,
   output logic        out_start,
   output logic        out_end,
   output logic [9:0]  out_weight_even,
@@ -67,6 +69,7 @@ module pixel_classify (
   logic [9:0]  current_value_odd;
   logic [1:0]  current_up;
   logic [1:0]  current_down;
+  logic        current_lit;
   logic        current_left;
   logic [9:0]  current_threshold;
   logic [9:0]  current_black;
@@ -100,6 +103,7 @@ module pixel_classify (
       current_value_odd  <= '0;
       current_up         <= '0;
       current_down       <= '0;
+      current_lit        <= 1'b0;
       current_left       <= 1'b0;
       current_threshold  <= '0;
       current_black      <= '0;
@@ -112,6 +116,7 @@ module pixel_classify (
         current_sat        <= {center_word[23], center_word[11]};
         current_up         <= in_up_mask ? 2'b00 : {up_word[22], up_word[10]};
         current_down       <= in_down;
+        current_lit        <= in_lit;
         current_left       <= inner & current_above[1];
         if (context_change) begin
           current_row       <= in_row;
@@ -209,6 +214,7 @@ module pixel_classify (
       out_above       <= '0;
       out_sat         <= '0;
       out_fit         <= '0;
+      out_lit         <= 1'b0;
       out_start       <= 1'b0;
       out_end         <= 1'b0;
       out_weight_even <= '0;
@@ -225,6 +231,7 @@ module pixel_classify (
       end else if (emit_pair) begin
         out_kind  <= RK_RUN;
         out_above <= current_above;
+        out_lit   <= current_lit;
         if (current_row != out_row)
           out_row <= current_row;
         // the run builder reads the other fields of a pair only with an above pixel

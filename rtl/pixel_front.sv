@@ -318,6 +318,32 @@ module pixel_front (
                      | (pair_valid & pair_taken & context_empty);
 
   // ==========================================================================
+  // Rows with an above pixel
+  // ==========================================================================
+
+  logic first_pair;
+  logic row_lit;
+  logic prior_lit;
+  logic center_lit;
+
+  // The run builder steps its column powers only in rows that hold an above
+  // pixel. The flag of the row being written passes on at the next row's
+  // first pair, where that row starts to be read as the centre row.
+  assign first_pair = pair_index == 10'd0;
+  assign center_lit = first_pair ? row_lit : prior_lit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_lit   <= 1'b0;
+      prior_lit <= 1'b0;
+    end else if (write_step) begin
+      row_lit <= (!first_pair & row_lit) | above_even | above_odd;
+      if (first_pair)
+        prior_lit <= row_lit;
+    end
+  end
+
+  // ==========================================================================
   // Last row of a frame, classified against an empty row below
   // ==========================================================================
 
@@ -418,6 +444,7 @@ module pixel_front (
   logic        issue_center;
   logic        issue_up_mask;
   logic [1:0]  issue_down;
+  logic        issue_lit;
   frame_t      issue_frame;
   logic        reading;
   logic        next_center;
@@ -466,6 +493,7 @@ module pixel_front (
       issue_center    <= 1'b0;
       issue_up_mask   <= 1'b0;
       issue_down      <= '0;
+      issue_lit       <= 1'b0;
       issue_frame     <= '0;
       lb0_a_en        <= 1'b0;
       lb1_a_en        <= 1'b0;
@@ -484,6 +512,7 @@ module pixel_front (
         issue_center  <= next_center;
         issue_up_mask <= next_up_mask;
         issue_down    <= read_step ? {above_odd, above_even} : 2'b00;
+        issue_lit     <= read_step ? center_lit : 1'b1;
         read_addr     <= read_step ? pair_index[8:0] : flush_col;
       end
       if (row_change) begin
@@ -562,6 +591,7 @@ module pixel_front (
   logic        mid_center;
   logic        mid_up_mask;
   logic [1:0]  mid_down;
+  logic        mid_lit;
   frame_t      mid_frame;
   logic [9:0]  mid_threshold;
   logic [9:0]  mid_black;
@@ -574,6 +604,7 @@ module pixel_front (
   logic        read_center;
   logic        read_up_mask;
   logic [1:0]  read_down;
+  logic        read_lit;
   frame_t      read_frame;
   logic [9:0]  read_threshold;
   logic [9:0]  read_black;
@@ -592,6 +623,7 @@ module pixel_front (
       mid_center     <= 1'b0;
       mid_up_mask    <= 1'b0;
       mid_down       <= '0;
+      mid_lit        <= 1'b0;
       mid_frame      <= '0;
       mid_threshold  <= '0;
       mid_black      <= '0;
@@ -602,6 +634,7 @@ module pixel_front (
       read_center    <= 1'b0;
       read_up_mask   <= 1'b0;
       read_down      <= '0;
+      read_lit       <= 1'b0;
       read_frame     <= '0;
       read_threshold <= '0;
       read_black     <= '0;
@@ -619,6 +652,7 @@ module pixel_front (
         mid_center  <= issue_center;
         mid_up_mask <= issue_up_mask;
         mid_down    <= issue_down;
+        mid_lit     <= issue_lit;
       end
       if (issue_fresh) begin
         mid_row       <= issue_row;
@@ -632,6 +666,7 @@ module pixel_front (
         read_center  <= mid_center;
         read_up_mask <= mid_up_mask;
         read_down    <= mid_down;
+        read_lit     <= mid_lit;
         read_word0   <= lb0_a_rdata;
         read_word1   <= lb1_a_rdata;
       end
@@ -656,6 +691,7 @@ module pixel_front (
   logic [1:0]  class_above;
   logic [1:0]  class_sat;
   logic [1:0]  class_fit;
+  logic        class_lit;
   logic        class_start;
   logic        class_end;
   logic [9:0]  class_weight_even;
@@ -675,6 +711,7 @@ module pixel_front (
     .in_center        (read_center),
     .in_up_mask       (read_up_mask),
     .in_down          (read_down),
+    .in_lit           (read_lit),
     .in_frame         (read_frame),
     .in_threshold     (read_threshold),
     .in_black         (read_black),
@@ -688,6 +725,7 @@ module pixel_front (
     .out_above        (class_above),
     .out_sat          (class_sat),
     .out_fit          (class_fit),
+    .out_lit          (class_lit),
     .out_start        (class_start),
     .out_end          (class_end),
     .out_weight_even  (class_weight_even),
@@ -708,6 +746,7 @@ module pixel_front (
     .in_above         (class_above),
     .in_sat           (class_sat),
     .in_fit           (class_fit),
+    .in_lit           (class_lit),
     .in_start         (class_start),
     .in_end           (class_end),
     .in_weight_even   (class_weight_even),

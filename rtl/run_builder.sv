@@ -14,6 +14,7 @@ module run_builder (
   input  logic [1:0]  in_above,
   input  logic [1:0]  in_sat,
   input  logic [1:0]  in_fit,
+  input  logic        in_lit,
   input  logic        in_start,
   input  logic        in_end,
   input  logic [9:0]  in_weight_even,
@@ -39,6 +40,7 @@ module run_builder (
     logic [19:0] tag;
     logic [8:0]  col;
     logic        any;
+    logic        lit;
     logic        run_start;
     logic        run_end;
     logic [1:0]  fit;
@@ -51,6 +53,7 @@ module run_builder (
     follow.valid = next.valid;
     follow.kind  = next.kind;
     follow.any   = next.any;
+    follow.lit   = next.lit;
     if (next.valid & ((next.kind != RK_RUN) | next.any))
       follow = next;
   endfunction
@@ -91,6 +94,7 @@ module run_builder (
   assign in_control.tag       = in_tag;
   assign in_control.col       = in_col;
   assign in_control.any       = |in_above;
+  assign in_control.lit       = in_lit;
   assign in_control.run_start = in_start;
   assign in_control.run_end   = in_end;
   assign in_control.fit       = in_fit;
@@ -133,9 +137,11 @@ module run_builder (
   logic [29:0] cube_odd;
   logic [35:0] fourth_odd;
 
-  // Every column of a row passes in order, and a row end follows each row
+  // Every column of a row passes in order, and a row end follows each row.
+  // The powers step only in rows with an above pixel, because no other row
+  // reads them, and the row end restarts them in every row.
   assign powers_restart = pair_control.valid & (pair_control.kind != RK_RUN);
-  assign powers_advance = pair_control.valid & (pair_control.kind == RK_RUN);
+  assign powers_advance = pair_control.valid & (pair_control.kind == RK_RUN) & pair_control.lit;
 
   column_powers #(.ODD(1'b0)) u_powers_even (
     .clk     (clk),
