@@ -662,13 +662,26 @@ module pixel_front (
       end
 
       if (mid_valid) begin
-        read_col     <= mid_col;
-        read_center  <= mid_center;
-        read_up_mask <= mid_up_mask;
-        read_down    <= mid_down;
-        read_lit     <= mid_lit;
-        read_word0   <= lb0_a_rdata;
-        read_word1   <= lb1_a_rdata;
+        read_col          <= mid_col;
+        read_center       <= mid_center;
+        read_up_mask      <= mid_up_mask;
+        read_down         <= mid_down;
+        read_lit          <= mid_lit;
+        read_word0[11:10] <= lb0_a_rdata[11:10];
+        read_word0[31:22] <= lb0_a_rdata[31:22];
+        read_word1[11:10] <= lb1_a_rdata[11:10];
+        read_word1[31:22] <= lb1_a_rdata[31:22];
+      end
+
+      // Pixel values are used only from the centre word, and only in a row
+      // with an above pixel
+      if (mid_valid & !mid_center & mid_lit) begin
+        read_word0[9:0]   <= lb0_a_rdata[9:0];
+        read_word0[21:12] <= lb0_a_rdata[21:12];
+      end
+      if (mid_valid & mid_center & mid_lit) begin
+        read_word1[9:0]   <= lb1_a_rdata[9:0];
+        read_word1[21:12] <= lb1_a_rdata[21:12];
       end
       if (mid_fresh) begin
         read_row       <= mid_row;
