@@ -380,8 +380,9 @@ module pixel_front (
       if (in_take) begin
         row_seen <= 1'b0;
       end else if (write_step) begin
-        row_seen      <= 1'b1;
-        last_row_seen <= pair_row[9:0];
+        row_seen <= 1'b1;
+        if (pair_row[9:0] != last_row_seen)
+          last_row_seen <= pair_row[9:0];
       end
     end
   end
