@@ -141,7 +141,10 @@ Two line buffers hold rows y-1 and y-2, one pair per word, so that row y-1
 is classified against its four neighbours. Port A reads a word and port B
 writes it one cycle later, because the macro has no collision handling. The
 product operands load only for above pixels, so pixels below the threshold
-toggle nothing past the compare.
+toggle nothing past the compare. For the same reason a line-buffer word
+takes a pixel's value only when the pixel is above. The class bits are
+always written, and the value field of a pixel below the threshold keeps an
+older value.
 
 2.3 Runs and blobs
 ------------------
