@@ -13,6 +13,7 @@ module pixel_classify (
   input  logic        in_center,
   input  logic        in_up_mask,
   input  logic [1:0]  in_down,
+  input  logic        in_lit,
   input  centroider_pkg::frame_t in_frame,
   input  logic [9:0]  in_threshold,
   input  logic [9:0]  in_black,
@@ -27,6 +28,7 @@ module pixel_classify (
   output logic [1:0]  out_above,
   output logic [1:0]  out_sat,
   output logic [1:0]  out_fit,
+  output logic        out_lit,
   output logic        out_start,
   output logic        out_end,
   output logic [9:0]  out_weight_even,
@@ -67,6 +69,7 @@ module pixel_classify (
   logic [9:0]  current_value_odd;
   logic [1:0]  current_up;
   logic [1:0]  current_down;
+  logic        current_lit;
   logic        current_left;
   logic [9:0]  current_threshold;
   logic [9:0]  current_black;
@@ -76,6 +79,7 @@ module pixel_classify (
   logic        inner;
   logic        classify;
   logic        right;
+  logic        context_change;
 
   // A column without a right neighbour is classified on its own in the next
   // cycle, whether or not the first column of the next row arrives with it.
@@ -83,6 +87,10 @@ module pixel_classify (
   assign inner    = current_valid & !tail & pair_arrival;
   assign classify = tail | inner;
   assign right    = inner & center_word[10];
+
+  // Row and frame fields load only when they change
+  assign context_change = (in_row != current_row) | (in_threshold != current_threshold)
+                        | (in_black != current_black) | (in_frame != current_frame);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +103,7 @@ module pixel_classify (
       current_value_odd  <= '0;
       current_up         <= '0;
       current_down       <= '0;
+      current_lit        <= 1'b0;
       current_left       <= 1'b0;
       current_threshold  <= '0;
       current_black      <= '0;
@@ -103,20 +112,27 @@ module pixel_classify (
       if (pair_arrival) begin
         current_valid      <= 1'b1;
         current_col        <= in_col;
-        current_row        <= in_row;
         current_above      <= {center_word[22], center_word[10]};
         current_sat        <= {center_word[23], center_word[11]};
-        current_value_even <= center_word[9:0];
-        current_value_odd  <= center_word[21:12];
         current_up         <= in_up_mask ? 2'b00 : {up_word[22], up_word[10]};
         current_down       <= in_down;
+        current_lit        <= in_lit;
         current_left       <= inner & current_above[1];
-        current_threshold  <= in_threshold;
-        current_black      <= in_black;
-        current_frame      <= in_frame;
+        if (context_change) begin
+          current_row       <= in_row;
+          current_threshold <= in_threshold;
+          current_black     <= in_black;
+          current_frame     <= in_frame;
+        end
       end else if (tail) begin
         current_valid <= 1'b0;
       end
+
+      // values only of above pixels
+      if (pair_arrival & center_word[10])
+        current_value_even <= center_word[9:0];
+      if (pair_arrival & center_word[22])
+        current_value_odd <= center_word[21:12];
     end
   end
 
@@ -198,6 +214,7 @@ module pixel_classify (
       out_above       <= '0;
       out_sat         <= '0;
       out_fit         <= '0;
+      out_lit         <= 1'b0;
       out_start       <= 1'b0;
       out_end         <= 1'b0;
       out_weight_even <= '0;
@@ -213,14 +230,19 @@ module pixel_classify (
         out_tag  <= {3'd0, row_end_frame};
       end else if (emit_pair) begin
         out_kind  <= RK_RUN;
-        out_row   <= current_row;
-        out_tag   <= {x_start, x_end};
-        out_col   <= current_col;
         out_above <= current_above;
-        out_sat   <= current_sat & current_above;
-        out_fit   <= fit;
-        out_start <= run_start;
-        out_end   <= run_end;
+        out_lit   <= current_lit;
+        if (current_row != out_row)
+          out_row <= current_row;
+        // the run builder reads the other fields of a pair only with an above pixel
+        if (|current_above) begin
+          out_tag   <= {x_start, x_end};
+          out_col   <= current_col;
+          out_sat   <= current_sat & current_above;
+          out_fit   <= fit;
+          out_start <= run_start;
+          out_end   <= run_end;
+        end
       end else if (emit_frame_end) begin
         out_kind <= RK_FRAME_END;
         out_tag  <= {3'd0, frame_end_waiting ? frame_end_tag : in_frame};

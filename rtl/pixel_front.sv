@@ -318,6 +318,32 @@ module pixel_front (
                      | (pair_valid & pair_taken & context_empty);
 
   // ==========================================================================
+  // Rows with an above pixel
+  // ==========================================================================
+
+  logic first_pair;
+  logic row_lit;
+  logic prior_lit;
+  logic center_lit;
+
+  // The run builder steps its column powers only in rows that hold an above
+  // pixel. The flag of the row being written passes on at the next row's
+  // first pair, where that row starts to be read as the centre row.
+  assign first_pair = pair_index == 10'd0;
+  assign center_lit = first_pair ? row_lit : prior_lit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_lit   <= 1'b0;
+      prior_lit <= 1'b0;
+    end else if (write_step) begin
+      row_lit <= (!first_pair & row_lit) | above_even | above_odd;
+      if (first_pair)
+        prior_lit <= row_lit;
+    end
+  end
+
+  // ==========================================================================
   // Last row of a frame, classified against an empty row below
   // ==========================================================================
 
@@ -354,8 +380,9 @@ module pixel_front (
       if (in_take) begin
         row_seen <= 1'b0;
       end else if (write_step) begin
-        row_seen      <= 1'b1;
-        last_row_seen <= pair_row[9:0];
+        row_seen <= 1'b1;
+        if (pair_row[9:0] != last_row_seen)
+          last_row_seen <= pair_row[9:0];
       end
     end
   end
@@ -418,6 +445,7 @@ module pixel_front (
   logic        issue_center;
   logic        issue_up_mask;
   logic [1:0]  issue_down;
+  logic        issue_lit;
   frame_t      issue_frame;
   logic        reading;
   logic        next_center;
@@ -425,6 +453,13 @@ module pixel_front (
   logic [8:0]  read_addr;
   logic [9:0]  issue_threshold;
   logic [9:0]  issue_black;
+  logic        issue_fresh;
+  logic [9:0]  next_row;
+  logic [9:0]  next_threshold;
+  logic [9:0]  next_black;
+  frame_t      next_frame;
+  logic        row_change;
+  logic        frame_change;
 
   logic        write_valid;
   logic        write_buffer;
@@ -438,6 +473,18 @@ module pixel_front (
   assign next_center  = read_step ? !pair_row[0] : flush.row[0];
   assign next_up_mask = read_step ? up_masked : flush.up_mask;
 
+  assign next_row       = read_step ? pair_row[9:0] - 10'd1 : flush.row;
+  assign next_threshold = read_step ? context_threshold : flush.threshold;
+  assign next_black     = read_step ? context_black : flush.black;
+  assign next_frame     = read_step ? context_frame : flush.frame;
+
+  // Row and frame fields change once per row or frame. They load only when
+  // the new value differs, and each stage behind copies them only in the
+  // cycle after the stage ahead took a new value (issue_fresh, mid_fresh).
+  assign row_change   = reading & ((next_row != issue_row) | (next_threshold != issue_threshold)
+                                  | (next_black != issue_black));
+  assign frame_change = (reading | flush_end) & (next_frame != issue_frame);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid     <= 1'b0;
@@ -447,30 +494,35 @@ module pixel_front (
       issue_center    <= 1'b0;
       issue_up_mask   <= 1'b0;
       issue_down      <= '0;
+      issue_lit       <= 1'b0;
       issue_frame     <= '0;
       lb0_a_en        <= 1'b0;
       lb1_a_en        <= 1'b0;
       read_addr       <= '0;
       issue_threshold <= '0;
       issue_black     <= '0;
+      issue_fresh     <= 1'b0;
     end else begin
       issue_valid     <= reading | flush_end;
       issue_frame_end <= flush_end;
+      issue_fresh     <= row_change | frame_change;
       lb0_a_en        <= reading & (!next_center | !next_up_mask);
       lb1_a_en        <= reading & (next_center | !next_up_mask);
       if (reading) begin
-        issue_col       <= read_step ? pair_index[8:0] : flush_col;
-        issue_row       <= read_step ? pair_row[9:0] - 10'd1 : flush.row;
-        issue_center    <= next_center;
-        issue_up_mask   <= next_up_mask;
-        issue_down      <= read_step ? {above_odd, above_even} : 2'b00;
-        read_addr       <= read_step ? pair_index[8:0] : flush_col;
-        issue_threshold <= read_step ? context_threshold : flush.threshold;
-        issue_black     <= read_step ? context_black : flush.black;
-        issue_frame     <= read_step ? context_frame : flush.frame;
+        issue_col     <= read_step ? pair_index[8:0] : flush_col;
+        issue_center  <= next_center;
+        issue_up_mask <= next_up_mask;
+        issue_down    <= read_step ? {above_odd, above_even} : 2'b00;
+        issue_lit     <= read_step ? center_lit : 1'b1;
+        read_addr     <= read_step ? pair_index[8:0] : flush_col;
       end
-      if (flush_end)
-        issue_frame <= flush.frame;
+      if (row_change) begin
+        issue_row       <= next_row;
+        issue_threshold <= next_threshold;
+        issue_black     <= next_black;
+      end
+      if (frame_change)
+        issue_frame <= next_frame;
     end
   end
 
@@ -489,17 +541,30 @@ module pixel_front (
     end else begin
       write_valid <= write_step;
       if (write_step) begin
-        write_buffer <= pair_row[0];
-        write_addr   <= pair_index[8:0];
-        write_data   <= {sat_odd, above_odd, value_odd, sat_even, above_even, value_even};
+        write_buffer      <= pair_row[0];
+        write_addr        <= pair_index[8:0];
+        write_data[23:22] <= {sat_odd, above_odd};
+        write_data[11:10] <= {sat_even, above_even};
       end
+
+      // A value is read back only with its above bit set, so the value of a
+      // pixel that is not above is not written and the word keeps an older one
+      if (above_even)
+        write_data[9:0] <= value_even;
+      if (above_odd)
+        write_data[21:12] <= value_odd;
 
       lb0_b_en <= write_valid & !write_buffer;
       lb1_b_en <= write_valid & write_buffer;
       if (write_valid) begin
-        port_b_addr <= write_addr;
-        port_b_data <= write_data;
+        port_b_addr        <= write_addr;
+        port_b_data[23:22] <= write_data[23:22];
+        port_b_data[11:10] <= write_data[11:10];
       end
+      if (write_valid & write_data[10])
+        port_b_data[9:0] <= write_data[9:0];
+      if (write_valid & write_data[22])
+        port_b_data[21:12] <= write_data[21:12];
     end
   end
 
@@ -527,9 +592,11 @@ module pixel_front (
   logic        mid_center;
   logic        mid_up_mask;
   logic [1:0]  mid_down;
+  logic        mid_lit;
   frame_t      mid_frame;
   logic [9:0]  mid_threshold;
   logic [9:0]  mid_black;
+  logic        mid_fresh;
 
   logic        read_valid;
   logic        read_frame_end;
@@ -538,22 +605,26 @@ module pixel_front (
   logic        read_center;
   logic        read_up_mask;
   logic [1:0]  read_down;
+  logic        read_lit;
   frame_t      read_frame;
   logic [9:0]  read_threshold;
   logic [9:0]  read_black;
   logic [31:0] read_word0;
   logic [31:0] read_word1;
 
-  // Read data is registered at the macro pins with no logic in front
+  // Read data is registered at the macro pins with no logic in front. Its
+  // load enable drives the register group's clock gate, not a multiplexer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mid_valid      <= 1'b0;
+      mid_fresh      <= 1'b0;
       mid_frame_end  <= 1'b0;
       mid_col        <= '0;
       mid_row        <= '0;
       mid_center     <= 1'b0;
       mid_up_mask    <= 1'b0;
       mid_down       <= '0;
+      mid_lit        <= 1'b0;
       mid_frame      <= '0;
       mid_threshold  <= '0;
       mid_black      <= '0;
@@ -564,6 +635,7 @@ module pixel_front (
       read_center    <= 1'b0;
       read_up_mask   <= 1'b0;
       read_down      <= '0;
+      read_lit       <= 1'b0;
       read_frame     <= '0;
       read_threshold <= '0;
       read_black     <= '0;
@@ -572,26 +644,52 @@ module pixel_front (
     end else begin
       mid_valid      <= issue_valid;
       mid_frame_end  <= issue_frame_end;
-      mid_col        <= issue_col;
-      mid_row        <= issue_row;
-      mid_center     <= issue_center;
-      mid_up_mask    <= issue_up_mask;
-      mid_down       <= issue_down;
-      mid_frame      <= issue_frame;
-      mid_threshold  <= issue_threshold;
-      mid_black      <= issue_black;
+      mid_fresh      <= issue_fresh;
       read_valid     <= mid_valid;
       read_frame_end <= mid_frame_end;
-      read_col       <= mid_col;
-      read_row       <= mid_row;
-      read_center    <= mid_center;
-      read_up_mask   <= mid_up_mask;
-      read_down      <= mid_down;
-      read_frame     <= mid_frame;
-      read_threshold <= mid_threshold;
-      read_black     <= mid_black;
-      read_word0     <= lb0_a_rdata;
-      read_word1     <= lb1_a_rdata;
+
+      if (issue_valid) begin
+        mid_col     <= issue_col;
+        mid_center  <= issue_center;
+        mid_up_mask <= issue_up_mask;
+        mid_down    <= issue_down;
+        mid_lit     <= issue_lit;
+      end
+      if (issue_fresh) begin
+        mid_row       <= issue_row;
+        mid_frame     <= issue_frame;
+        mid_threshold <= issue_threshold;
+        mid_black     <= issue_black;
+      end
+
+      if (mid_valid) begin
+        read_col          <= mid_col;
+        read_center       <= mid_center;
+        read_up_mask      <= mid_up_mask;
+        read_down         <= mid_down;
+        read_lit          <= mid_lit;
+        read_word0[11:10] <= lb0_a_rdata[11:10];
+        read_word0[31:22] <= lb0_a_rdata[31:22];
+        read_word1[11:10] <= lb1_a_rdata[11:10];
+        read_word1[31:22] <= lb1_a_rdata[31:22];
+      end
+
+      // Pixel values are used only from the centre word, and only in a row
+      // with an above pixel
+      if (mid_valid & !mid_center & mid_lit) begin
+        read_word0[9:0]   <= lb0_a_rdata[9:0];
+        read_word0[21:12] <= lb0_a_rdata[21:12];
+      end
+      if (mid_valid & mid_center & mid_lit) begin
+        read_word1[9:0]   <= lb1_a_rdata[9:0];
+        read_word1[21:12] <= lb1_a_rdata[21:12];
+      end
+      if (mid_fresh) begin
+        read_row       <= mid_row;
+        read_frame     <= mid_frame;
+        read_threshold <= mid_threshold;
+        read_black     <= mid_black;
+      end
     end
   end
 
@@ -607,6 +705,7 @@ module pixel_front (
   logic [1:0]  class_above;
   logic [1:0]  class_sat;
   logic [1:0]  class_fit;
+  logic        class_lit;
   logic        class_start;
   logic        class_end;
   logic [9:0]  class_weight_even;
@@ -626,6 +725,7 @@ module pixel_front (
     .in_center        (read_center),
     .in_up_mask       (read_up_mask),
     .in_down          (read_down),
+    .in_lit           (read_lit),
     .in_frame         (read_frame),
     .in_threshold     (read_threshold),
     .in_black         (read_black),
@@ -639,6 +739,7 @@ module pixel_front (
     .out_above        (class_above),
     .out_sat          (class_sat),
     .out_fit          (class_fit),
+    .out_lit          (class_lit),
     .out_start        (class_start),
     .out_end          (class_end),
     .out_weight_even  (class_weight_even),
@@ -659,6 +760,7 @@ module pixel_front (
     .in_above         (class_above),
     .in_sat           (class_sat),
     .in_fit           (class_fit),
+    .in_lit           (class_lit),
     .in_start         (class_start),
     .in_end           (class_end),
     .in_weight_even   (class_weight_even),

@@ -14,6 +14,7 @@ module run_builder (
   input  logic [1:0]  in_above,
   input  logic [1:0]  in_sat,
   input  logic [1:0]  in_fit,
+  input  logic        in_lit,
   input  logic        in_start,
   input  logic        in_end,
   input  logic [9:0]  in_weight_even,
@@ -39,10 +40,23 @@ module run_builder (
     logic [19:0] tag;
     logic [8:0]  col;
     logic        any;
+    logic        lit;
     logic        run_start;
     logic        run_end;
     logic [1:0]  fit;
   } control_t;
+
+  // Row, tag, column, run bounds and fit bits are read only for markers and
+  // for pairs with an above pixel, so only those load them
+  function automatic control_t follow(input control_t held, input control_t next);
+    follow       = held;
+    follow.valid = next.valid;
+    follow.kind  = next.kind;
+    follow.any   = next.any;
+    follow.lit   = next.lit;
+    if (next.valid & ((next.kind != RK_RUN) | next.any))
+      follow = next;
+  endfunction
 
   function automatic logic [9:0] normalize(input logic [9:0] value);
     casez (value)
@@ -80,6 +94,7 @@ module run_builder (
   assign in_control.tag       = in_tag;
   assign in_control.col       = in_col;
   assign in_control.any       = |in_above;
+  assign in_control.lit       = in_lit;
   assign in_control.run_start = in_start;
   assign in_control.run_end   = in_end;
   assign in_control.fit       = in_fit;
@@ -96,7 +111,7 @@ module run_builder (
       pair_log_even   <= '0;
       pair_log_odd    <= '0;
     end else begin
-      pair_control <= in_control;
+      pair_control <= follow(pair_control, in_control);
       if (in_load) begin
         pair_sw         <= (in_above[0] ? 11'(in_weight_even) : 11'd0) + (in_above[1] ? 11'(in_weight_odd) : 11'd0);
         pair_weight_odd <= in_above[1] ? in_weight_odd : 10'd0;
@@ -122,9 +137,11 @@ module run_builder (
   logic [29:0] cube_odd;
   logic [35:0] fourth_odd;
 
-  // Every column of a row passes in order, and a row end follows each row
+  // Every column of a row passes in order, and a row end follows each row.
+  // The powers step only in rows with an above pixel, because no other row
+  // reads them, and the row end restarts them in every row.
   assign powers_restart = pair_control.valid & (pair_control.kind != RK_RUN);
-  assign powers_advance = pair_control.valid & (pair_control.kind == RK_RUN);
+  assign powers_advance = pair_control.valid & (pair_control.kind == RK_RUN) & pair_control.lit;
 
   column_powers #(.ODD(1'b0)) u_powers_even (
     .clk     (clk),
@@ -226,7 +243,7 @@ module run_builder (
       log_square_even <= '0;
       log_square_odd  <= '0;
     end else begin
-      log_control <= pair_control;
+      log_control <= follow(log_control, pair_control);
       if (pair_load) begin
         log_sw          <= pair_sw;
         log_swx         <= pair_sw * {pair_control.col, 1'b0} + 21'(pair_weight_odd);
@@ -289,7 +306,7 @@ module run_builder (
       partial_odd_low   <= '0;
       partial_odd_high  <= '0;
     end else begin
-      partial_control <= log_control;
+      partial_control <= follow(partial_control, log_control);
       if (log_load) begin
         partial_sw        <= log_sw;
         partial_swx       <= log_swx;
@@ -347,7 +364,7 @@ module run_builder (
       product_sxl     <= '0;
       product_sxxl    <= '0;
     end else begin
-      product_control <= partial_control;
+      product_control <= follow(product_control, partial_control);
       if (partial_load) begin
         product_sw    <= partial_sw;
         product_swx   <= partial_swx;
