@@ -53,17 +53,18 @@ detailed_placement
 estimate_parasitics -placement
 set ::env(TNS_END_PERCENT) $::env(CENTROIDER_REPAIR_TNS_PERCENT)
 
-# In run 17 the worst slack settled within about 310 passes of the first
-# setup repair and 180 of the second. The 700 passes after that took most
-# of the first repair's 44 minutes and trimmed TNS by about a tenth, so
-# each repair is bounded to 300 passes.
-repair_timing_helper -setup -max_passes 300
+# In run 17 the worst slack settled within about 310 iterations of the
+# first setup repair and 180 of the second. The 700 iterations after that
+# took most of the first repair's 44 minutes and trimmed TNS by about a
+# tenth, so each repair is bounded to 300 iterations. The -max_passes bound
+# counts per endpoint, and let run 18's first repair go on past 580.
+repair_timing_helper -setup -max_iterations 300
 report_worst_slack -max
 if {[remove_rebuffer_chains tree 3] > 0} {
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max
-  repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split -max_passes 300
+  repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split -max_iterations 300
   report_worst_slack -max
   remove_rebuffer_chains tree_final 3
 }
