@@ -1075,3 +1075,14 @@ point left out of the count has its reason in ``signoff/centroider.toml``.
 From the freeze on, coverage runs in CI, and a change to ``rtl/`` must name
 the report, review finding or failing test that calls for it in its commit
 message and in the run record that follows it.
+
+.. table:: RTL changes after the freeze
+
+   =================  ==========================================================  ======================
+   Commits            Change and reason                                           Record
+   =================  ==========================================================  ======================
+   2c4fdfc to         load enables in the front end, so that pixels below the     ``runs/route_4.rst``
+   a025950            threshold clock no register past the compare; partial
+                      load drew 44.7% of full load against at most 35% on run
+                      15's tree (``runs/own_checks_1.rst``)
+   =================  ==========================================================  ======================

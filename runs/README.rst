@@ -38,6 +38,9 @@ the stage each run reached and its main figures, at the slow corner with the
    15c  af62156  own checks                                                                own_checks_1.rst (run 15's databases)
    16   0f07ad9  global route      -1.22    -225     +0.02  7,185          53.1% of the L  route_3.rst (tree stage figures, placed -0.47)
    16b  0f07ad9  global route      -1.29    -263     +0.02  7,006                          route_3.rst (trial tree buffer list, 6 threads)
+   17   c42e079  clock tree        -0.56    -182     +0.02  5,574          53.1% of the L  route_4.rst (overflow of the tree as built)
+   17b  c42e079  clock tree        -0.54                    5,325                          route_4.rst (trial tree avoiding strips, stopped in hold repair)
+   18   fce5ba1  placement         -0.11    -0.39                          53.2% of the L  route_4.rst (placed figures, tree stage unfinished)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

@@ -9,40 +9,40 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 
-![Run 16 after the clock tree: global-route overflow in black where a tile has no capacity, orange where it has some](runs/img/route_run16.png)
+![Run 17's clock tree as built: global-route overflow in black where a tile has no capacity, orange where it has some](runs/img/route_run17_tree.png)
 
 ## Status
 
 The block is not signed off. The RTL, the testbench, the reference model and
 the flow through placement, the clock tree and global routing run on the
-full design, and CI runs them through placement. The RTL is frozen. The
-design is about four times the 32,000-cell estimate, and the mutant check
-catches one mutant too few. Run 16 (0f07ad9) keeps standard cells out of
-the gaps behind the strip pairs and global placement out of the corridor,
-which brought the global-route overflow of the placement from 3,470 to 353
-and that after the tree from 15,723 to 7,185. The tree stage ends at
--1.22 ns on a chain of 45 repair buffers, and hold is met. Detailed routing,
-GDS and the full sign-off have not yet been run, and partial-load power
-misses its limit on the tree database (44.7% of full load, 43.3% with
-smaller tree buffers). The misses stand in `signoff/pending` and the records
-in `runs/`. The table gives every target against its measured figure, with
-the run that produced it.
+full design, and CI runs them through placement. The design is about four
+times the 32,000-cell estimate. Run 18 (fce5ba1) takes chains of repair
+buffers out after placement and after the tree, and its front end loads
+registers only for the pixels that need them: it places at -0.11 ns, and on
+its tree as built partial-load power falls to 26.6% of full load, while idle
+power rises to 15.0% and misses its limit narrowly. The tree stage of run 17
+ends at -0.56 ns on clock-gating checks, and the built tree's global route
+overflows by 5,574, mostly where nets cross the strips above the notch.
+Detailed routing, GDS and the full sign-off have not yet been run. The
+misses stand in `signoff/pending` and the records in `runs/`. The table
+gives every target against its measured figure, with the run that produced
+it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: placed WNS -0.47 ns, TNS -61.1 ns; after the clock tree -1.22 ns, TNS -225 ns, hold +0.02 ns (placement parasitics); no route yet | runs/route_3.rst, run 16, 0f07ad9 |
-| Utilization over the L | 52% | 53.1% after placement | runs/route_3.rst, run 16, 0f07ad9 |
-| Flops behind clock gates | at least 92% | 97.55% (21,382 of 21,919) after the clock tree | runs/own_checks_1.rst, run 15, 5f70362 |
-| Global route overflow | none | 7,185 after the clock tree (353 on the placement) | runs/route_3.rst, run 16, 0f07ad9 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: run 18 placed at WNS -0.11 ns, TNS -0.39 ns; run 17's tree stage ends at -0.56 ns, TNS -182 ns, hold +0.02 ns (placement parasitics); no route yet | runs/route_4.rst, run 18 (fce5ba1), run 17 (c42e079) |
+| Utilization over the L | 52% | 53.2% after placement | runs/route_4.rst, run 18, fce5ba1 |
+| Flops behind clock gates | at least 92% | 97.55% (21,395 of 21,932) after placement | runs/route_4.rst, run 18, fce5ba1 |
+| Global route overflow | none | 5,574 on run 17's tree as built, 7,185 after run 16's tree stage (353 on its placement) | runs/route_4.rst, run 17, c42e079; runs/route_3.rst, run 16, 0f07ad9 |
 | SRAM clock lead (review R13) | about 0.7 ns | 0.45 to 0.83 ns on run 15's balanced tree, clk insertion 4.22 to 5.60 ns (mean 4.50 ns), no clock net above 8 loads | runs/route_2.rst, run 15, 5f70362 |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | bench run full_load, 73189f2 |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | bench run partial_load, 73189f2 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 73189f2 |
-| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); 154,121 placed cells in run 16, 175,557 after run 15's clock tree | runs/first_synthesis.rst, 03864c2; runs/route_3.rst, run 16, 0f07ad9 |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.46% of branches at the frozen RTL | `make coverage` at 5f70362 (RTL 20ca2ee) |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | runs/bench_third_pass.rst, f06bb3f |
-| Idle power / full load | at most 15% | 12.6% on run 15's tree database (placement parasitics), not yet on a final netlist | runs/own_checks_1.rst, run 15c, af62156 |
-| Partial load / full load | at most 35% | not met: 44.7% on run 15's tree database, 43.3% with the trial tree of run 16b (placement parasitics) | runs/own_checks_1.rst, runs/route_3.rst |
+| Cells | about 32,000 | 166,188 at LANES = 1 (first synthesis, no clock-gate inference); 153,980 placed cells in run 18, 175,557 after run 15's clock tree | runs/first_synthesis.rst, 03864c2; runs/route_4.rst, run 18, fce5ba1 |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.47% of branches after the front end's load enables | `make coverage` at 3096c8e (RTL a025950) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (the front end's change moved the draw) | runs/route_4.rst, d883f73 |
+| Idle power / full load | at most 15% | not met: 15.0% (5.53 of 36.75 mW) on run 18's tree as built (placement parasitics), not yet on a final netlist | runs/route_4.rst, run 18, d883f73 |
+| Partial load / full load | at most 35% | 26.6% on run 18's tree as built (placement parasitics), 44.7% on run 15's tree before the front end's load enables | runs/route_4.rst, run 18, d883f73 |
 | Static IR drop per rail | at most 2% at 1.25 x full load | not measured yet | |
 | Setup and hold, all modes and corners | no violation | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -52,7 +52,10 @@ the run that produced it.
 The RTL is frozen at commit 20ca2ee (specification, section 13). Coverage
 runs in CI from then on, and every change to `rtl/` needs a reason from a
 report, a review finding or a failing test, named in its commit and run
-record.
+record. One change has been made since: load enables in the front end
+(2c4fdfc to a025950), for the partial-load power miss of run 15's tree
+(`runs/route_4.rst`). Coverage after it is 99.84% of lines and 99.47% of
+branches.
 
 ## Layout of the repository
 
