@@ -175,7 +175,7 @@ did not fall with it, so its ratio rose to the limit: the check reads 15.0%
 and fails, since the ratio lies just above 15% (5.531 of 36.754 mW). At
 idle 3.85 mW of clock power remain in the ungated root trees and the
 registers outside the unit gates. Of the 537 flops without a gate, 364 are
-the AHB side's register file (``u_config.u_ahb``), which
+on the AHB side (``u_config.u_ahb``), 360 of them its register file, which
 ``rtl/ahb_regs.sv`` loads on every ``hclk`` cycle from a next-state copy
 (``live <= live_next``), so that synthesis finds no enable for it. Loading
 each field only on its write is the next change for idle power; its gain
