@@ -183,11 +183,13 @@ module ahb_regs #(
                   || (core_side && !core_ready)
                   || (ahb_hwrite && (index == A_COMMIT) && commit_refused);
 
+  // The register file loads only in a write's data phase, so that synthesis
+  // gates its clock; live_next equals live in every other cycle.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       live   <= CAL_RESET;
       enable <= 1'b0;
-    end else begin
+    end else if (write_done) begin
       live   <= live_next;
       enable <= enable_next;
     end
