@@ -1081,8 +1081,12 @@ message and in the run record that follows it.
    =================  ==========================================================  ======================
    Commits            Change and reason                                           Record
    =================  ==========================================================  ======================
-   2c4fdfc to         load enables in the front end, so that pixels below the     ``runs/route_4.rst``
-   a025950            threshold clock no register past the compare; partial
+   2c4fdfc-a025950    load enables in the front end, so that pixels below the     ``runs/route_4.rst``
+                      threshold clock no register past the compare; partial
                       load drew 44.7% of full load against at most 35% on run
                       15's tree (``runs/own_checks_1.rst``)
+   d1b7dea            the AHB register file loads only in a write's data          ``runs/route_4.rst``
+                      phase, so that synthesis gates its clock; idle drew
+                      15.0% of full load on run 18's tree as built, against
+                      at most 15%
    =================  ==========================================================  ======================

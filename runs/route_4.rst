@@ -177,15 +177,32 @@ idle 3.85 mW of clock power remain in the ungated root trees and the
 registers outside the unit gates. Of the 537 flops without a gate, 364 are
 on the AHB side (``u_config.u_ahb``), 360 of them its register file, which
 ``rtl/ahb_regs.sv`` loads on every ``hclk`` cycle from a next-state copy
-(``live <= live_next``), so that synthesis finds no enable for it. Loading
-each field only on its write is the next change for idle power; its gain
-has not been measured.
+(``live <= live_next``), so that synthesis finds no enable for it. At d1b7dea
+the register file loads only in a write's data phase, where ``live_next``
+differs from ``live``, so no value changes. The bench, coverage (99.84% of
+lines, 99.47% of branches) and the mutant check (26 of 30, 18 of 20) gave
+the same results, and CI's clean clone placed it at -0.15 ns, TNS -1.38 ns,
+53.3% over the L. On that placement, read in the same way, 99.20% of the
+flops sit behind a gate, and idle falls from 3.56 to 2.80 mW.
+
+.. table:: Standard-cell power at placement, before and after d1b7dea, mW
+
+   ============  ==============  ==============  =======
+   Workload      Run 18          d1b7dea         Limit
+   ============  ==============  ==============  =======
+   full load     28.47           27.79
+   idle          3.56 (12.5%)    2.80 (10.1%)    15%
+   partial load  6.18 (21.7%)    5.35 (19.3%)    35%
+   ============  ==============  ==============  =======
+
+No tree was built on d1b7dea in this session, so idle on a tree is not yet
+measured after the change.
 
 Run 18's tree stage was still running at the end of the session. Its first
 setup repair, bounded to 300 iterations, took 18 minutes and ended at
 -0.66 ns. Three repair chains (34 cells, the longest 27) were taken out,
-leaving -0.68 ns, and the second repair was at -0.64 ns after 70
-iterations. As in run 17, every worst endpoint was a clock-gating check.
+leaving -0.68 ns, and the second repair reached -0.49 ns. Hold repair then
+found 7,125 failing endpoints and had not finished. As in run 17, every worst endpoint was a clock-gating check.
 
 6 Not run or not checked
 ========================
