@@ -812,7 +812,8 @@ first stage of every synchronizer stays out of the chains, with its scan
 enable and scan data tied low. There are seven chains on ``clk``
 (``scan_in[6:0]``) and one on ``hclk`` (``scan_in[7]``). After global
 placement each clock's flops are cut into vertical bands by x, one band per
-chain, and each band is stitched from south to north. A chain stays within
+chain, and each band is stitched from south to north in stripes 25 um tall,
+west to east and east to west in turn. A chain stays within
 one clock, so no lockup latches are needed. In shift every macro enable is
 forced low by ``scan_en``, and the core reset synchronizer is bypassed by
 ``test_mode``. The unit and macro clock gates are held open by ``test_mode``
@@ -880,11 +881,11 @@ cells are kept 10 um off every macro.
      - R0, pins south
      - beside the labeler
    * - ``u_strip_0`` to ``u_strip_4``
-     - north arm, column at x 80, from 0.05 H above the notch top
+     - north arm, column at x 160, from 0.10 H above the notch top
      - facing pairs
      - each pair shares one channel for its two lanes
    * - ``u_strip_5`` to ``u_strip_8``
-     - north arm, column at x 1025, from 0.05 H above the notch top
+     - north arm, column at x 1265, from 0.10 H above the notch top
      - facing pairs
      - as above
 
@@ -892,8 +893,11 @@ The outer 2P macros sit flush with the core edges because a sliver of rows
 beside them would get no TopMetal1 strap. In each strip pair the lower strip
 is mirrored (MX) with pins up and the upper one is upright (R0) with pins
 down, around a 140 um channel. The backs of neighbouring pairs are 40 um
-apart, so pairs repeat every 417.56 um. The two strip columns leave a 160 um
-corridor between them and 80 um margins beside them. No standard cell is
+apart, so pairs repeat every 417.56 um. The two strip columns leave a 320 um
+corridor between them and a 160 um margin on the west. Run 19's global route
+with half of each, and a band of 0.05 H, filled the margin and the corridor
+to their capacity and overflowed into the notch (runs/route_5.rst); run 20
+has the wider ones. No standard cell is
 placed between the backs of two pairs, and global placement leaves the
 corridor empty (a soft blockage, which repair buffers may still use),
 because the wires of any cell there must cross a strip to reach the rest of
@@ -901,7 +905,7 @@ its net.
 
 The pixel front end sits in the east arm between the line buffers and the run
 table, against the pixel pins, with the labeler east of it. The band of
-0.05 H (129 um) above the notch top is kept for the run expansion, the accumulator
+0.10 H (258 um) above the notch top is kept for the run expansion, the accumulator
 control, the broadcast registers, the clock root and the unit clock gates.
 The fit unit, undistortion, output and configuration fill the north arm east
 of the strips, under the AHB and stream pins.
@@ -931,9 +935,10 @@ Signals use Metal1 to Metal5, with the router on Metal2 to Metal5 and
 Metal1 kept for cell pins and rails. Metal5 is horizontal. The strips block
 Metal1 to Metal4, so traffic that crosses a strip runs east-west on Metal5
 between grid straps, and north-south traffic uses the corridor and the
-margins. The 160 um corridor has about 790 Metal2 and Metal4 tracks, of
-which 70% (553) may be used. One column's lane wires take at least 335, which
-leaves 218 for the read bus, clock, BIST and scan wires.
+margins. The 320 um corridor has about 1,580 Metal2 and Metal4 tracks, of
+which 70% (1,106) may be used. One column's lane wires take at least 335, which
+leaves 771 for the read bus, clock, BIST and scan wires, and for nets that
+would otherwise cross a strip.
 
 The grid uses the layers listed below.
 

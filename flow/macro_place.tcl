@@ -93,18 +93,21 @@ put u_pt  [expr {$east_x - 120.0 - $parent_width}] [expr {$table_top - $parent_h
 # North arm strips
 # ============================================================================
 
-# Two columns, 80 um from the west edge and a 160 um corridor apart, above a
-# band of 5% of the height at the bend. Strips face in pairs: the lower one
-# mirrored with pins up, the upper one upright with pins down, around a
+# Two columns, 160 um from the west edge and a 320 um corridor apart, above
+# a band of 10% of the height at the bend. Strips face in pairs: the lower
+# one mirrored with pins up, the upper one upright with pins down, around a
 # 140 um channel for the two lanes. Backs of neighbouring pairs are 40 um
-# apart.
+# apart. Run 19's global route, with an 80 um margin, a 160 um corridor and
+# a band of 5%, filled the margin and the corridor to their capacity, sent
+# 761 nets across strips and 948 units of overflow into the notch below the
+# band (runs/route_5.rst, runs/route_6.rst).
 set strip_width  784.48
 set strip_height 118.78
 set channel      140.0
 set back_gap     40.0
-set margin       80.0
-set corridor     160.0
-set band         [expr {0.05 * $die_height}]
+set margin       160.0
+set corridor     320.0
+set band         [expr {0.10 * $die_height}]
 
 set strip_floor [expr {$notch_north + $band}]
 set column_x0   $margin

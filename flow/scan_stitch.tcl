@@ -106,20 +106,34 @@ foreach inst [$block getInsts] {
 # Stitch
 # ============================================================================
 
-# Each clock's flops are cut into vertical bands by x, one band a chain, and
-# each band is walked south to north so that chain wires stay short.
+# Each clock's flops are cut into vertical bands by x, one band a chain of
+# equal length. Each band is walked south to north in stripes 25 um tall,
+# west to east and east to west in turn, so that each link joins near
+# neighbours. Run 19 sorted a band by y alone: its links zigzagged across
+# the band's width, 129 um on average and 2.83 m in all, about a quarter of
+# the placement's wirelength (runs/route_6.rst).
+set ::scan_stripe 25.0
 dict for {clock ports} $::chain_ports {
   set sorted [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
   }}} [dict get $flops $clock]]
   set total [llength $sorted]
   set chains [llength $ports]
+  set stripe [expr {round($::scan_stripe * [$block getDbUnitsPerMicron])}]
   for {set c 0} {$c < $chains} {incr c} {
     set first [expr {$c * $total / $chains}]
     set last  [expr {($c + 1) * $total / $chains - 1}]
-    set band [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} [lrange $sorted $first $last]]
+    # Key: stripe index, then x, falling in odd stripes.
+    set keyed {}
+    foreach inst [lrange $sorted $first $last] {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $stripe}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set band {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend band [lindex $item 2]
+    }
 
     set index [lindex $ports $c]
     set previous [port_net "scan_in\[$index\]"]

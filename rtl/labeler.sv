@@ -129,11 +129,13 @@ module labeler
   logic [8:0]          previous_count;
   logic [8:0]          read_pointer;
   logic                previous_valid;
-  logic [9:0]          previous_y;
+  logic [9:0]          next_y;
   logic                adjacent;
   logic                row_full;
 
-  assign adjacent = previous_valid && (previous_y + 10'd1 == head_y);
+  // The previous row's y is stored already incremented, which keeps the
+  // adder off the clock gate enables that adjacent feeds.
+  assign adjacent = previous_valid && (next_y == head_y);
   assign row_full = current_count[8];
 
   // ==========================================================================
@@ -573,7 +575,7 @@ module labeler
       current_count  <= '0;
       previous_count <= '0;
       previous_valid <= 1'b0;
-      previous_y     <= '0;
+      next_y         <= 10'd1;
     end else if (token_done) begin
       current_count  <= '0;
       previous_count <= '0;
@@ -583,7 +585,7 @@ module labeler
       current_count  <= '0;
       previous_count <= current_count;
       previous_valid <= 1'b1;
-      previous_y     <= head_y;
+      next_y         <= head_y + 10'd1;
     end else if (table_write) begin
       current_count  <= current_count + 1'b1;
     end

@@ -21,8 +21,8 @@ TOP_SIGNAL_LAYER = "Metal5"
 CHAINS = 8
 TAP_FRACTIONS = (0.1, 0.3, 0.5, 0.7, 0.9)
 STRIP_COLUMNS = {0: (0, 1, 2, 3, 4), 1: (5, 6, 7, 8)}
-STRIP_BAND = 0.05
-CORRIDOR = 160.0
+STRIP_BAND = 0.10
+CORRIDOR = 320.0
 
 
 class Outline:

@@ -56,8 +56,11 @@ report, a review finding or a failing test, named in its commit and run
 record. Two changes have been made since, both for power misses of the own
 power check (`runs/route_4.rst`): load enables in the front end (2c4fdfc to
 a025950), for partial load on run 15's tree, and a load enable on the AHB
-register file (d1b7dea), for idle power on run 18's tree as built.
-Coverage after both is 99.84% of lines and 99.47% of branches.
+register file (d1b7dea), for idle power on run 18's tree as built. A third
+stores the labeler's previous row number already incremented, for the
+clock-gate enable path of run 19's tree stage, on which the increment took
+1.5 ns of 6.6 ns (`runs/route_5.rst`, section 2).
+Coverage after the first two is 99.84% of lines and 99.47% of branches.
 
 ## Layout of the repository
 
