@@ -8,10 +8,11 @@
 # On run 19's global route (6,109 overflow) the router's first passes took
 # about ten minutes each on 14 threads, and a first route with 20 passes
 # was stopped after the third, at 15,633 violations, for time. Ended at
-# pass 6 (seven passes, counted from 0), it then took 37 minutes in all: the
-# later passes were quick, and the count fell to 3,552 after pass 3 and
-# 2,806 after pass 6.
-# Antennas are not repaired after routing in this pass, since each round
-# reruns the router; the antenna check then lists what is open.
-export DETAILED_ROUTE_END_ITERATION = 6
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# pass 6 it took 37 minutes and left 2,806. Run 20's global route has no
+# overflow at placement, so the router gets 20 passes (counted from 0),
+# and it stops sooner once the count is zero.
+export DETAILED_ROUTE_END_ITERATION = 19
+
+# Antennas that the detailed route opens again are repaired after it,
+# which costs one more incremental route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0

@@ -16,11 +16,12 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
                            -allow_congestion
 
-# Antennas are repaired after detailed routing only. On run 18's tree the
-# global-route repair found 481 violations, and the incremental route after
-# its 508 diodes went on for over 35 minutes, because with overflow left
-# every incremental route works on the congestion again.
-export SKIP_ANTENNA_REPAIR = 1
+# Antennas are repaired at global routing. Run 18's tree had 481 violations
+# there, and the incremental route after its 508 diodes went on for over 35
+# minutes because every incremental route worked on the overflow again; run
+# 20's placement routes without overflow (runs/route_6.rst), and run 19
+# left 433 nets open with no repair at all.
+export SKIP_ANTENNA_REPAIR = 0
 
 # No timing repair on the routed estimate. After the tree, one setup pass
 # over a tenth of the failing endpoints took 44 minutes with placement
