@@ -118,10 +118,16 @@ VIEWS := $(FLOW_ROOT)/build/views
 
 # Each corner's Liberty is written in a session of its own: with both corners
 # loaded, the fast view gets the slow clock-to-output and hides hold misses.
+# The flow itself has no typical corner, so its libraries are named here.
+TYP_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TYP_VIEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                  RM_IHPSG13_1P_256x16_c2_bm_bist,$(TYP_SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
+
 views: flow-final
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	for corner in slow typ fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner TYP_LIB_FILES="$(TYP_VIEW_LIBS)" || exit 1; \
 	  cp $(FLOW_RESULTS)/centroider_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/centroider.lef $(VIEWS)/
