@@ -42,6 +42,8 @@ the stage each run reached and its main figures, at the slow corner with the
    17b  c42e079  clock tree        -0.54                    5,325                          route_4.rst (trial tree avoiding strips, stopped in hold repair)
    18   fce5ba1  placement         -0.11    -0.39                          53.2% of the L  route_4.rst (placed figures, tree stage unfinished)
    19   5d3bb35  GDS, sign-off     -11.88   -2,818   -8.09  6,109          55.8% of free   route_5.rst (sign-off figures, slow corner; no DRC verdict)
+   19s  3d0f8fa  sign-off again                                                            route_5.rst, section 7 (drc unfinished at the stop)
+   20   d02fe24  GDS               -7.52    -3,489   -3.01  189                            route_6.rst (OpenSTA on the final SPEF, slow corner; no sign-off)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

@@ -305,3 +305,52 @@ the sign-off ``ir`` check passed at the full-load workload's power.
   extracted parasitics is the next work), and antennas were not repaired.
 - The slack items of the shift and mbist modes were not read one by one.
 - Trial 19b and the first detailed route were stopped (sections 2 and 4).
+
+7 Full sign-off repeated
+========================
+
+The full run was started again on run 19's unchanged files, with the
+configuration of 3d0f8fa. A first start through ``make signoff`` (11 cores)
+was ended by the operating system for memory after the ir check, while
+run 20 and two timing trials ran beside it; the views and the own checks of
+that ``make signoff`` finished (views written, own checks as in section 5).
+The command was then run alone on 6 cores (``signoff run
+signoff/centroider.toml -j 6 --record --out build/signoff/full``). Every
+check except drc reported, as below; drc's two longest decks (extra0 and
+extra4, one thread each) had run for 2 h 40 min without ending when the
+session landed, so this run too has no verdict line and no DRC count.
+
+.. table:: Checks of the repeated full run on run 19, as reported
+
+   ==============  ======  =================================================
+   Check           Result  Figure or reason
+   ==============  ======  =================================================
+   lock, design    pass
+   bench           pass    16 of 16 runs
+   coverage        pass    14 of 14 items
+   mutants         pass    2 of 2 items
+   gatesim         pass    24 of 24 items
+   structure       pass    7 of 7 items
+   equiv           pass    6 of 6 items
+   rtl             pass    6 of 6 items
+   crossings       pass    10 of 10 items
+   size            open    128,870 cells against at most 96,000
+   antenna         open    433 nets, worst ratio 245 in the first line
+   lvs             open    11 of 12 items; 5 shorts, among them VDD with VSS
+   power, ir       pass    4 of 4 and 2 of 2 items
+   placement       pass    3 of 3 items
+   grid, macros    pass    7 of 7 and 15 of 15 items
+   parasitics      pass    3 of 3 items
+   corners         pass    15 of 15 items
+   sdc             pass    33 of 33 items
+   constrained     pass    26 of 26 items
+   exceptions      pass    3 of 3 items
+   electrical      open    9 of 28 items
+   slack           open    24 of 63 items; slow setup -11.88 ns, hold -8.09 ns
+   clocks          open    10 of 24 items; port skew clk 7.51 ns, hclk 0.61 ns
+   routing         open    4 of 15 items
+   drc             --      two decks still running at the stop (no verdict)
+   ==============  ======  =================================================
+
+"Open" is the command's word for a failed check that signoff/pending
+lists. The figures of the failing checks equal those of section 5.

@@ -9,32 +9,36 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 
-![Run 19's final layout](runs/img/route_run19_final.png)
+![Run 20's final layout](runs/img/route_run20_final.png)
 
 ## Status
 
 The block is not signed off. Run 19 (RTL of d1b7dea, flow at 5d3bb35) is
-the first to reach GDS and a full `signoff run` (`make signoff`): its
-verdict is a fail, with every miss listed in `signoff/pending` and its
-record in `runs/route_5.rst`. Its global route overflows by 6,109, mostly
-over the SRAM strips and in the notch, and the detailed route left 2,806
-violations there (2,439 shorts); the nets that global routing led round
-those places carry up to 1.8 pF, which makes the routed timing fail by
-about 12 ns at the slow corner, and gives LVS 5 shorts. With placement
-parasitics its tree stage had ended at -0.69 ns. The drc check of that run
-was still running when the session landed, so there is no DRC count yet.
-Equivalence with synthesis and with the RTL, structure and clock-domain
-crossings pass with the configuration entries that the full run showed to
-be missing (3d0f8fa, run alone on the same files). The design is about four
-times the 32,000-cell estimate. The table gives every target against its
-measured figure, with the run that produced it.
+the first to reach GDS and a full `signoff run` (`make signoff`): every
+check but drc reported, the verdict is a fail, and every miss is listed in
+`signoff/pending` with its record in `runs/route_5.rst`. The full run was
+repeated on the same files with the completed configuration (3d0f8fa):
+equivalence, RTL, structure and crossings then pass, and the drc decks were
+again still running when the session landed, so there is no DRC count yet.
+Run 19's global route overflowed by 6,109 over the SRAM strips and in the
+notch, and its detailed route left 2,806 violations there.
+
+Run 20 (d02fe24) widens the strip field's margin and corridor and the band
+at the bend, stitches scan in short stripes and shortens a labeler enable
+path. Its global route overflows by 189 and its detailed route ends with no
+violation, from synthesis to GDS in 2 h 9 min (`runs/route_6.rst`). Its
+final database still misses setup by 7.52 ns at the slow corner (OpenSTA,
+extracted), mostly on run-expansion nets that the placer spreads across a
+strip and the router leads round it; no sign-off run has been made on it.
+The design is about four times the 32,000-cell estimate. The table gives
+every target against its measured figure, with the run that produced it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: sign-off setup -11.88 ns (2,501 endpoints) after routing; tree stage -0.69 ns, TNS -157.8 ns with placement parasitics | runs/route_5.rst, run 19, 5d3bb35 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: sign-off setup -11.88 ns (2,501 endpoints) after routing on run 19; OpenSTA on run 20's final SPEF -7.52 ns, TNS -3,489 ns | runs/route_5.rst, run 19, 5d3bb35; runs/route_6.rst, run 20, d02fe24 |
 | Utilization | 52% over the L | 55.8% of the free core on the final database (own check, at most 56%); 53.3% over the L after placement | runs/route_5.rst, run 19 |
 | Flops behind clock gates | at least 92% | 99.20% of 21,932 on the final database | runs/route_5.rst, run 19 |
-| Global route overflow | none | 6,109; 2,806 router violations left after detailed routing | runs/route_5.rst, run 19 |
+| Global route overflow | none | 189 on run 20, whose detailed route left no violation; 6,109 and 2,806 router violations on run 19 | runs/route_6.rst, run 20; runs/route_5.rst, run 19 |
 | SRAM clock lead (review R13) | about 0.7 ns | not met on the final database: -0.59 to 1.38 ns (detoured clock nets); 0.63 to 0.78 ns after balancing with placement parasitics | runs/route_5.rst, run 19 |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | full sign-off run, run 19 |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | full sign-off run, run 19 |
