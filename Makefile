@@ -6,8 +6,9 @@ PYTHON  ?= python3
 LANES   ?= 1
 CONFIG  := signoff/centroider.toml
 SIGNOFF := signoff run $(CONFIG)
-# Cores for the full sign-off run; its figures go to runs/signoff.csv
-SIGNOFF_CORES ?= 11
+# Cores for the full sign-off run; its figures go to runs/signoff.csv. At 11
+# cores the run and its klayout jobs, with other work beside, ran out of memory.
+SIGNOFF_CORES ?= 6
 
 .PHONY: all cases programs model-check bench mutants coverage early ci signoff own-all clean
 

@@ -100,6 +100,18 @@ names  = ["ahb_htrans[0]"]
 reason = "AHB-Lite: a transfer is taken when HTRANS[1] is set, and NONSEQ and SEQ are served alike; IDLE and BUSY both leave HTRANS[1] low and get the same zero-wait OKAY"
 
 # ------------------------------------------------------------------------------
+# Layout decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules are left out, as a release leaves them out for a
+# block of over 10,000 cells; the command prints this on every run. On run
+# 19 (8.67 mm2 die) two extra decks were still running on one thread each
+# after 2 h 40 min, so that the full run gave no drc verdict (runs/route_5.rst).
+# The main rules run in full.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
