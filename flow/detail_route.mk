@@ -13,6 +13,8 @@
 # and it stops sooner once the count is zero.
 export DETAILED_ROUTE_END_ITERATION = 19
 
-# Antennas that the detailed route opens again are repaired after it,
-# which costs one more incremental route.
+# Antennas are repaired after the detailed route, in one round: diodes,
+# then one more incremental detailed route (ORFS's default is up to five
+# rounds, each with its own route).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -16,12 +16,13 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
                            -allow_congestion
 
-# Antennas are repaired at global routing. Run 18's tree had 481 violations
-# there, and the incremental route after its 508 diodes went on for over 35
-# minutes because every incremental route worked on the overflow again; run
-# 20's placement routes without overflow (runs/route_6.rst), and run 19
-# left 433 nets open with no repair at all.
-export SKIP_ANTENNA_REPAIR = 0
+# Antennas are repaired after detailed routing only (detail_route.mk). On
+# run 21's tree, repair at global routing found 408 violations and put in
+# 380 diodes in its first rounds, and the incremental route after them was
+# still working on the overflow of 189 another 70 minutes later, in the
+# router's maze stage, when the run was stopped (runs/route_7.rst). Run 18
+# had shown the same after 508 diodes.
+export SKIP_ANTENNA_REPAIR = 1
 
 # No timing repair on the routed estimate. After the tree, one setup pass
 # over a tenth of the failing endpoints took 44 minutes with placement
