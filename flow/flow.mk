@@ -35,9 +35,9 @@ OPENROAD_RUN = openroad -no_init -threads 4 -exit
 # placement; a routing hook or route.mk starts it at global routing, and
 # detail_route.mk at detailed routing, and finish.mk or a final report hook
 # at the final report. Check
-# and picture scripts are no input of any stage. The results that remain are
-# then dated in their order, after the checkout's files, since ORFS itself
-# compares dates (scripts/restamp_results.py).
+# and picture scripts are no input of any stage. The results, logs and
+# reports that remain are then dated in their order, after the checkout's
+# files, since ORFS itself compares dates (scripts/restamp_results.py).
 FRONT_SCRIPTS = synth floorplan make_tracks fastroute pins macro_place pdn power_pins \
                 scan_stitch detail_place rebuffer_chains
 TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split
@@ -80,7 +80,7 @@ flow-inputs:
 	fi; \
 	echo $$front > $(FLOW_SUMS).front; echo $$tree > $(FLOW_SUMS).tree; echo $$route > $(FLOW_SUMS).route; \
 	echo $$detail > $(FLOW_SUMS).detail; echo $$finish > $(FLOW_SUMS).finish
-	@python3 $(FLOW_ROOT)/scripts/restamp_results.py $(FLOW_RESULTS)
+	@python3 $(FLOW_ROOT)/scripts/restamp_results.py $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 
 flow-synth: flow-inputs
 	$(ORFS) synth

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# restamp_results.py    dates of a flow results folder after a fresh checkout
+# restamp_results.py    dates of a flow's results after a fresh checkout
 # ------------------------------------------------------------------------------
 #
 # ORFS redoes a stage when one of its input files is newer than its result.
@@ -10,9 +10,12 @@
 # flow-inputs (flow/flow.mk) compares the inputs' content and removes the
 # stages whose inputs changed; this script then dates the files that remain
 # just before now, one millisecond apart, in the order in which they were
-# written. Files written at the same moment keep one date.
+# written. Files written at the same moment keep one date. The results,
+# logs and reports folders are dated as one set, since ORFS takes some logs
+# as targets too (6_report.log): dated alone, the results made the final
+# report run again.
 #
-# Usage: restamp_results.py RESULTS_FOLDER
+# Usage: restamp_results.py FOLDER [FOLDER ...]
 
 import os
 import sys
@@ -20,15 +23,18 @@ import time
 
 
 def main() -> int:
-    if len(sys.argv) != 2:
-        print("usage: restamp_results.py RESULTS_FOLDER", file=sys.stderr)
+    if len(sys.argv) < 2:
+        print("usage: restamp_results.py FOLDER [FOLDER ...]", file=sys.stderr)
         return 2
-    folder = sys.argv[1]
-    if not os.path.isdir(folder):
-        print(f"restamp_results: {folder} does not exist, nothing to date")
-        return 0
-    paths = [os.path.join(folder, name) for name in os.listdir(folder)]
-    stamps = sorted((os.stat(p).st_mtime_ns, p) for p in paths if os.path.isfile(p))
+    paths = []
+    for folder in sys.argv[1:]:
+        if not os.path.isdir(folder):
+            print(f"restamp_results: {folder} does not exist, nothing to date there")
+            continue
+        for top, _, names in os.walk(folder):
+            paths.extend(os.path.join(top, name) for name in names)
+    stamps = sorted((os.lstat(p).st_mtime_ns, p) for p in paths if os.path.isfile(p)
+                    and not os.path.islink(p))
     if len(stamps) > 900:
         print(f"restamp_results: {len(stamps)} files, more than 900", file=sys.stderr)
         return 1
@@ -39,7 +45,7 @@ def main() -> int:
             rank, previous = rank + 1, old
         new = base + rank * 1_000_000
         os.utime(path, ns=(new, new))
-    print(f"restamp_results: {len(stamps)} files in {folder} dated in their order, {rank + 1} dates")
+    print(f"restamp_results: {len(stamps)} files dated in their order, {rank + 1} dates")
     return 0
 
 
