@@ -9,48 +9,47 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
 
-![Run 20's final layout](runs/img/route_run20_final.png)
+![Run 21's final layout](runs/img/route_run21_final.png)
 
 ## Status
 
-The block is not signed off. Run 19 (RTL of d1b7dea, flow at 5d3bb35) is
-the first to reach GDS and a full `signoff run` (`make signoff`): every
-check but drc reported, the verdict is a fail, and every miss is listed in
-`signoff/pending` with its record in `runs/route_5.rst`. The full run was
-repeated on the same files with the completed configuration (3d0f8fa):
-equivalence, RTL, structure and crossings then pass, and the drc decks were
-again still running when the session landed, so there is no DRC count yet.
-Run 19's global route overflowed by 6,109 over the SRAM strips and in the
-notch, and its detailed route left 2,806 violations there.
+The block is not signed off. Run 21 (`make signoff` at faf6fc7, on run
+20's synthesis, placement and tree of d02fe24) is the first full `signoff
+run` with a verdict: SIGNOFF FAIL, 21 checks passed. drc fails on 22
+TopVia1 markers at one SRAM edge, where two via arrays of the power grid
+overlap; lvs and routing failed only on pending rows left from run 19, and
+pass otherwise, so those rows are removed. size, antenna, electrical,
+slack and clocks are open, each listed in `signoff/pending` with its
+figure; the record is `runs/route_7.rst`. The configuration leaves out the
+kit's extra DRC rules, as a release does for a block of over 10,000 cells
+(`signoff/centroider.toml`, `[decks]`); on run 19 two extra decks had run
+2 h 40 min without ending.
 
-Run 20 (d02fe24) widens the strip field's margin and corridor and the band
-at the bend, stitches scan in short stripes and shortens a labeler enable
-path. Its global route overflows by 189 and its detailed route ends with no
-violation, from synthesis to GDS in 2 h 9 min (`runs/route_6.rst`). Its
-final database still misses setup by 7.52 ns at the slow corner (OpenSTA,
-extracted), mostly on run-expansion nets that the placer spreads across a
-strip and the router leads round it; no sign-off run has been made on it.
-The design is about four times the 32,000-cell estimate. The table gives
-every target against its measured figure, with the run that produced it.
+Timing is the main miss: setup -8.56 ns at the slow corner, on nets that
+the global route leads round the SRAM strips and that no repair after
+the tree mends. A trial repair on the global route took the worst path
+from -5.59 to -2.38 ns in ten moves. The design is about four times the
+32,000-cell estimate. The table gives every target against its measured
+figure, with the run that produced it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: sign-off setup -11.88 ns (2,501 endpoints) after routing on run 19; OpenSTA on run 20's final SPEF -7.52 ns, TNS -3,489 ns | runs/route_5.rst, run 19, 5d3bb35; runs/route_6.rst, run 20, d02fe24 |
-| Utilization | 52% over the L | 55.8% of the free core on the final database (own check, at most 56%); 53.3% over the L after placement | runs/route_5.rst, run 19 |
-| Flops behind clock gates | at least 92% | 99.20% of 21,932 on the final database | runs/route_5.rst, run 19 |
-| Global route overflow | none | 189 on run 20, whose detailed route left no violation; 6,109 and 2,806 router violations on run 19 | runs/route_6.rst, run 20; runs/route_5.rst, run 19 |
-| SRAM clock lead (review R13) | about 0.7 ns | not met on the final database: -0.59 to 1.38 ns (detoured clock nets); 0.63 to 0.78 ns after balancing with placement parasitics | runs/route_5.rst, run 19 |
-| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | full sign-off run, run 19 |
-| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | full sign-off run, run 19 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: sign-off setup -8.56 ns (1,935 endpoints, TNS -4,400 ns) | runs/route_7.rst, run 21, faf6fc7 |
+| Utilization | 52% over the L | 55.5% of the free core on the final database (own check, at most 56%); 53.3% over the L after placement | runs/route_7.rst, run 21; runs/route_5.rst, run 19 |
+| Flops behind clock gates | at least 92% | 99.20% on the final database | runs/route_7.rst, run 21 |
+| Global route overflow | none | 189 on run 20's tree (runs 20 and 21), whose detailed route left no violation | runs/route_7.rst, run 21 |
+| SRAM clock lead (review R13) | about 0.7 ns | 0.16 to 1.09 ns on the final database (own check passes) | runs/route_7.rst, run 21 |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | full sign-off run, run 21 |
+| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | full sign-off run, run 21 |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 73189f2 |
-| Cells | about 32,000 | 128,870 after synthesis, buffers and ties aside (sign-off size check); 176,653 placed cells on the final database | runs/route_5.rst, run 19 |
-| Coverage | 90% of lines and branches | passes in the full sign-off run (14 of 14 items); 99.84% of lines, 99.47% of branches at d1b7dea | run 19; `make coverage` at d1b7dea |
-| Mutants | 26 of 30, 14 of 20 in control | pass in the full sign-off run (survivors 4 of 30 and 2 of 20) | run 19 |
-| Idle power / full load | at most 15% | 10.8% (4.35 of 40.13 mW) on the final netlist, extracted parasitics | runs/route_5.rst, run 19 |
-| Partial load / full load | at most 35% | 23.0% on the final netlist, extracted parasitics | runs/route_5.rst, run 19 |
-| Static IR drop per rail | at most 2% at 1.25 x full load | sign-off ir check passes (2 of 2 items); the flow's own estimate 2.43% VDD, 2.19% VSS at its default power | runs/route_5.rst, run 19 |
-| Setup and hold, all modes and corners | no violation | not met: slow setup -11.88 ns, hold -8.09 ns; fast hold -5.86 ns | runs/route_5.rst, run 19 |
-| DRC and LVS | clean | LVS 5 shorts; DRC not known (check unfinished at the stop); router's checker 2,939 markers | runs/route_5.rst, run 19 |
+| Cells | about 32,000 | 128,220 after synthesis, buffers and ties aside (sign-off size check) | runs/route_7.rst, run 21 (synthesis of d02fe24) |
+| Coverage | 90% of lines and branches | passes in the full sign-off run (14 of 14 items); 99.84% of lines, 99.47% of branches at d1b7dea | run 21; `make coverage` at d1b7dea |
+| Mutants | 26 of 30, 14 of 20 in control | pass in the full sign-off run (2 of 2 items) | run 21 |
+| Idle power / full load | at most 15% | 10.7% of 39.81 mW on the final netlist, extracted parasitics | runs/route_7.rst, run 21 |
+| Partial load / full load | at most 35% | 23.1% on the final netlist, extracted parasitics | runs/route_7.rst, run 21 |
+| Static IR drop per rail | at most 2% at 1.25 x full load | sign-off ir check passes: VDD 0.65%, VSS 0.63% (its limit 1.6%) | runs/route_7.rst, run 21 |
+| Setup and hold, all modes and corners | no violation | not met: slow setup -8.56 ns, hold -3.39 ns; typical setup -1.63 ns; fast hold -1.29 ns; shift recovery -8.09 ns from rst_n | runs/route_7.rst, run 21 |
+| DRC and LVS | clean | LVS passes; DRC (main rules) 22 markers of TV1.a and TV1.b at one SRAM edge; extra rules not run | runs/route_7.rst, run 21 |
 
 ## RTL freeze
 
@@ -102,5 +101,6 @@ placed database, and the floorplan check's test on a bad input.
 `signoff run` in full (its figures go to `runs/signoff.csv`) and, beside
 it, writes the hand-off views (`make views`: GDS, LEF, Liberty for each
 corner in its own session, netlist, SPEF, SDC) and runs every own check
-(`make own-all`). Run 19 is its first run to the end of the flow. The own checks are seen to fail on bad inputs by `make
+(`make own-all`). Run 19 is its first run to the end of the flow, and
+run 21 its first with a full sign-off verdict. The own checks are seen to fail on bad inputs by `make
 own-checks-bad` and `make test-pnr-checks`.
