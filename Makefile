@@ -56,7 +56,7 @@ include flow/own_pnr.mk
 signoff:
 	$(MAKE) --no-print-directory flow-final
 	@mkdir -p build; \
-	( $(MAKE) --no-print-directory views > build/views.log 2>&1; echo $$? > build/views.status ) & \
+	( $(MAKE) --no-print-directory views-write > build/views.log 2>&1; echo $$? > build/views.status ) & \
 	views=$$!; \
 	( $(MAKE) --no-print-directory own-all > build/own-all.log 2>&1; echo $$? > build/own-all.status ) & \
 	own=$$!; \

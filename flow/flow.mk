@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = openroad -no_init -threads 4 -exit
 
-.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-route flow-final views \
+.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-route flow-final views views-write \
         ci-place flow-image check-floorplan test-floorplan count-cells flow-clean
 
 # ============================================================================
@@ -127,7 +127,13 @@ TYP_VIEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
                 $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                   RM_IHPSG13_1P_256x16_c2_bm_bist,$(TYP_SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
 
+# ORFS's finish target merges the GDS again on every call (its klayout
+# check is a phony prerequisite), so make signoff, which has just run the
+# flow and reads 6_final.gds beside the views, calls views-write alone.
 views: flow-final
+	$(MAKE) --no-print-directory views-write
+
+views-write:
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 	  $(ORFS) do-generate_abstract CORNERS=$$corner TYP_LIB_FILES="$(TYP_VIEW_LIBS)" || exit 1; \

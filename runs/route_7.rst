@@ -54,7 +54,10 @@ because ``make views`` restarts the flow's make and the restamped results
 were newer than the report's log; it rewrote the final database, netlist,
 SPEF and GDS with the same content (the sign-off run's copy of the
 database equals the results' byte for byte). The results, logs and
-reports are now dated as one set (8d1017b).
+reports are now dated as one set (8d1017b). ORFS's finish target also
+merges the GDS again on every call, since its KLayout check is a phony
+prerequisite, so ``make signoff`` now writes the views beside the sign-off
+run without calling the flow again (``views-write``).
 
 .. figure:: img/route_run21_final.png
 
