@@ -203,15 +203,26 @@ corner in its own session (the first rise table of each differs: 2.27,
 =============
 
 All 22 markers lie in one spot, x 947.5 to 949.7 um and y 1,300 to 1,391
-um, just east of u_strip_0's SRAM (its box ends at x 944.74 um, its halo at
-946.74 um). There two TopVia1 arrays overlap, each of 0.42 um squares at
-0.84 um, offset from one another by 0.12 um in x and 0.06 um in y, at the
-four crossings (pitch 30 um) of the SRAM grid's Metal5 straps with a
-TopMetal1 strap that the core grid joins to the row rails too. The merged
-squares are wider than 0.42 um (TV1.a) and closer than 0.42 um to their
-neighbours (TV1.b). The fix is in flow/pdn.tcl (one TopVia1 array a
-crossing: the SRAM grid's straps kept off core-grid straps, or the core
-strap moved off the SRAM's edge), and takes a run from the floorplan.
+um, just east of u_strip_0's SRAM (its box ends at x 944.74 um). The final
+database shows the cause (special wires of VDD and VSS read with odb near
+x 948, y 1,300):
+
+- a TopMetal1 VDD strap of the core grid runs at x 944.28 to 950.28 um,
+  across the SRAM's east edge;
+- the SRAM grid's Metal5 straps (2 um wide, pitch 30 um) run out to that
+  strap and join it with a TopVia1 array (``via5_6_6000_2000_1_6``, x
+  944.28 to 950.28);
+- the core grid's row rails start at x 947.04 um, just past the SRAM, and
+  join the same strap through a via stack whose TopVia1 array
+  (``via5_6_3240_440_1_3``) stands at x 947.04 to 950.28.
+
+Where a rail lies under a Metal5 strap (four places, 30 um apart) the two
+TopVia1 arrays overlap, offset by 0.12 um in x and 0.06 um in y, so that
+the merged squares are wider than 0.42 um (TV1.a) and closer than 0.42 um
+to their neighbours (TV1.b). The fix goes into the floorplan (flow/pdn.tcl
+or the row cut at the SRAMs): rows that start east of any TopMetal1 strap
+that an SRAM grid joins, or no core strap across an SRAM edge. It takes a
+run from synthesis.
 
 5 Trial 21r: repair on the global route
 =======================================
