@@ -156,8 +156,13 @@ clock comes 1.6 ns after the capture clock. Trial 21r (section 5) shows
 that repair on the global route mends most of this before detailed
 routing. In shift mode the misses come from ``rst_n``: recovery into
 21,012 registers and setup into clock-gate enables (``u_gate_strip_mem``,
-``u_gate_out``); these paths were not read further in this run, and how
-shift.sdc times the reset port is the first thing to read. The worst hold
+``u_gate_out``). The paths themselves were not read further. The
+constraints show why they are timed at all: in shift mode ``test_mode``
+bypasses the reset synchronizer, so that ``rst_n`` reaches the reset pins
+of every register directly, and constraints/common.tcl bounds every path
+from ``rst_n`` by ``set_max_delay 8.333 -ignore_clock_latency``, a bound
+written for the functional reset, which reaches only the synchronizer;
+shift runs at 40 ns. The worst hold
 path (``u_front.u_builder.run[123]`` into the labeler FIFO, -3.39 ns) ends
 on a labeler FIFO register, as run 20's did, whose clock came late there;
 run 21's path was not read further.
@@ -283,5 +288,7 @@ alone with a setup pass on the worst paths) rather than taking it whole.
    parasitics for slew, capacitance and hold.
 3. The clock balancing delay cells that drive long clock nets (the worst
    path's launch clock, 1.29 ns through one dlygate4sd1_1).
-4. The shift mode's rst_n recovery and clock-gate enable paths.
+4. The shift mode's rst_n paths: the 8.333 ns bound from rst_n in
+   constraints/common.tcl applies in shift mode too, where the reset bypass
+   reaches every register.
 5. Antennas left after the one round (33 nets).
