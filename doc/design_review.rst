@@ -231,7 +231,9 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        (``runs/route_9.rst``). Trial 23w (Metal4 wire values, leaf nets
        split by span) took hold on the global route from -1.84 to -1.48 ns
        and the hold buffers from 6,735 to 2,521, but setup after repair
-       from -1.38 to -2.03 ns, so it stays off. Open.
+       from -1.38 to -2.03 ns, so it stays off. Run 24 (release 1.0)
+       spreads 3.62 to 5.42 ns, and leaf drivers sized on the global route
+       made it worse (trial 24g, ``runs/release_1.rst``). Open.
    * - T2
      - Nothing repairs a net once global routing has led it round a strip.
      - Bounded repair on the global route (``flow/post_grt.tcl``) and a
@@ -247,7 +249,9 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        repair leaves): by its own figures setup -0.86 ns and hold -0.46 ns
        against -1.23 and -1.74 ns, but its route stalled near 400
        violations, so no sign-off run judged it (``runs/route_10.rst``).
-       The stage stays off. Open.
+       The stage stays off. Run 24: setup -3.07 ns through two
+       ``sg13g2_buf_1`` of placement repair on routed detours, 303 slew and
+       148 capacitance pins over. Open.
    * - T3
      - In shift mode the 8.333 ns bound on ``rst_n`` applies to all 21,012
        registers on a 40 ns clock.
@@ -264,8 +268,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        tester's holding of both resets inactive through shift is in the
        shift constraints as case analysis; on run 23's database
        crossings, sdc, constrained and exceptions pass with it
-       (``runs/route_10.rst``). Shift slack has not been timed again on a
-       full run. Open.
+       (``runs/route_10.rst``). Run 24 meets shift setup with 5.75 ns of
+       slack, and with both resets held there is no recovery or removal
+       check in shift. Func recovery
+       from ``hresetn`` (-0.84 ns) and one fast-corner removal (-0.007 ns)
+       remain. Open.
    * - T4
      - Two TopVia1 arrays overlap east of ``u_strip_0`` (TV1.a, TV1.b).
      - Rows end 10 um off every macro (``flow/tapcell.tcl``), so that the
@@ -274,19 +281,22 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
    * - T5
      - Global-route overflow of 189, with detours round the strips.
      - Not changed yet.
-     - Runs 22 and 23: overflow 145; trial 23w: 111. Open.
+     - Runs 22 and 23: overflow 145; trial 23w and run 24: 111. Open.
    * - T6
      - 33 antenna nets after one round of diodes.
      - Not changed yet.
-     - Runs 22 and 23: 23 nets after one round of diodes. Open.
+     - Runs 22 and 23: 23 nets after one round of diodes; run 24: 22.
+       Open.
    * - T7
      - The README's picture shows grey route lines only.
      - A picture of the units' registers by colour beside the macros and
        the strip channels (``flow/image_units.tcl``).
-     - ``runs/img/units_run22_place.png``.
+     - ``runs/img/units_run22_place.png``, and for release 1.0
+       ``runs/img/units_run24_place.png`` and
+       ``runs/img/route_run24_final.png``. Closed.
    * - T8
      - The own utilization check held the free core to its own 56%.
      - The specification measures cells and macros over the L core on the
        final database, 52% with a tolerance of 4 points (section 9.1).
      - Run 21: 54.0% placed, 61.7% final, so the check fails. Run 23:
-       53.1% placed, 62.0% final. Open.
+       53.1% placed, 62.0% final. Run 24: 62.0% final. Open.

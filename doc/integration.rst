@@ -15,10 +15,16 @@ pairs from the sensor receiver, sends one centroid record per blob on a
 (Centroider specification, section 1, Design). The receiver and its pad
 group sit in the notch of the L, beside the pixel pins.
 
-The figures in these notes come from run 23 (``make flow-final`` at
-b9da7c1 and a full ``signoff run``, ``runs/route_9.rst``), the last run
-with a full sign-off verdict, unless the text names another run. Run 23 ended
-SIGNOFF FAIL, so the block is not signed off (section 9).
+The figures in these notes come from run 24, release 1.0, unless the text
+names another run. Run 24 is ``make signoff`` from a clean checkout at
+87351a4 (``runs/release_1.rst``). Its flow ran from synthesis to GDS, and
+its views (13 of 13 read back) and the project's own checks ran in full.
+The sign-off step inside ``make signoff`` was ended by the operating system
+for lack of memory, while a second sign-off run (``signoff run
+signoff/centroider.toml --release``) ran beside it on the same database.
+The sign-off figures of run 24 are therefore those of the ``--release``
+run on the same final database. Run 24 ended SIGNOFF FAIL, so the block is
+not signed off (section 9).
 
 2 Outline and layers
 ====================
@@ -81,9 +87,9 @@ cross the block on any layer.
 The signal pins sit on three edges, as placed by ``flow/pins.tcl`` and
 listed in the Centroider specification, section 9.3 (Pins). Each is a
 0.3 x 1.0 um shape on Metal3 or Metal4 whose centre lies 0.5 um inside the
-edge. The pin order view of run 23's final database gives the edges below.
+edge. The pin order view of run 24's final database gives the edges below.
 
-.. table:: Pins by edge, run 23
+.. table:: Pins by edge, run 24
 
    ==============  ====  ===================  ======================================================
    Edge            Pins  Layers               Clocks
@@ -142,19 +148,23 @@ signal pin lies off the outline or a port's clock cannot be determined.
 ``clk`` and ``hclk`` are asynchronous, with the periods of the Centroider
 specification, section 5.4 (Modes). Their insertion delays from the clock
 pin to the registers and their port skew are listed below, at the slow
-corner on run 23's final database with extracted parasitics. The insertion
-delays come from run 23's own clock tree check and the port skew from its
-sign-off clocks check.
+corner on run 24's final database with extracted parasitics. The insertion
+delays come from run 24's own clock tree check and the port skew from its
+sign-off clocks check in func.
 
-.. table:: Clocks, run 23, slow corner
+.. table:: Clocks, run 24, slow corner
 
    ========  ==============================  ===========================  =====================
    Clock     Pin                             Insertion delay, ns          Port skew, ns
                                              (min / mean / max)           (limit)
    ========  ==============================  ===========================  =====================
-   ``clk``   ``notch_east``, y 954.66 um     3.63 / 4.26 / 6.58           0.46 (0.5)
-   ``hclk``  ``north``, x 2,842.56 um        1.40 / 1.49 / 1.66           0.18 (0.6)
+   ``clk``   ``notch_east``, y 954.66 um     3.620 / 4.212 / 5.416        0.39 (0.5)
+   ``hclk``  ``north``, x 2,842.56 um        1.455 / 1.520 / 1.690        0.16 (0.6)
    ========  ==============================  ===========================  =====================
+
+Port skew passes in every mode and at every corner of run 24. The limit is
+0.5 ns for ``clk`` and 0.6 ns for ``hclk`` in func and mbist, and 1.2 ns
+for both in shift.
 
 Every port budget counts from the clock at the block's register nearest
 the mean arrival (the reference pin of each input and output delay, which
@@ -235,7 +245,8 @@ reach registers of both clock domains, so the tester holds both inactive
 case analysis. A reset in shift would clear the chains. Timed as a port on
 the 40 ns clock instead, ``rst_n`` missed the 8.333 ns bound of a
 crossing by 10.3 ns on run 23, since a quarter of the shift period alone
-is 10 ns.
+is 10 ns. With both resets held, run 24 meets setup in shift with 5.75 ns
+of slack at the slow corner.
 
 Sign-off drives the data inputs with ``sg13g2_buf_4`` and the clock pins
 with ``sg13g2_buf_8``, and loads every output with 0.015 pF.
@@ -318,10 +329,10 @@ The shift constraints also hold ``rst_n`` and ``hresetn`` at 1 (section
 
 Shift runs both clocks at 40 ns. The eight chains are stitched after global
 placement by ``flow/scan_stitch.tcl``, each within one clock, so no lockup
-latch is needed. The chains of run 23, as its own scan shift check found
+latch is needed. The chains of run 24, as its own scan shift check found
 them in the final netlist, are listed below.
 
-.. table:: Scan chains, run 23
+.. table:: Scan chains, run 24
 
    ======  ==========================  ============================  ========  ========================
    Chains  Inputs                      Outputs                       Clock     Flops
@@ -376,7 +387,7 @@ The results are given by the ports and fields below.
      - clk
      - a run is in progress
 
-In run 23 the own memory BIST check passed on all 13 macros in a
+In run 24 the own memory BIST check passed on all 13 macros in a
 simulation of the final netlist.
 
 7 Power
@@ -387,10 +398,10 @@ simulation of the final netlist.
 
 Each rail has five taps on its TopMetal2 strap along the north edge, at
 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, for the chip's core ring
-(``flow/power_pins.tcl``). The taps of run 23's final database, as the pin
+(``flow/power_pins.tcl``). The taps of run 24's final database, as the pin
 order view gives them, are listed below.
 
-.. table:: Supply taps, run 23
+.. table:: Supply taps, run 24
 
    =======  ==========================================  ===============================  ==============
    Rail     Strap                                       Tap centres, x in um             Tap size
@@ -412,30 +423,33 @@ VSS taps is therefore open (section 9).
 The specification allows 2% static drop per rail at 1.25 times full-load
 power, which is 1.6% of 1.08 V (17.3 mV) at full load (Centroider
 specification, section 11, Power integrity). The drops of the block and of
-the top add. Sign-off measured the block's own drop in run 23 at the
+the top add. Sign-off measured the block's own drop in run 24 at the
 full-load workload and the slow corner, with each rail fed at its five
 taps. The top must keep the drop from the supply to the taps within the
 remainder, as listed below.
 
-.. table:: IR drop at full load, run 23
+.. table:: IR drop at full load, run 24
 
    =======  ===================  =====================
    Rail     Block                Left for the top
    =======  ===================  =====================
-   ``VDD``  7.02 mV (0.65%)      10.26 mV (0.95%)
-   ``VSS``  6.90 mV (0.64%)      10.38 mV (0.96%)
+   ``VDD``  7.01 mV (0.65%)      10.27 mV (0.95%)
+   ``VSS``  7.00 mV (0.65%)      10.28 mV (0.95%)
    =======  ===================  =====================
 
-At the full-load workload the block draws 47.27 mW at the slow corner
-(run 23, sign-off power check). The worst drop of both rails lies in the
+At the full-load workload the block draws 47.30 mW at the slow corner
+(run 24, sign-off power check). The worst drop of both rails lies in the
 south of the east arm, furthest from the taps on the north edge. The drop
 report and a map of each rail (``centroider_ir.rpt``,
 ``centroider_ir_VDD.png``, ``centroider_ir_VSS.png``) are written by
-``make views-reports`` from the sign-off run's node voltages.
+``make views-reports`` from the sign-off run's node voltages. In run 24
+the sign-off step of ``make signoff`` ended before its IR check, so
+``views-reports`` failed there. The report and maps of run 24 were then
+written from the node voltages of the ``--release`` run.
 
-.. figure:: ../runs/img/ir_run23_VDD.png
+.. figure:: ../runs/img/ir_run24_VDD.png
 
-   Run 23's static drop on ``VDD`` at full load, worst per 10 um tile, blue
+   Run 24's static drop on ``VDD`` at full load, worst per 10 um tile, blue
    for none to red for the worst drop at 1.25 times full load.
 
 8 Views
@@ -471,42 +485,55 @@ a relative path.
 9 Open items
 ============
 
-Run 23's full sign-off ended SIGNOFF FAIL (``runs/route_9.rst``) on a
-pending row that no longer covered anything, and its other misses are open
-items. ``signoff/pending`` lists the items below, each with its run 23
-figure. DRC is clean on the main rules, and the kit's extra rules were not
-run.
+Run 24's sign-off ended SIGNOFF FAIL (``runs/release_1.rst``). Of its
+checks, 25 passed, and antenna, slack, clocks, electrical and record
+failed. The record check failed only because ``runs/signoff.csv`` still
+held run 23's figures. The recorded setup was -10.80 ns, from run 23's
+shift path of ``rst_n``, against -3.07 ns in run 24, and the endpoint and
+exception counts differed as well. DRC, LVS and routing passed, with no violation, short or
+open. DRC ran the kit's main rules, and neither the extra rules nor density
+were checked. The other misses are open items, listed below under their
+names in ``signoff/pending`` with run 24's figures.
 
-.. list-table:: Open items, run 23
+.. list-table:: Open items, run 24
    :header-rows: 1
    :widths: 16 84
 
    * - Item
      - Figure
    * - ``antenna``
-     - 23 nets break an antenna rule, worst ratio 313.5 on Metal3 against
-       200
+     - 22 nets break an antenna rule, worst ratio 478.16 on Metal3 at
+       ``fanout68531/A`` against 200
    * - ``electrical``
-     - 307 pins over the slew limit and 153 over the capacitance limit at
-       the slow corner. The 8 scan inputs and ``scan_out[3]`` have no port
-       buffer in run 23; the flow now adds one.
+     - 303, 39 and 24 pins over the slew limit and 148, 82 and 44 over the
+       capacitance limit at the slow, typical and fast corners, in every
+       mode. At the slow corner the worst are 6.81 ns at
+       ``place65549/A`` (limit 2.507 ns) and 950.2 fF at ``place65551/X``
+       (limit 300 fF). Every port now has a buffer before the logic.
    * - ``slack``
-     - func at the slow corner, setup -1.78 ns and hold -2.03 ns. Shift,
-       recovery -10.28 ns and setup -10.80 ns from ``rst_n`` at registers
-       of ``u_config``, under the constraints of run 23; the shift
-       constraints now hold both resets at 1 (section 4.2), which no full
-       run has timed yet.
+     - func at the slow corner, setup -3.07 ns from ``u_mbist.bist[2]`` to
+       ``u_strip_8.u_collar.mismatch_q[5]`` (1,362 of 46,072 endpoints),
+       hold -2.11 ns from ``u_labeler.current_bank`` to
+       ``u_rt.u_macro/B_ADDR[8]``, and recovery -0.84 ns from ``hresetn``
+       to ``u_config.u_host_seen.sync``. Hold is -1.14 ns at the typical
+       corner. At the fast corner hold is -0.67 ns and removal -0.007 ns.
+       The mbist mode gives the same figures. Shift meets setup (5.75 ns at
+       the slow corner) and misses hold by 0.94 ns at the slow corner.
    * - ``clocks``
-     - 199 of 21,932 register clock pins over the 150 ps clock slew limit
-       at the typical corner. clk port skew in shift 2.51 ns against 1.2 ns.
+     - 191 of 21,932 register clock pins over the 150 ps clock slew limit
+       at the typical corner, in every mode, worst 1.33 ns at
+       ``u_labeler.u_fifo.store[5232]/CLK``. Port skew passes (section 4.1).
    * - ``global_route``
-     - overflow 145 in 134 tiles
+     - overflow 111 on the flow's global route, 80 of it on Metal5 and 26 on
+       Metal3. Detailed routing ended with no violation.
    * - ``utilization``
      - 62.0% of the L core for cells and macros against 52% with 4 points
        of tolerance (own check)
    * - ``clock_tree``
-     - clk register arrivals from 3.63 to 6.58 ns against a spread of at
-       most 0.5 ns, and one SRAM clock pin after its registers (own check)
+     - clk register arrivals from 3.620 to 5.416 ns, a spread of 1.796 ns
+       against at most 0.5 ns and a latest arrival above 3.5 ns.
+       ``u_rt.u_macro/B_CLK`` is clocked 0.027 ns after its registers
+       (own check).
 
 One point of the taps is not a sign-off item and is not in that list:
 the VSS taps behind the VDD strap (section 7.1).

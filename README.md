@@ -7,69 +7,86 @@ frame, accumulates their moments and Gaussian-edge fit sums in nine SRAM
 strips, fits each blob's centroid, removes lens distortion by four Newton
 iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
-hard macro in IHP SG13G2 with 13 SRAMs, closed at 120 MHz at the slow corner.
+hard macro in IHP SG13G2 with 13 SRAMs, timed at 120 MHz at the slow corner.
 
-![Run 23's final layout](runs/img/route_run22_final.png)
+![Run 24's final layout](runs/img/route_run24_final.png)
 
-Run 23's final layout, the same to the byte as run 22's, from the same inputs.
+Release 1.0 (run 24): the final layout of `make signoff` from a clean
+checkout of 87351a4. Its placement, with each unit's registers in a colour
+of its own, is `runs/img/units_run24_place.png`.
 
 ## Status
 
-The block is not signed off. Run 23 (`make flow-final` at b9da7c1, then
-`signoff run` in full) ended SIGNOFF FAIL with 24 checks passed. Its only
-failed check was drc, and only because a pending row for the TopVia1
-overlap of run 21 covered nothing any more: DRC on the main rules is clean
-and the row is removed, so every check that still fails stands in
-`signoff/pending`. These are slack, clocks, electrical and antenna, and
-the own checks of utilization and the clock tree. The record is
-`runs/route_9.rst`. The configuration leaves out the kit's extra DRC rules,
-as a release does for a block of over 10,000 cells (`signoff/centroider.toml`,
-`[decks]`).
+Release 1.0 is not signed off. Run 24 rebuilt the block with `make
+signoff` from a clean checkout of 87351a4 with an empty `build/`, and
+`signoff run signoff/centroider.toml --release` on its database printed
+SIGNOFF FAIL with 25 checks passed. Antenna, electrical, slack and clocks
+fail on their open items, and record fails because `runs/signoff.csv`
+held run 23's figures. The sign-off step inside `make signoff` was ended
+by the system for memory after the `--release` run had been started beside
+it, so every sign-off figure below is the `--release` run's, on the same
+database (`runs/release_1.rst`, `doc/release.rst`).
 
-Timing is the main miss. Func setup is -1.78 ns at the slow corner (run
-21: -8.56 ns) and hold -2.03 ns, and in shift `rst_n` missed the 8.333 ns
-bound of a crossing by 10.3 ns at 355 registers of `u_config`. Since
-395b378 the shift constraints hold both resets inactive, as the tester
-does while it shifts; on run 23's database the crossings, sdc,
-constrained and exceptions checks pass with them, and no full run has
-timed shift with them yet (`runs/route_10.rst`). The
-hold misses, the clock slew misses and the shift port skew all end at
-registers whose clock arrives 2.4 ns after the mean: the tree is balanced
-on placement estimates that read long clock wires at Metal2's resistance,
-and some leaf nets span up to 1,450 um. Trial 23w builds the tree on
-Metal4's wire values and splits such leaf nets. On the global route it
-took hold from -1.84 to -1.48 ns and the hold buffers from 6,735 to 2,521,
-but setup after repair from -1.38 to -2.03 ns, so both changes stay off
-(switches in `flow/tree.mk`) until that loss is understood. The ECO
-stage on the routed database (`flow/eco.tcl`: slow clock leaf drivers
-sized up, a buffer at the driver of each routed detour, setup repair by
-sizing, delay cells for the hold endpoints that repair leaves) took run
-23's routed database from setup -1.23 ns and hold -1.74 ns to -0.86 and
--0.46 ns by its own figures (trial 23e), but its new route stalled near
-400 violations, so it stays off (`ECO = 0`) and no sign-off run has judged
-it. The design is about four times the 32,000-cell estimate. The table gives every
-target against its measured figure, with the run that produced it.
+Closed at release 1.0: function (bench, coverage, mutants, gate-level
+simulation, equivalence), structure, crossings, placement, the power grid
+and IR drop, DRC on the kit's main rules, LVS, routing, macros, the
+constraint checks, shift timing and the clock port skew in every mode,
+the port buffers, and the own checks of scan shift, four-state, idle
+enables, memory BIST, gating share and power ratios. Open: setup and hold
+(the routed detours that nothing after global routing repairs, and a
+clock tree balanced on placement estimates), clock slew at 191 pins,
+slew and capacitance limits, 22 antenna nets, utilization and the own
+clock tree targets. The ECO stage on the routed database
+(`flow/eco.tcl`) stays off, because its own route stalled near 400
+violations (`runs/route_10.rst`), and the kit's extra DRC rules were not
+run (`signoff/centroider.toml`, `[decks]`). The design is about four
+times the 32,000-cell estimate.
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: sign-off func setup -1.78 ns (1,441 endpoints) | run 23, b9da7c1 (runs/route_9.rst) |
-| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.0% on the final database (own check); 53.1% after placement | run 23, b9da7c1 |
-| Flops behind clock gates | at least 92% | 99.20% on the final database | run 23, b9da7c1 |
-| Global route overflow | none | not met: 145 (trial 23w: 111) | run 23, b9da7c1 |
-| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.63 to 6.58 ns (own check); hclk 1.40 to 1.66 ns | run 23, b9da7c1 |
-| SRAM clock lead (review R13) | about 0.7 ns ahead of the registers | not met at one pin: -0.20 to 0.85 ns, `u_strip_8` A_BIST_CLK 0.20 ns after its registers (own check) | run 23, b9da7c1 |
-| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) | full sign-off run, run 23 |
-| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) | full sign-off run, run 23 |
-| Undistortion latency | at most 160 cycles | 154 cycles by schedule, RTL assertion holds in every bench run | bench, 73189f2 |
-| Cells | about 32,000 (estimate); at most 256,000 in the locked limits since the freeze | 128,220 after synthesis, buffers and ties aside (sign-off size check passes) | run 23, b9da7c1 |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.47% of branches (sign-off coverage check passes) | run 23, b9da7c1 |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% and 90.0% (sign-off mutants check passes) | run 23, b9da7c1 |
-| Idle power / full load | at most 15% | 10.9% on the final netlist, extracted parasitics | run 23, b9da7c1 |
-| Partial load / full load | at most 35% | 23.4% on the final netlist, extracted parasitics | run 23, b9da7c1 |
-| Static IR drop per rail | at most 2% at 1.25 x full load | sign-off ir check passes: 0.65% at full load (7.0 mV), its limit 1.6% | run 23, b9da7c1 |
-| Setup and hold, all modes and corners | no violation | not met: func slow setup -1.78 ns, hold -2.03 ns; fast hold -1.35 ns; shift setup -10.80 ns and recovery -10.28 ns from rst_n | run 23, b9da7c1 |
-| DRC and LVS | clean | clean: no DRC marker on the main rules, LVS passes; extra rules not run | run 23, b9da7c1 |
-| Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 (sign-off goals check passes) | run 23, b9da7c1 |
+The table gives every target against its measured figure in run 24.
+
+| Target | Specification | Measured in run 24 (87351a4) |
+| --- | --- | --- |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: func setup -3.07 ns, 1,362 of 46,072 endpoints |
+| Setup and hold, all modes and corners | no violation | not met: func hold -2.11, -1.14 and -0.67 ns (slow, typical, fast), recovery -0.84 ns, removal -0.007 ns (fast); shift setup +5.75 ns, shift hold -0.94 ns |
+| Clock port skew | 0.5 ns (func, mbist), 1.2 ns (shift) | met: clk 0.39 ns, hclk 0.16 ns at the slow corner |
+| Clock slew | at most 150 ps, typical corner | not met: 191 of 21,932 register clock pins over, worst 1.33 ns |
+| Slew, capacitance, fanout | library limits | not met: 303 slew and 148 capacitance pins over at the slow corner; fanout met |
+| Antenna | no violation | not met: 22 nets, worst ratio 478 on Metal3 |
+| DRC and LVS | clean | clean on the kit's main rules, LVS passes; extra rules not run |
+| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.0% (own check) |
+| Global route overflow | none | not met: 111 |
+| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.62 to 5.42 ns (own check); hclk 1.46 to 1.69 ns |
+| SRAM clock lead | about 0.7 ns ahead of the registers | not met at one pin: -0.03 to 0.77 ns, `u_rt` B_CLK 0.03 ns after its registers |
+| Flops behind clock gates | at least 92% | 99.20% |
+| Idle power / full load | at most 15% | 11.0% |
+| Partial load / full load | at most 35% | 23.5% |
+| Static IR drop per rail | at most 2% at 1.25 x full load | 0.649% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) |
+| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) |
+| Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
+| Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 128,220 after synthesis, buffers and ties aside (size check passes) |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.47% of branches |
+| Mutants | at least 85% of all, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20) |
+| Memory BIST, scan shift, four-state on the final netlist | pass | pass: 13 macros, 8 chains, every control output known |
+| Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
+
+## Views
+
+`make signoff` writes the hand-off views into `build/views` and reads
+each back (`make views-check`, 13 of 13 in run 24). `doc/integration.rst`
+describes them, and section 10 there gives the target that rebuilds each
+one from the final database.
+
+| View | File |
+| --- | --- |
+| Layout | `centroider.gds` |
+| Abstract | `centroider.lef` |
+| Timing, one session a corner | `centroider_slow.lib`, `centroider_typ.lib`, `centroider_fast.lib` |
+| Netlist, with supply pins | `centroider.v`, `centroider_pg.v` |
+| Parasitics | `centroider.spef` |
+| Constraints by mode | `centroider_func.sdc`, `centroider_shift.sdc`, `centroider_mbist.sdc` |
+| Pin order | `centroider_pins.csv` |
+| Power and IR drop | `centroider_power.rpt`, `centroider_ir.rpt`, `centroider_ir_VDD.png`, `centroider_ir_VSS.png` |
 
 ## RTL freeze
 
@@ -128,8 +145,10 @@ supply pins, SPEF, one SDC per mode, pin order) beside every own check
 (`make own-all`), and last the power report and the static drop report
 with a drop map per rail (`make views-reports`, from the own power check
 and the sign-off run's node voltages). Run 19 is its first run to the end
-of the flow, run 21 its first with a full sign-off verdict, and run 23 its
-first with a clean DRC. The own checks are seen to fail on bad inputs by
+of the flow, run 21 its first with a full sign-off verdict, run 23 its
+first with a clean DRC, and run 24 release 1.0 from a clean checkout. The
+sign-off run needs the machine to itself: beside a second sign-off run, the
+system ended it for memory in run 24. The own checks are seen to fail on bad inputs by
 `make own-checks-bad` and `make test-pnr-checks`.
 
 The locked limits hold one goal, `die_area_um2` (at most 8,668,800 um2,
