@@ -22,8 +22,8 @@ its views (13 of 13 read back) and the project's own checks ran in full.
 The sign-off step inside ``make signoff`` was ended by the operating system
 for lack of memory, while a second sign-off run (``signoff run
 signoff/centroider.toml --release``) ran beside it on the same database.
-The sign-off figures of run 24 are therefore those of the ``--release``
-run on the same final database. Run 24 ended SIGNOFF FAIL, so the block is
+The sign-off step was then repeated alone on the same database, and it
+gave the same figures as the ``--release`` run, which these notes quote. Run 24 ended SIGNOFF FAIL, so the block is
 not signed off (section 9).
 
 2 Outline and layers
@@ -444,8 +444,9 @@ report and a map of each rail (``centroider_ir.rpt``,
 ``centroider_ir_VDD.png``, ``centroider_ir_VSS.png``) are written by
 ``make views-reports`` from the sign-off run's node voltages. In run 24
 the sign-off step of ``make signoff`` ended before its IR check, so
-``views-reports`` failed there. The report and maps of run 24 were then
-written from the node voltages of the ``--release`` run.
+``views-reports`` failed there. The report and maps were written from
+the ``--release`` run's node voltages and again from those of the
+repeated sign-off step, with the same result.
 
 .. figure:: ../runs/img/ir_run24_VDD.png
 

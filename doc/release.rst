@@ -22,8 +22,9 @@ Antenna, electrical, slack and clocks fail on their open items, which the
 release bars do not accept. Record fails because ``runs/signoff.csv`` held
 run 23's figures when the run started. The sign-off step inside ``make
 signoff`` was ended by the system for memory while the ``--release`` run
-ran beside it, so the release's sign-off figures are those of the
-``--release`` run on the same database. The run and its reports are
+ran beside it. Repeated alone on the same database, it printed SIGNOFF
+OPEN with the same 25 checks passed and the same figures, and wrote them
+to ``runs/signoff.csv``. The run and its reports are
 recorded in ``runs/release_1.rst``.
 
 Every check that passed at release 1.0 is listed below.

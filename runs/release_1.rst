@@ -43,9 +43,15 @@ the release. It was run from the project's main checkout at the same
 commit, with ``build/`` linked to run 24's folder, because the lock check
 compares the limits with the locked copy only there. The drop report and
 maps were then written from the ``--release`` run's node voltages
-(``make views-reports VIEWS_SIGNOFF=build/signoff/release``). The two runs
-share one database, so every sign-off figure below is the ``--release``
-run's.
+(``make views-reports VIEWS_SIGNOFF=build/signoff/release``). Once the
+``--release`` run had ended, the sign-off step of ``make signoff`` was
+repeated alone on the same database and from the same checkout
+(``signoff run signoff/centroider.toml -j 8 --record --out
+build/signoff/full``, 66 minutes). It printed SIGNOFF OPEN with 25
+checks passed and antenna, slack, clocks and electrical open, wrote run
+24's figures to ``runs/signoff.csv``, and gave the same figures as the
+``--release`` run. ``make views-reports`` then wrote the same drop report
+from its node voltages.
 
 2 Verdict
 =========
@@ -228,7 +234,7 @@ keep. The change is not adopted, and the flow's hook is unchanged.
 6 Not run or not finished
 =========================
 
-- The sign-off step of ``make signoff`` itself, ended for memory as
-  described in section 1.
+- The sign-off step of ``make signoff`` in its first attempt, ended for
+  memory as described in section 1 and then repeated alone.
 - The kit's extra DRC rules, left out by the configuration as before.
 - The ECO stage, which stays off.

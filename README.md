@@ -24,8 +24,10 @@ SIGNOFF FAIL with 25 checks passed. Antenna, electrical, slack and clocks
 fail on their open items, and record fails because `runs/signoff.csv`
 held run 23's figures. The sign-off step inside `make signoff` was ended
 by the system for memory after the `--release` run had been started beside
-it, so every sign-off figure below is the `--release` run's, on the same
-database (`runs/release_1.rst`, `doc/release.rst`).
+it. Repeated alone on the same database, it printed SIGNOFF OPEN (every
+failing check is an open item in `signoff/pending`) with the same figures,
+and wrote them to `runs/signoff.csv` (`runs/release_1.rst`,
+`doc/release.rst`).
 
 Closed at release 1.0: function (bench, coverage, mutants, gate-level
 simulation, equivalence), structure, crossings, placement, the power grid
