@@ -223,9 +223,22 @@ proc balance_insert {loads cells} {
     set slash [string last / $load]
     set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] \
       findITerm [string range $load [expr {$slash + 1}] end]]
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    # An SRAM's clock pin lies on its bottom edge: a chain placed at the
+    # macro's centre was legalized beyond its top edge, and its last cell
+    # drove the pin round the macro (run 24: clkbal_553476006 on 0.18 pF,
+    # 1.51 ns of slew at u_rt.u_macro/B_CLK, which set the worst hold).
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found px py
+      if {!$found} {
+        error "clock_balance: no pin shape for $load"
+      }
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
     set net [$iterm getNet]
   }
   set dbu [$block getDbUnitsPerMicron]
@@ -329,8 +342,10 @@ proc balance_clock {clock_port} {
       }
       foreach pin [dict get $data macros] {
         set error [expr {$target - $::macro_lead_target - [balance_arrival $pin] - $above}]
+        # Ended by the leaf driver, as a leaf net is, so that no delay
+        # cell drives the SRAM's clock pin.
         if {$error > $::balance_tolerance} {
-          lappend plan [list [list $pin] [balance_cells_for $error]]
+          lappend plan [list [list $pin] [balance_leaf_cells_for $error]]
         }
       }
     }
