@@ -233,7 +233,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        and the hold buffers from 6,735 to 2,521, but setup after repair
        from -1.38 to -2.03 ns, so it stays off. Run 24 (release 1.0)
        spreads 3.62 to 5.42 ns, and leaf drivers sized on the global route
-       made it worse (trial 24g, ``runs/release_1.rst``). Open.
+       made it worse (trial 24g, ``runs/release_1.rst``). Run 25 placed the
+       SRAM clock chains at their pins: every SRAM now leads its registers
+       (0.34 to 0.99 ns) and the SRAM hold misses are gone, but the
+       registers spread 3.63 to 5.81 ns behind tree nets that routing leads
+       round the strips (``runs/route_11.rst``). Open.
    * - T2
      - Nothing repairs a net once global routing has led it round a strip.
      - Bounded repair on the global route (``flow/post_grt.tcl``) and a
@@ -251,7 +255,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        violations, so no sign-off run judged it (``runs/route_10.rst``).
        The stage stays off. Run 24: setup -3.07 ns through two
        ``sg13g2_buf_1`` of placement repair on routed detours, 303 slew and
-       148 capacitance pins over. Open.
+       148 capacitance pins over. Run 25 repairs the global route on
+       sign-off's wire values (Metal5 read at half its extracted
+       capacitance before), sizes up weak repair buffers on long nets and
+       repairs slew and load again on the final route: setup -1.58 ns, 24
+       slew and 37 capacitance pins over (``runs/route_11.rst``). Open.
    * - T3
      - In shift mode the 8.333 ns bound on ``rst_n`` applies to all 21,012
        registers on a 40 ns clock.
@@ -270,9 +278,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        crossings, sdc, constrained and exceptions pass with it
        (``runs/route_10.rst``). Run 24 meets shift setup with 5.75 ns of
        slack, and with both resets held there is no recovery or removal
-       check in shift. Func recovery
-       from ``hresetn`` (-0.84 ns) and one fast-corner removal (-0.007 ns)
-       remain. Open.
+       check in shift. Run 24's func recovery from ``hresetn`` (-0.84 ns)
+       and fast-corner removal (-0.007 ns) pass in run 25 (+0.075 and +0.060
+       ns), so recovery and removal pass in every mode and at every corner,
+       and shift setup passes with 5.86 ns. Closed on run 25; the shift
+       hold miss (-1.05 ns) is the clock tree's (T1).
    * - T4
      - Two TopVia1 arrays overlap east of ``u_strip_0`` (TV1.a, TV1.b).
      - Rows end 10 um off every macro (``flow/tapcell.tcl``), so that the
@@ -281,12 +291,13 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
    * - T5
      - Global-route overflow of 189, with detours round the strips.
      - Not changed yet.
-     - Runs 22 and 23: overflow 145; trial 23w and run 24: 111. Open.
+     - Runs 22 and 23: overflow 145; trial 23w and run 24: 111; run 25:
+       115. Open.
    * - T6
      - 33 antenna nets after one round of diodes.
      - Not changed yet.
-     - Runs 22 and 23: 23 nets after one round of diodes; run 24: 22.
-       Open.
+     - Runs 22 and 23: 23 nets after one round of diodes; run 24: 22;
+       run 25: 20. Open.
    * - T7
      - The README's picture shows grey route lines only.
      - A picture of the units' registers by colour beside the macros and
@@ -299,4 +310,5 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
      - The specification measures cells and macros over the L core on the
        final database, 52% with a tolerance of 4 points (section 9.1).
      - Run 21: 54.0% placed, 61.7% final, so the check fails. Run 23:
-       53.1% placed, 62.0% final. Run 24: 62.0% final. Open.
+       53.1% placed, 62.0% final. Run 24: 62.0% final. Run 25: 62.4%
+       final. Open.

@@ -26,6 +26,15 @@ The sign-off step was then repeated alone on the same database, and it
 gave the same figures as the ``--release`` run, which these notes quote. Run 24 ended SIGNOFF FAIL, so the block is
 not signed off (section 9).
 
+Run 25 (ebc9050), a closure run after the release, redid the flow from the
+clock tree on run 24's placement and ended SIGNOFF OPEN with the same
+checks open (``runs/route_11.rst``). It changes no pin, view format or
+constraint that these notes describe. Its figures differ in timing: func
+setup -1.58 ns, hold -1.05, -0.91 and -0.78 ns (slow, typical, fast),
+recovery and removal met, clk port skew 0.40 ns at the slow corner, and
+every SRAM clocked 0.34 to 0.99 ns ahead of its registers. Its views were
+written and read back, 13 of 13, but release 1.0's are the hand-off.
+
 2 Outline and layers
 ====================
 

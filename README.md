@@ -9,59 +9,69 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, timed at 120 MHz at the slow corner.
 
-![Run 24's final layout](runs/img/route_run24_final.png)
+![Run 25's final layout](runs/img/route_run25_final.png)
 
-Release 1.0 (run 24): the final layout of `make signoff` from a clean
-checkout of 87351a4. Its placement, with each unit's registers in a colour
-of its own, is `runs/img/units_run24_place.png`.
+Run 25 (ebc9050): the final layout of the latest closure run. Release 1.0
+is run 24, `make signoff` from a clean checkout of 87351a4
+(`runs/img/route_run24_final.png`). The placement of both runs, with each
+unit's registers in a colour of its own, is `runs/img/units_run24_place.png`.
 
 ## Status
 
-Release 1.0 is not signed off. Run 24 rebuilt the block with `make
-signoff` from a clean checkout of 87351a4 with an empty `build/`, and
-`signoff run signoff/centroider.toml --release` on its database printed
-SIGNOFF FAIL with 25 checks passed. Antenna, electrical, slack and clocks
-fail on their open items, and record fails because `runs/signoff.csv`
-held run 23's figures. The sign-off step inside `make signoff` was ended
-by the system for memory after the `--release` run had been started beside
-it. Repeated alone on the same database, it printed SIGNOFF OPEN (every
-failing check is an open item in `signoff/pending`) with the same figures,
-and wrote them to `runs/signoff.csv` (`runs/release_1.rst`,
-`doc/release.rst`).
+The block is not signed off. Release 1.0 (run 24) is `make signoff` from a
+clean checkout of 87351a4 with an empty `build/`: `signoff run
+signoff/centroider.toml --release` printed SIGNOFF FAIL with 25 checks
+passed (antenna, electrical, slack and clocks open, and record on run 23's
+figures), and the sign-off step, repeated alone, SIGNOFF OPEN
+(`runs/release_1.rst`, `doc/release.rst`).
 
-Closed at release 1.0: function (bench, coverage, mutants, gate-level
-simulation, equivalence), structure, crossings, placement, the power grid
-and IR drop, DRC on the kit's main rules, LVS, routing, macros, the
-constraint checks, shift timing and the clock port skew in every mode,
-the port buffers, and the own checks of scan shift, four-state, idle
-enables, memory BIST, gating share and power ratios. Open: setup and hold
-(the routed detours that nothing after global routing repairs, and a
-clock tree balanced on placement estimates), clock slew at 191 pins,
-slew and capacitance limits, 22 antenna nets, utilization and the own
-clock tree targets. The ECO stage on the routed database
-(`flow/eco.tcl`) stays off, because its own route stalled near 400
-violations (`runs/route_10.rst`), and the kit's extra DRC rules were not
-run (`signoff/centroider.toml`, `[decks]`). The design is about four
-times the 32,000-cell estimate.
+Run 25 (ebc9050) is the latest closure run. It redid the flow from the
+clock tree on run 24's synthesis and placement, whose inputs it shares,
+with the SRAM clock chains placed at their pins and the global-route repair
+on sign-off's wire values, and then ran `make signoff` on that build
+folder; it is not a build from a clean checkout. Its sign-off step printed
+SIGNOFF OPEN with 25 checks passed: antenna, electrical, slack and clocks
+are open items in `signoff/pending`, and runs/signoff.csv holds its
+figures. Against run 24, setup went from -3.07 to -1.58 ns, hold at the
+slow corner from -2.11 to -1.05 ns, recovery and removal now pass, and the
+slew and load misses at the slow corner fell from 451 to 61
+(`runs/route_11.rst`).
 
-The table gives every target against its measured figure in run 24.
+Closed: function (bench, coverage, mutants, gate-level simulation,
+equivalence), structure, crossings, placement, the power grid and IR drop,
+DRC on the kit's main rules, LVS, routing, macros, the constraint checks,
+recovery and removal, shift setup and the clock port skew in every mode,
+the port buffers, the SRAM clock lead, and the own checks of scan shift,
+four-state, idle enables, memory BIST, gating share and power ratios.
+Open: setup (a unit clock gate's enable, which has 3.5 ns less than a
+period because the gate is clocked at the root) and hold (tree nets that routing leads
+round the strips), clock slew at 185 pins, 24 slew and 37 capacitance
+pins at the slow corner, 20 antenna nets, utilization and the own clock
+tree targets. The ECO stage on the routed database (`flow/eco.tcl`) stays
+off, because its own route stalled near 400 violations
+(`runs/route_10.rst`), and the kit's extra DRC rules were not run
+(`signoff/centroider.toml`, `[decks]`). The design is about four times the
+32,000-cell estimate.
 
-| Target | Specification | Measured in run 24 (87351a4) |
+The table gives every target against its measured figure in run 25 (the
+sign-off step of its `make signoff`, and its own checks).
+
+| Target | Specification | Measured in run 25 (ebc9050) |
 | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: func setup -3.07 ns, 1,362 of 46,072 endpoints |
-| Setup and hold, all modes and corners | no violation | not met: func hold -2.11, -1.14 and -0.67 ns (slow, typical, fast), recovery -0.84 ns, removal -0.007 ns (fast); shift setup +5.75 ns, shift hold -0.94 ns |
-| Clock port skew | 0.5 ns (func, mbist), 1.2 ns (shift) | met: clk 0.39 ns, hclk 0.16 ns at the slow corner |
-| Clock slew | at most 150 ps, typical corner | not met: 191 of 21,932 register clock pins over, worst 1.33 ns |
-| Slew, capacitance, fanout | library limits | not met: 303 slew and 148 capacitance pins over at the slow corner; fanout met |
-| Antenna | no violation | not met: 22 nets, worst ratio 478 on Metal3 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: func setup -1.58 ns, 1,166 of 46,072 endpoints |
+| Setup and hold, all modes and corners | no violation | not met: func hold -1.05, -0.91 and -0.78 ns (slow, typical, fast); recovery +0.075 ns and removal +0.060 ns met; shift setup +5.86 ns, shift hold -1.05 ns |
+| Clock port skew | 0.5 ns (func, mbist), 1.2 ns (shift) | met: clk 0.40 ns, hclk 0.16 ns at the slow corner |
+| Clock slew | at most 150 ps, typical corner | not met: 185 of 21,932 register clock pins over, worst 0.96 ns |
+| Slew, capacitance, fanout | library limits | not met: 24 slew and 37 capacitance pins over at the slow corner, 3 and 5 at the typical, 1 and 0 at the fast; fanout met |
+| Antenna | no violation | not met: 20 nets, worst ratio 503 on Metal4 |
 | DRC and LVS | clean | clean on the kit's main rules, LVS passes; extra rules not run |
-| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.0% (own check) |
-| Global route overflow | none | not met: 111 |
-| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.62 to 5.42 ns (own check); hclk 1.46 to 1.69 ns |
-| SRAM clock lead | about 0.7 ns ahead of the registers | not met at one pin: -0.03 to 0.77 ns, `u_rt` B_CLK 0.03 ns after its registers |
+| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.4% (own check) |
+| Global route overflow | none | not met: 115 (run 24: 111) |
+| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.63 to 5.81 ns (own check); hclk 1.45 to 1.68 ns |
+| SRAM clock lead | about 0.7 ns ahead of the registers | met: every SRAM 0.34 to 0.99 ns ahead of its registers (own check) |
 | Flops behind clock gates | at least 92% | 99.20% |
 | Idle power / full load | at most 15% | 11.0% |
-| Partial load / full load | at most 35% | 23.5% |
+| Partial load / full load | at most 35% | 23.4% |
 | Static IR drop per rail | at most 2% at 1.25 x full load | 0.649% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) |
@@ -75,7 +85,7 @@ The table gives every target against its measured figure in run 24.
 ## Views
 
 `make signoff` writes the hand-off views into `build/views` and reads
-each back (`make views-check`, 13 of 13 in run 24). `doc/integration.rst`
+each back (`make views-check`, 13 of 13 in runs 24 and 25). `doc/integration.rst`
 describes them, and section 10 there gives the target that rebuilds each
 one from the final database.
 
