@@ -2,9 +2,9 @@
 .. route_11.rst    run 25: SRAM clock chains at their pins, repair on sign-off's wire values
 .. ----------------------------------------------------------------------------
 
-==========================================================================
+======================================================================================
 Run 25: SRAM clock chains at their pins, global-route repair on sign-off's wire values
-==========================================================================
+======================================================================================
 
 1 What was run
 ==============
@@ -254,7 +254,47 @@ drop at full load is 7.01 mV on VDD (0.649%) and 6.99 mV on VSS.
 
    Run 25's final layout.
 
-8 What is left
+8 Trial 25h: hold repair on the global route
+============================================
+
+Hold is repaired only at the tree stage, on placement estimates, while the
+routed tree's detours (section 6) set the worst hold. Trial 25h judged hold
+repair on run 25's global route instead: ``scripts/flow/grt_hold_trial.tcl``
+reads run 25's ``5_1_grt.odb`` in a session of its own on 4 threads, sets
+the hook's sign-off wire values, runs ``repair_timing -hold`` with three
+passes and then ``::eco_hold_leftovers`` of ``flow/eco.tcl`` (delay cells in
+front of each endpoint that repair leaves, while its setup slack stays above
+0.8 ns). It does not route again, and writes nothing. Its lines:
+
+.. code-block:: text
+
+   grt_hold_trial: before hold repair, sign-off wire values
+   worst slack max -2.33
+   worst slack min -1.72
+   tns max -2603.79
+   [INFO RSZ-0046] Found 5169 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 207 hold buffers.
+   grt_hold_trial: hold repair took 454 s
+   grt_hold_trial: after hold repair
+   worst slack max -2.40
+   worst slack min -0.74
+   tns max -3012.66
+   eco: 446 hold endpoints below 0.020 ns after repair, 603 delay cells put in front of them, 10 left for want of setup slack
+   grt_hold_trial: delay cells took 77 s
+   grt_hold_trial: after delay cells
+   worst slack max -2.40
+   worst slack min -0.41
+   tns max -3012.49
+
+On the global route, hold went from -1.72 to -0.41 ns in under 9 minutes,
+and 9 clk endpoints stay below zero (``u_front.u_builder.run[34]/D`` at
+-0.41 ns). The cost is setup TNS, -2,604 to -3,013 ns, with the worst
+setup slack 0.07 ns worse; the trial did not read which paths took the
+loss. A scratch session of the same steps gave the same figures.
+The trial was not routed, so no sign-off figure judges it.
+
+9 What is left
 ==============
 
 - The clock tree's nets across the strips. The tree is built and its hold
@@ -268,5 +308,9 @@ drop at full load is 7.01 mV on VDD (0.649%) and 6.99 mV on VSS.
   allows an RTL change where placement, buffering and sizing cannot close
   such a path (a gate enable registered on the gate's own branch); this
   run's report is the first in which that path is the worst.
+- Hold repair on the global route (trial 25h) reaches -0.41 ns there but
+  costs 400 ns of setup TNS; in the hook it would follow the final design
+  repair, with its own legalization and incremental route, and a full run
+  would judge it.
 - Antennas (20 nets), the overflow (115) and utilization (62.4%) are
   unchanged in cause.
