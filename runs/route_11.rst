@@ -294,8 +294,26 @@ setup slack 0.07 ns worse; the trial did not read which paths took the
 loss. A scratch session of the same steps gave the same figures.
 The trial was not routed, so no sign-off figure judges it.
 
-9 What is left
-==============
+9 Trial 25i: the same hold repair inside the hook, stopped
+==========================================================
+
+Trial 25i put the same two steps into ``flow/post_grt.tcl``, after the
+final design repair and followed by legalization and an incremental route,
+with the delay cell procedure moved into a file of its own that the ECO
+stage would share. It ran ``make flow-grt`` in the separate checkout on a
+copy of run 25's tree stage (14 threads). The stage's figures matched run
+25's up to the final design repair (setup -2.33 ns, TNS -2,603.79 ns, hold
+-1.72 ns, 52 slew and 2 capacitance misses), and hold repair found the
+same 5,169 endpoints. Inside the stage it was about 20 times slower than
+in trial 25h's session: 440 iterations in 13 minutes, at -1.085 ns, where
+trial 25h made 5,160 in under 8. The stage was stopped there. The cause
+was not read; trial 25h's session loads the global route's guides from the
+database, while the stage holds the router's own state, so the two may not
+estimate the repaired nets alike, and trial 25h's figures may be better
+than the stage would give. The hook change was not adopted.
+
+10 What is left
+===============
 
 - The clock tree's nets across the strips. The tree is built and its hold
   repaired on the placer's straight-line estimate, while global routing
@@ -308,9 +326,9 @@ The trial was not routed, so no sign-off figure judges it.
   allows an RTL change where placement, buffering and sizing cannot close
   such a path (a gate enable registered on the gate's own branch); this
   run's report is the first in which that path is the worst.
-- Hold repair on the global route (trial 25h) reaches -0.41 ns there but
-  costs 400 ns of setup TNS; in the hook it would follow the final design
-  repair, with its own legalization and incremental route, and a full run
-  would judge it.
+- Hold repair on the global route (trial 25h) reaches -0.41 ns in a
+  session of its own but costs 400 ns of setup TNS, and inside the hook
+  it ran about 20 times slower and was stopped (trial 25i). Its cost in
+  the stage has to be understood before a full run judges it.
 - Antennas (20 nets), the overflow (115) and utilization (62.4%) are
   unchanged in cause.
