@@ -2,7 +2,7 @@
 # grt_hold_trial.tcl    hold repair judged on a global-route database
 # ----------------------------------------------------------------------------
 
-# Trial 25h (runs/route_11.rst, section 9): hold repair on the global route,
+# Trial 25h (runs/route_11.rst, section 8): hold repair on the global route,
 # with sign-off's wire values, in a session of its own and without routing
 # again. Reads RESULTS_DIR/5_1_grt.odb and its SDC, sets the wire values of
 # flow/post_grt.tcl, runs repair_timing -hold with three passes, then puts

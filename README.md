@@ -35,7 +35,10 @@ are open items in `signoff/pending`, and runs/signoff.csv holds its
 figures. Against run 24, setup went from -3.07 to -1.58 ns, hold at the
 slow corner from -2.11 to -1.05 ns, recovery and removal now pass, and the
 slew and load misses at the slow corner fell from 451 to 61
-(`runs/route_11.rst`).
+(`runs/route_11.rst`). Hold repair on run 25's global route reached -0.41
+ns in a session of its own (trial 25h), but inside the flow's stage it ran
+about 20 times slower and was stopped (trial 25i), so the flow does not
+repair hold there yet.
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
