@@ -13,8 +13,9 @@
 # and it stops sooner once the count is zero.
 export DETAILED_ROUTE_END_ITERATION = 19
 
-# Antennas are repaired after the detailed route, in one round: diodes,
-# then one more incremental detailed route (ORFS's default is up to five
-# rounds, each with its own route).
+# Antennas are repaired after the detailed route, in up to three rounds,
+# each with its own incremental route. On run 25 one round put in 549
+# diodes for 365 violations and left 20 nets (worst ratio 503 on Metal4 at
+# place65770/A).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

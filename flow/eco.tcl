@@ -272,46 +272,9 @@ eco_report "after setup repair"
 repair_timing -hold -hold_margin 0.02 -max_passes 3 -match_cell_footprint -verbose
 eco_report "after hold repair"
 
-# Hold endpoints that repair_timing leaves. On run 23's routed database
-# it stopped at -1.13 ns at u_accum.u_expand.sums[81], whose data comes
-# straight from a register output that drives 0.32 pF, over its 0.30 pF
-# limit, with 7 ns of setup slack to spare (RSZ-0064, trial 23e). Delay
-# cells are put in front of each such data pin, one at a time, while its
-# hold slack is below the margin and its setup slack stays above the
-# setup margin.
-proc ::eco_hold_leftovers {hold_margin setup_margin limit} {
-  set inserted 0
-  set pins 0
-  set stuck 0
-  # The endpoints are named first: a path that the timer found goes stale
-  # once a cell is inserted (reading one afterwards crashed OpenSTA).
-  set names {}
-  foreach path [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 \
-                  -slack_max $hold_margin -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] eq "input"} {
-      lappend names [get_full_name $pin]
-    }
-  }
-  foreach name $names {
-    set pin [get_pins $name]
-    incr pins
-    set steps 0
-    while {[get_property $pin slack_min] < $hold_margin && $steps < 6} {
-      if {[get_property $pin slack_max] < $setup_margin} {
-        incr stuck
-        break
-      }
-      set name eco_hold_${inserted}
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-        -buffer_name $name -net_name ${name}_net
-      incr inserted
-      incr steps
-    }
-  }
-  puts "eco: $pins hold endpoints below [format %.3f $hold_margin] ns after repair, $inserted delay cells put in front of them, $stuck left for want of setup slack"
-}
-::eco_hold_leftovers 0.02 0.8 3000
+# Hold endpoints that repair_timing leaves (flow/hold_cells.tcl)
+source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
+::hold_delay_cells eco 0.02 0.8 3000
 eco_report "after the hold endpoints that repair left"
 
 # Only new and resized cells are legalized: every other placed cell is

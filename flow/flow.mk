@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = openroad -no_init -threads 4 -exit
 
-.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-route flow-eco flow-final views views-write \
+.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-hold flow-route flow-eco flow-final views views-write \
         ci-place flow-image check-floorplan test-floorplan count-cells flow-clean
 
 # ============================================================================
@@ -44,7 +44,7 @@ TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_s
 FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/* \
                 $(foreach s,$(FRONT_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl)
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk
-ROUTE_SCRIPTS = pre_grt post_grt
+ROUTE_SCRIPTS = pre_grt post_grt route_estimates
 ROUTE_INPUTS  = $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/route.mk
 DETAIL_INPUTS = $(FLOW_ROOT)/flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_ROOT)/flow/finish.mk $(FLOW_ROOT)/flow/pre_final_report.tcl
@@ -98,12 +98,34 @@ flow-grt: flow-inputs
 	$(ORFS) cts
 	$(ORFS) grt NUM_CORES=$(ROUTE_CORES)
 
+# Hold is repaired on the written global route in a stage of its own
+# (flow/grt_hold.tcl), which keeps the router's database as
+# 5_1_grt_route.odb and writes 5_1_grt.odb for the detailed route. A change
+# to the stage restarts it there.
+HOLD_INPUTS = $(FLOW_ROOT)/flow/grt_hold.tcl $(FLOW_ROOT)/flow/hold_cells.tcl \
+              $(FLOW_ROOT)/flow/route_estimates.tcl
+
+flow-hold: flow-inputs
+	$(ORFS) cts
+	@hold=$$(cat $(HOLD_INPUTS) | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_RESULTS)/5_1_grt.odb ] && [ "$$(cat $(FLOW_RESULTS)/5_1_hold.done 2> /dev/null)" = "$$hold" ]; then \
+	  echo "flow-hold: the hold repair on the global route is up to date"; exit 0; \
+	fi; \
+	if [ ! -f $(FLOW_RESULTS)/5_1_grt_route.odb ]; then \
+	  $(ORFS) $(FLOW_RESULTS)/5_1_grt.odb NUM_CORES=$(ROUTE_CORES) || exit 1; \
+	  mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_route.odb || exit 1; \
+	fi; \
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_hold.done $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* \
+	      $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/centroider*; \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_hold NUM_CORES=$(ROUTE_CORES) || exit 1; \
+	test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "flow-hold: no database"; exit 1; }; \
+	echo $$hold > $(FLOW_RESULTS)/5_1_hold.done
+
 # Once the ECO stage has kept the router's own database aside, that database
 # stands for the detailed route: ORFS would otherwise route again from the
 # global route whenever a failed or changed ECO stage has left no
 # 5_2_route.odb.
-flow-route: flow-inputs
-	$(ORFS) cts
+flow-route: flow-hold
 	@if [ -f $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
 	  echo "flow-route: the detailed route is kept as 5_2_route_drt.odb"; \
 	else \

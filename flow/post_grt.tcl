@@ -24,47 +24,7 @@
 # the database is written; the guides in the database are those of the
 # last incremental route.
 
-proc ::post_grt_report {label} {
-  puts "post_grt: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
-
-proc ::post_grt_legalize {label} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file \
-    $::env(REPORTS_DIR)/congestion_post_grt_$label.rpt
-  estimate_parasitics -global_routing
-}
-
-# ============================================================================
-# Wire estimates as sign-off extracts them
-# ============================================================================
-
-# The platform's layer values read Metal5 at 0.086 fF/um. On run 24's
-# routed database the extracted capacitance (typical corner) of 2,273
-# sampled signal nets, fitted to their length on each layer, gave 0.159,
-# 0.168, 0.167 and 0.188 fF/um on Metal2 to Metal5, against the platform's
-# 0.169, 0.183, 0.166 and 0.086: long nets, which global routing lays on
-# Metal5, read 1.46 times their estimate when extracted (median of the nets
-# above 0.2 pF), and repair here left them alone (place65551 on 0.66 pF
-# estimated, 0.95 pF extracted at the slow corner). Sign-off also extracts
-# the slow corner at 1.12 times and the fast corner at 0.88 times the
-# typical capacitance, and counts 20 ohm for a cut of Via1 to Via4, 4 for
-# TopVia1 and 2.2 for TopVia2, ten times the platform's values. Metal5
-# takes the fitted value, and each corner its scale.
-set post_grt_layer_cap [dict create Metal1 1e-10 Metal2 1.69121E-04 Metal3 1.82832E-04 \
-                                    Metal4 1.66454E-04 Metal5 1.80E-04]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  dict for {layer cap} $post_grt_layer_cap {
-    set_layer_rc -layer $layer -capacitance [expr {$cap * $scale}] -corner $corner
-  }
-}
-foreach {via ohms} {Via1 2.0E-2 Via2 2.0E-2 Via3 2.0E-2 Via4 2.0E-2 TopVia1 4.0E-3 TopVia2 2.2E-3} {
-  set_layer_rc -via $via -resistance $ohms
-}
+source $::env(CENTROIDER_ROOT)/flow/route_estimates.tcl
 
 # ============================================================================
 # Weak drivers on long nets
@@ -121,17 +81,28 @@ proc ::post_grt_size_weak_drivers {} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-::post_grt_report "before repair, sign-off wire values"
+::route_report post_grt "before repair, sign-off wire values"
+
+# Data edges are held to a tenth of the clock period at the slow corner.
+# Under the library's 2.5 ns limit, run 25's global route kept 4,124 pins
+# over 1.0 ns after repair, and one such net set the worst setup path at
+# sign-off (u_labeler.close_frame_end to the enable of u_gate_label: four
+# single-drive cells with 1.2 to 1.6 ns edges, 5.9 ns in all), which setup
+# repair, bounded to the worst tenth of the failing endpoints, never
+# reached. On that route, design repair at 0.8 ns took 101 s and added
+# 1,322 cells. The limit stays in the SDC that the stage writes.
+set_max_transition 0.8 [current_design]
+puts "post_grt: slow corner [sta::max_slew_violation_count] pins over the 0.8 ns edge limit"
 
 repair_design_helper
 ::post_grt_size_weak_drivers
-::post_grt_legalize design
-::post_grt_report "after design repair"
+::route_legalize post_grt design
+::route_report post_grt "after design repair"
 
 set ::env(TNS_END_PERCENT) $::env(CENTROIDER_REPAIR_TNS_PERCENT)
 repair_timing_helper -setup -max_iterations 300
-::post_grt_legalize setup
-::post_grt_report "after setup repair"
+::route_legalize post_grt setup
+::route_report post_grt "after setup repair"
 
 # The incremental routes after each repair lead some nets round again: on
 # run 24, place65551's net was within its limit when design repair ran and
@@ -139,8 +110,8 @@ repair_timing_helper -setup -max_iterations 300
 # on the final route.
 repair_design_helper
 ::post_grt_size_weak_drivers
-::post_grt_legalize final
-::post_grt_report "after final design repair"
+::route_legalize post_grt final
+::route_report post_grt "after final design repair"
 puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 check_placement -verbose
