@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = openroad -no_init -threads 4 -exit
 
-.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-hold flow-route flow-eco flow-final views views-write \
+.PHONY: flow-inputs flow-synth flow-floorplan flow-place flow-groute flow-cts flow-grt flow-route flow-eco flow-final views views-write \
         ci-place flow-image check-floorplan test-floorplan count-cells flow-clean
 
 # ============================================================================
@@ -98,34 +98,12 @@ flow-grt: flow-inputs
 	$(ORFS) cts
 	$(ORFS) grt NUM_CORES=$(ROUTE_CORES)
 
-# Hold is repaired on the written global route in a stage of its own
-# (flow/grt_hold.tcl), which keeps the router's database as
-# 5_1_grt_route.odb and writes 5_1_grt.odb for the detailed route. A change
-# to the stage restarts it there.
-HOLD_INPUTS = $(FLOW_ROOT)/flow/grt_hold.tcl $(FLOW_ROOT)/flow/hold_cells.tcl \
-              $(FLOW_ROOT)/flow/route_estimates.tcl
-
-flow-hold: flow-inputs
-	$(ORFS) cts
-	@hold=$$(cat $(HOLD_INPUTS) | sha256sum | cut -c1-16); \
-	if [ -f $(FLOW_RESULTS)/5_1_grt.odb ] && [ "$$(cat $(FLOW_RESULTS)/5_1_hold.done 2> /dev/null)" = "$$hold" ]; then \
-	  echo "flow-hold: the hold repair on the global route is up to date"; exit 0; \
-	fi; \
-	if [ ! -f $(FLOW_RESULTS)/5_1_grt_route.odb ]; then \
-	  $(ORFS) $(FLOW_RESULTS)/5_1_grt.odb NUM_CORES=$(ROUTE_CORES) || exit 1; \
-	  mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_route.odb || exit 1; \
-	fi; \
-	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_hold.done $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* \
-	      $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/centroider*; \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_hold NUM_CORES=$(ROUTE_CORES) || exit 1; \
-	test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "flow-hold: no database"; exit 1; }; \
-	echo $$hold > $(FLOW_RESULTS)/5_1_hold.done
-
 # Once the ECO stage has kept the router's own database aside, that database
 # stands for the detailed route: ORFS would otherwise route again from the
 # global route whenever a failed or changed ECO stage has left no
 # 5_2_route.odb.
-flow-route: flow-hold
+flow-route: flow-inputs
+	$(ORFS) cts
 	@if [ -f $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
 	  echo "flow-route: the detailed route is kept as 5_2_route_drt.odb"; \
 	else \
@@ -140,7 +118,7 @@ flow-final: flow-route
 # The ECO stage repairs the detailed route (flow/eco.tcl) and writes the
 # database that fill and the final report read. The router's own result
 # is kept beside it, so that a change to the stage restarts it there.
-ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/scripts/flow/spef_drop_nets.py
+ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold_cells.tcl $(FLOW_ROOT)/scripts/flow/spef_drop_nets.py
 # The stage is off until its detailed route is shown to finish: on run
 # 21's routed database the router stopped with DRT-1010 on wires that it
 # had drawn itself at SRAM pins (trial 22e). ECO = 1 runs it.
