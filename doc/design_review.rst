@@ -237,7 +237,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        SRAM clock chains at their pins: every SRAM now leads its registers
        (0.34 to 0.99 ns) and the SRAM hold misses are gone, but the
        registers spread 3.63 to 5.81 ns behind tree nets that routing leads
-       round the strips (``runs/route_11.rst``). Open.
+       round the strips (``runs/route_11.rst``). Run 27 keeps that tree
+       (3.64 to 5.80 ns). Trial 27t, with trial 23w's switches on run 27's
+       flow, balanced the tree stage to 3.60 to 4.10 ns, but on the global
+       route hold stayed at -1.69 ns and setup lost 1.0 ns
+       (``runs/route_12.rst``). Open.
    * - T2
      - Nothing repairs a net once global routing has led it round a strip.
      - Bounded repair on the global route (``flow/post_grt.tcl``) and a
@@ -259,7 +263,11 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        sign-off's wire values (Metal5 read at half its extracted
        capacitance before), sizes up weak repair buffers on long nets and
        repairs slew and load again on the final route: setup -1.58 ns, 24
-       slew and 37 capacitance pins over (``runs/route_11.rst``). Open.
+       slew and 37 capacitance pins over (``runs/route_11.rst``). Run 27
+       holds data edges to 0.8 ns in that repair: the unit gate's enable
+       passes with 1.85 ns, and 5 slew and 3 capacitance pins are left, all
+       at SRAMs, but setup is -1.74 ns through buffers that design repair
+       strung on one long net (``runs/route_12.rst``). Open.
    * - T3
      - In shift mode the 8.333 ns bound on ``rst_n`` applies to all 21,012
        registers on a 40 ns clock.
@@ -282,7 +290,10 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        and fast-corner removal (-0.007 ns) pass in run 25 (+0.075 and +0.060
        ns), so recovery and removal pass in every mode and at every corner,
        and shift setup passes with 5.86 ns. Closed on run 25; the shift
-       hold miss (-1.05 ns) is the clock tree's (T1).
+       hold miss (-1.05 ns) is the clock tree's (T1). Run 27 misses
+       removal in func at one register at the fast corner
+       (``u_front.u_builder.run[210]``, -0.039 ns), listed in
+       ``signoff/pending``.
    * - T4
      - Two TopVia1 arrays overlap east of ``u_strip_0`` (TV1.a, TV1.b).
      - Rows end 10 um off every macro (``flow/tapcell.tcl``), so that the
@@ -291,13 +302,16 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
    * - T5
      - Global-route overflow of 189, with detours round the strips.
      - Not changed yet.
-     - Runs 22 and 23: overflow 145; trial 23w and run 24: 111; run 25:
-       115. Open.
+     - Runs 22 and 23: overflow 145; trial 23w and run 24: 111; runs 25
+       and 27: 115; clock nets held to Metal4 and Metal5: 338 (trial 27c).
+       Open.
    * - T6
      - 33 antenna nets after one round of diodes.
-     - Not changed yet.
+     - Up to three rounds of diodes after detailed routing, each with its
+       own incremental route (``flow/detail_route.mk``).
      - Runs 22 and 23: 23 nets after one round of diodes; run 24: 22;
-       run 25: 20. Open.
+       run 25: 20; run 27, three rounds: 1 net (ratio 214 on Metal2,
+       limit 200). Open.
    * - T7
      - The README's picture shows grey route lines only.
      - A picture of the units' registers by colour beside the macros and
@@ -311,4 +325,4 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        final database, 52% with a tolerance of 4 points (section 9.1).
      - Run 21: 54.0% placed, 61.7% final, so the check fails. Run 23:
        53.1% placed, 62.0% final. Run 24: 62.0% final. Run 25: 62.4%
-       final. Open.
+       final. Run 27: 62.9% final. Open.

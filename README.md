@@ -9,9 +9,9 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, timed at 120 MHz at the slow corner.
 
-![Run 25's final layout](runs/img/route_run25_final.png)
+![Run 27's final layout](runs/img/route_run27_final.png)
 
-Run 25 (ebc9050): the final layout of the latest closure run. Release 1.0
+Run 27 (745534d): the final layout of the latest closure run. Release 1.0
 is run 24, `make signoff` from a clean checkout of 87351a4
 (`runs/img/route_run24_final.png`). The placement of both runs, with each
 unit's registers in a colour of its own, is `runs/img/units_run24_place.png`.
@@ -25,57 +25,66 @@ passed (antenna, electrical, slack and clocks open, and record on run 23's
 figures), and the sign-off step, repeated alone, SIGNOFF OPEN
 (`runs/release_1.rst`, `doc/release.rst`).
 
-Run 25 (ebc9050) is the latest closure run. It redid the flow from the
-clock tree on run 24's synthesis and placement, whose inputs it shares,
-with the SRAM clock chains placed at their pins and the global-route repair
-on sign-off's wire values, and then ran `make signoff` on that build
-folder; it is not a build from a clean checkout. Its sign-off step printed
-SIGNOFF OPEN with 25 checks passed: antenna, electrical, slack and clocks
-are open items in `signoff/pending`, and runs/signoff.csv holds its
-figures. Against run 24, setup went from -3.07 to -1.58 ns, hold at the
-slow corner from -2.11 to -1.05 ns, recovery and removal now pass, and the
-slew and load misses at the slow corner fell from 451 to 61
-(`runs/route_11.rst`). Hold repair on run 25's global route reached -0.41
-ns in a session of its own (trial 25h), but inside the flow's stage it ran
-about 20 times slower and was stopped (trial 25i), so the flow does not
-repair hold there yet.
+Run 27 (745534d) is the latest closure run. It redid the flow from global
+routing on run 25's tree, with data edges held to 0.8 ns in the
+global-route repair and three rounds of antenna repair, and then ran `make
+signoff` on that build folder; it is not a build from a clean checkout. Its
+sign-off step printed SIGNOFF OPEN with 25 checks passed: antenna,
+electrical, slack and clocks are open items in `signoff/pending`, and
+runs/signoff.csv holds its figures. Against run 25, the unit gate's enable
+now passes, the slew and load misses at the slow corner fell from 61 to 8
+(all at SRAM pins) and the antenna nets from 20 to 1, while setup went from
+-1.58 to -1.74 ns and hold stayed at -1.02 ns (`runs/route_12.rst`). Hold
+repair on the global route in a session of its own took hold to -0.57 ns
+but setup to -4.11 ns once the repaired nets were routed (trial 27h), so
+hold is still repaired at the tree stage only.
+
+The label pool writes its states a cycle after the decision since 9bd1756
+(run 27r, `runs/rtl_labeler_pool.rst`), which takes the pool's 1,027
+failing setup endpoints of runs 25 and 27 out of one cycle; the bench,
+coverage and mutant checks pass with it. Main's flow inputs are run 28's:
+that RTL, with the tree of trial 27t. Run 28's placement met setup and its
+tree stage ended at -0.28 ns, but its first global route had an overflow
+of 1,781 against 115, mostly over strips 5 to 7, and it has no sign-off
+run yet.
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
 DRC on the kit's main rules, LVS, routing, macros, the constraint checks,
-recovery and removal, shift setup and the clock port skew in every mode,
+recovery, shift setup and the clock port skew in every mode,
 the port buffers, the SRAM clock lead, and the own checks of scan shift,
 four-state, idle enables, memory BIST, gating share and power ratios.
-Open: setup (a unit clock gate's enable, which has 3.5 ns less than a
-period because the gate is clocked at the root) and hold (tree nets that routing leads
-round the strips), clock slew at 185 pins, 24 slew and 37 capacitance
-pins at the slow corner, 20 antenna nets, utilization and the own clock
-tree targets. The ECO stage on the routed database (`flow/eco.tcl`) stays
+Open: setup (the label pool's paths, and repair buffers strung on long
+nets) and hold (tree nets that routing leads round the strips), removal
+at one register at the fast corner, clock slew at 174 pins, 5 slew and 3
+capacitance pins at SRAMs at the slow corner, 1 antenna net, utilization
+and the own clock tree targets. The ECO stage on the routed database (`flow/eco.tcl`) stays
 off, because its own route stalled near 400 violations
 (`runs/route_10.rst`), and the kit's extra DRC rules were not run
 (`signoff/centroider.toml`, `[decks]`). The design is about four times the
 32,000-cell estimate.
 
-The table gives every target against its measured figure in run 25 (the
-sign-off step of its `make signoff`, and its own checks).
+The table gives every target against its measured figure in run 27 (the
+sign-off step of its `make signoff`, and its own checks), on run 24's
+netlist, before the label pool change.
 
-| Target | Specification | Measured in run 25 (ebc9050) |
+| Target | Specification | Measured in run 27 (745534d) |
 | --- | --- | --- |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: func setup -1.58 ns, 1,166 of 46,072 endpoints |
-| Setup and hold, all modes and corners | no violation | not met: func hold -1.05, -0.91 and -0.78 ns (slow, typical, fast); recovery +0.075 ns and removal +0.060 ns met; shift setup +5.86 ns, shift hold -1.05 ns |
-| Clock port skew | 0.5 ns (func, mbist), 1.2 ns (shift) | met: clk 0.40 ns, hclk 0.16 ns at the slow corner |
-| Clock slew | at most 150 ps, typical corner | not met: 185 of 21,932 register clock pins over, worst 0.96 ns |
-| Slew, capacitance, fanout | library limits | not met: 24 slew and 37 capacitance pins over at the slow corner, 3 and 5 at the typical, 1 and 0 at the fast; fanout met |
-| Antenna | no violation | not met: 20 nets, worst ratio 503 on Metal4 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: func setup -1.74 ns, 1,132 of 46,072 endpoints |
+| Setup and hold, all modes and corners | no violation | not met: func hold -1.02, -0.88 and -0.82 ns (slow, typical, fast); removal -0.039 ns at one register at the fast corner, recovery met; shift setup +6.76 ns, shift hold -1.02 ns |
+| Clock port skew | 0.5 ns (func, mbist), 1.2 ns (shift) | met: clk 0.40 ns, hclk 0.17 ns at the slow corner |
+| Clock slew | at most 150 ps, typical corner | not met: 174 of 21,932 register clock pins over, worst 1.00 ns |
+| Slew, capacitance, fanout | library limits | not met: 5 slew and 3 capacitance pins over at the slow corner, 3 and 1 at the typical, 3 and 0 at the fast, all at SRAM pins; fanout met |
+| Antenna | no violation | not met: 1 net, ratio 214 on Metal2 (limit 200) |
 | DRC and LVS | clean | clean on the kit's main rules, LVS passes; extra rules not run |
-| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.4% (own check) |
+| Utilization | 52% over the L core, 4 points of tolerance | not met: 62.9% (own check) |
 | Global route overflow | none | not met: 115 (run 24: 111) |
-| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.63 to 5.81 ns (own check); hclk 1.45 to 1.68 ns |
-| SRAM clock lead | about 0.7 ns ahead of the registers | met: every SRAM 0.34 to 0.99 ns ahead of its registers (own check) |
+| Clock tree (specification, clock tree section) | spread at most 0.5 ns, latest at most 3.5 ns | not met: clk registers 3.64 to 5.80 ns (own check); hclk 1.45 to 1.69 ns |
+| SRAM clock lead | about 0.7 ns ahead of the registers | met: every SRAM 0.38 to 0.97 ns ahead of its registers (own check) |
 | Flops behind clock gates | at least 92% | 99.20% |
 | Idle power / full load | at most 15% | 11.0% |
 | Partial load / full load | at most 35% | 23.4% |
-| Static IR drop per rail | at most 2% at 1.25 x full load | 0.649% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
+| Static IR drop per rail | at most 2% at 1.25 x full load | 0.650% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
 | Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
