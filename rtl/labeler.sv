@@ -718,11 +718,15 @@ module labeler
   // Checks
   // ==========================================================================
 
+  // The pool writes a root or merge update a cycle late, and its parent
+  // lookup and free list have no bypass for it. They are not read in the
+  // cycle after an update, which is never an eval and keeps the run's root.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(offer_valid && token_valid));
       assert (!root_hit || lookup_root);
       assert (!(parent_read && parent_write));
+      assert (!$past(touch || merge || alloc) || (root_valid && !engine_state.eval));
     end
   end
 
