@@ -323,6 +323,15 @@ def shapes():
     block(pixels, 878, 121, 900, 121, 480)
     block(pixels, 850, 122, 900, 122, lambda x, y: 400 + 2 * (x - 850))
 
+    # A bar D and, right of it, an arch E start in one row, so E has the
+    # higher label. The run of row 136 merges E into D on E's left leg and
+    # meets E's right leg next, in the cycle after the merge.
+    block(pixels, 100, 125, 103, 135, lambda x, y: 320 + 6 * (y - 125))
+    block(pixels, 110, 125, 130, 125, 430)
+    block(pixels, 110, 126, 113, 135, lambda x, y: 360 + 5 * (y - 125))
+    block(pixels, 127, 126, 130, 135, lambda x, y: 390 + 5 * (y - 125))
+    block(pixels, 100, 136, 130, 136, lambda x, y: 410 + 3 * (x - 100))
+
     # 130 x 131 saturated block, so SAT saturates at 16,383
     block(pixels, 600, 40, 729, 170, 1023)
 
@@ -354,6 +363,20 @@ def shapes():
         spot(pixels, 90 + 160 * index + 0.3 * index, 20.4 + 4 * index, 2400 if index % 2 else 700, 2.0, base=20)
     writes = cal_writes(win=(0, 0, 1024, 64), levels=(100, 1000, 20), radial=(0.0, 0.0, 0.0), tangential=(0.0, 0.0))
     case.frames.append(Frame(pixels, rows=64, writes=writes))
+
+    # frame 6: 200 bars hold labels 0 to 199 while the arms of two U shapes
+    # take the next four labels and merge, so that labels up to 203 are
+    # open at once and the two merged labels differ in their low bits. The
+    # bars end three per row, within the fit rate.
+    pixels = {}
+    for bar in range(200):
+        block(pixels, 4 * bar, 2, 4 * bar + 1, 10 + bar // 3, 300 + bar)
+    for x0 in (808, 824):
+        block(pixels, x0, 2, x0 + 1, 7, 420)
+        block(pixels, x0 + 6, 2, x0 + 7, 7, 440)
+        block(pixels, x0, 8, x0 + 7, 8, 460)
+    writes = cal_writes(win=(0, 0, 1024, 80), levels=(100, 1000, 20))
+    case.frames.append(Frame(pixels, rows=80, writes=writes))
     return case
 
 
@@ -366,6 +389,7 @@ def check_shapes(case):
     assert any(blob.flags["GAUSS"] and blob.fields["XMIN"] > 940 for blob in merged)
     assert all(len(result.blobs) == 1 for result in case.results[2:5])
     assert len(case.results[5].blobs) == 6
+    assert len(case.results[6].blobs) == 202
 
 
 def frames():
