@@ -337,6 +337,21 @@ the fit unit at a frame start return only after their fit read. An RTL
 assertion checks that no label is allocated while it is open, closing or
 queued.
 
+The label states are written one cycle after the event that changes them,
+so that the 256-way lookup of a label, the run engine's decision and the
+label decode do not fall in one cycle. An allocation, a join or a merge is
+held in a pending register, and a close in the offer register, which also
+holds the label as a one-hot group of 16 and a one-hot position. In that
+cycle the overlap lookup takes a pending merge from its register, and the
+offered label is left out of the next close. The parent lookup, the free
+list and the aging at row and frame ends have no such bypass. In the cycle
+after an update the engine uses no parent lookup and allocates no label,
+the run keeps its root, and no row or frame end comes, as RTL assertions
+check. The lowest free and the lowest closing label are found in two
+ranks, the lowest label of each group of 16 together with the lowest
+group. None of this is seen at the labeler's ports, and the costs of
+section 2.6 are unchanged.
+
 2.8 Limits and losses
 ---------------------
 
@@ -1122,9 +1137,9 @@ message and in the run record that follows it.
 
 .. table:: RTL changes after the freeze
 
-   =================  ==========================================================  ======================
+   =================  ==========================================================  ============================
    Commits            Change and reason                                           Record
-   =================  ==========================================================  ======================
+   =================  ==========================================================  ============================
    2c4fdfc-a025950    load enables in the front end, so that pixels below the     ``runs/route_4.rst``
                       threshold clock no register past the compare; partial
                       load drew 44.7% of full load against at most 35% on run
@@ -1133,4 +1148,9 @@ message and in the run record that follows it.
                       phase, so that synthesis gates its clock; idle drew
                       15.0% of full load on run 18's tree as built, against
                       at most 15%
-   =================  ==========================================================  ======================
+   9bd1756            the label states are written a cycle after the engine's     ``runs/rtl_labeler_pool.rst``
+                      decision or the close pick (section 2.7); in run 25's
+                      sign-off 768 label states missed setup by up to
+                      0.945 ns and 229 of their clock gate enables by up to
+                      1.27 ns
+   =================  ==========================================================  ============================

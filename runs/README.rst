@@ -59,6 +59,7 @@ the stage each run reached and its main figures, at the slow corner with the
    25   ebc9050  GDS, sign-off     -1.58    -768     -1.05  115       0    62.4% of L      route_11.rst (tree stage onward on run 24's placement, then make signoff; SIGNOFF OPEN, sign-off figures)
    25h  ebc9050  global route      -2.40    -3,013   -0.41  115                            route_11.rst, section 8 (trial: hold repair on run 25's global route, not routed)
    25i  ebc9050  global route      -2.33    -2,604   -1.72  115                            route_11.rst, section 9 (trial: the same hold repair inside the hook, stopped after 13 minutes at iteration 440)
+   27r  9bd1756  RTL label pool                                                            rtl_labeler_pool.rst
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the
