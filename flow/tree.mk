@@ -28,12 +28,13 @@ export CTS_SNAPSHOTS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 400 -no_obstruction_aware -apply_ndr none
 
-# Trial 23w: clock wires estimated on Metal4 and register leaf nets split
-# to at most 100 um took hold on the global route from -1.84 to -1.48 ns,
-# the hold buffers from 6,735 to 2,521 and the overflow from 145 to 111,
-# but setup after repair from -1.38 to -2.03 ns (runs/route_9.rst). Both
-# stay off until that setup loss is understood: an empty layer keeps the
-# platform's clock wire values, and a span of 0 splits by fanout only.
-export CENTROIDER_CLOCK_WIRE_LAYER ?=
-export CENTROIDER_LEAF_SPAN_UM     ?= 0
-
+# Clock wires are estimated on Metal4, and register leaf nets are split
+# until no group spans more than 100 um. On run 25 the clock slew misses at
+# sign-off (185 register clock pins over 150 ps at the typical corner) sat
+# behind balancing buffers whose leaf nets spanned 300 to 900 um. Trial 23w
+# (both switches on) took hold on the global route from -1.84 to -1.48 ns
+# and the overflow from 145 to 111, and setup after repair from -1.38 to
+# -2.03 ns (runs/route_9.rst). An empty layer keeps the platform's clock
+# wire values, and a span of 0 splits by fanout only.
+export CENTROIDER_CLOCK_WIRE_LAYER ?= Metal4
+export CENTROIDER_LEAF_SPAN_UM     ?= 100
