@@ -59,6 +59,7 @@ the stage each run reached and its main figures, at the slow corner with the
    25   ebc9050  GDS, sign-off     -1.58    -768     -1.05  115       0    62.4% of L      route_11.rst (tree stage onward on run 24's placement, then make signoff; SIGNOFF OPEN, sign-off figures)
    25h  ebc9050  global route      -2.40    -3,013   -0.41  115                            route_11.rst, section 8 (trial: hold repair on run 25's global route, not routed)
    25i  ebc9050  global route      -2.33    -2,604   -1.72  115                            route_11.rst, section 9 (trial: the same hold repair inside the hook, stopped after 13 minutes at iteration 440)
+   27r  9bd1756  RTL label pool                                                            rtl_labeler_pool.rst
    27h  745534d  global route      -4.11    -3,062   -0.57                                 route_12.rst, section 3 (trial: hold repair on run 25's global route, changed nets routed again; not adopted)
    27c  745534d  global route                               338                            route_12.rst, section 3 (trial: clock nets held to Metal4 and Metal5 on trial 27t's tree, first route only; not adopted)
    27t  8b5d4b6  global route      -3.43    -3,763   -1.69  116                            route_12.rst, section 4 (trial: tree with Metal4 clock wire values and leaf nets split to 100 um, on run 24's placement)
