@@ -303,8 +303,10 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
      - Global-route overflow of 189, with detours round the strips.
      - Not changed yet.
      - Runs 22 and 23: overflow 145; trial 23w and run 24: 111; runs 25
-       and 27: 115; clock nets held to Metal4 and Metal5: 338 (trial 27c).
-       Open.
+       and 27: 115; clock nets held to Metal4 and Metal5: 338 (trial 27c);
+       run 28, a new placement with the label pool change: 1,781, mostly
+       single nets in tiles without capacity over strips 5 to 7, and its
+       detailed route did not converge (``runs/route_13.rst``). Open.
    * - T6
      - 33 antenna nets after one round of diodes.
      - Up to three rounds of diodes after detailed routing, each with its

@@ -236,4 +236,5 @@ tree stage, on placement estimates, would leave the global route less to
 do. Hold and the clock tree are run 25's, from the same tree. Run 28
 (the label pool change of run 27r, the tree of trial 27t and this flow,
 from synthesis) had a first global route overflow of 1,781, 1,703 of it in
-tiles without capacity over strips 5 to 7, against 115 here.
+tiles without capacity over strips 5 to 7, against 115 here
+(``runs/route_13.rst``).

@@ -44,9 +44,11 @@ The label pool writes its states a cycle after the decision since 9bd1756
 failing setup endpoints of runs 25 and 27 out of one cycle; the bench,
 coverage and mutant checks pass with it. Main's flow inputs are run 28's:
 that RTL, with the tree of trial 27t. Run 28's placement met setup and its
-tree stage ended at -0.28 ns, but its first global route had an overflow
-of 1,781 against 115, mostly over strips 5 to 7, and it has no sign-off
-run yet.
+tree stage ended at -0.28 ns and its global route at -1.28 ns, but its
+first global route had an overflow of 1,781 against 115, mostly over
+strips 5 to 7, and its detailed route did not converge (about 1,300
+violations in its last passes); it was stopped without a sign-off run
+(`runs/route_13.rst`).
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
