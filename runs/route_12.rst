@@ -2,9 +2,9 @@
 .. route_12.rst    run 27: edge limit on the global route, hold trials
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+=======================================================================
 Run 27: edge limit for repair on the global route, three antenna rounds
-=====================================================================
+=======================================================================
 
 1 What was run
 ==============

@@ -2,9 +2,9 @@
 .. route_13.rst    run 28: label pool RTL, trial 27t's tree, stopped in routing
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+========================================================================
 Run 28: label pool RTL and trial 27t's tree, stopped in detailed routing
-=====================================================================
+========================================================================
 
 1 What was run
 ==============
