@@ -25,9 +25,15 @@ set ::balance_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 # such a chain (clkbal_236172786, sg13g2_dlygate4sd1_1) drove 0.24 pF at
 # 1.50 ns of slew and launched the worst setup path (runs/route_7.rst).
 set ::balance_driver    sg13g2_buf_4
+# A leaf net whose loads spread wider is driven by sg13g2_buf_16 instead.
+# On run 27, 42 of the 46 leaf nets behind the 174 clock slew misses at
+# sign-off were driven by a chain's sg13g2_buf_4, with loads spanning 200
+# to 1,157 um (runs/route_12.rst).
+set ::balance_wide_driver sg13g2_buf_16
+set ::balance_wide_span   150.0
 # First estimate of each cell's delay in ns; measured after the first pass.
 set ::balance_delay     [dict create sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.11 \
-                                     sg13g2_buf_4 0.12]
+                                     sg13g2_buf_4 0.12 sg13g2_buf_16 0.12]
 set ::balance_count     0
 
 # ============================================================================
@@ -195,12 +201,38 @@ proc balance_cells_for {amount} {
   return $cells
 }
 
+# Half perimeter in um of the box round the given load pins' cells
+proc balance_span {pins} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "clock_balance: no instance for $pin"
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [$block getDbUnitsPerMicron]}
+}
+
 # Cells for a chain in front of a leaf net: the driving buffer first (it is
 # inserted first, next to the loads), then delay cells for the rest
-proc balance_leaf_cells_for {amount} {
-  set driver_delay [dict get $::balance_delay $::balance_driver]
-  concat [list $::balance_driver] [balance_cells_for [expr {$amount - $driver_delay}]]
+proc balance_leaf_cells_for {amount pins} {
+  set driver $::balance_driver
+  if {[balance_span $pins] > $::balance_wide_span} {
+    set driver $::balance_wide_driver
+    incr ::balance_wide_count
+  }
+  set driver_delay [dict get $::balance_delay $driver]
+  concat [list $driver] [balance_cells_for [expr {$amount - $driver_delay}]]
 }
+set ::balance_wide_count 0
 
 # Inserts the cells in front of the given load pins, all on one net, each
 # new cell ahead of the last, near the loads.
@@ -337,7 +369,7 @@ proc balance_clock {clock_port} {
       dict for {net pins} [dict get $data leaves] {
         set error [expr {$target - [balance_leaf $pins] - $above}]
         if {$error > $::balance_tolerance} {
-          lappend plan [list $pins [balance_leaf_cells_for $error]]
+          lappend plan [list $pins [balance_leaf_cells_for $error $pins]]
         }
       }
       foreach pin [dict get $data macros] {
@@ -345,7 +377,7 @@ proc balance_clock {clock_port} {
         # Ended by the leaf driver, as a leaf net is, so that no delay
         # cell drives the SRAM's clock pin.
         if {$error > $::balance_tolerance} {
-          lappend plan [list [list $pin] [balance_leaf_cells_for $error]]
+          lappend plan [list [list $pin] [balance_leaf_cells_for $error [list $pin]]]
         }
       }
     }
@@ -383,6 +415,8 @@ proc balance_clock {clock_port} {
   }
   puts [format "clock_balance: %d branches later than the target, %d cells inserted" $late_groups \
     [llength $all_inserted]]
+  puts [format "clock_balance: %d leaf chains so far driven by %s (loads over %.0f um)" \
+    $::balance_wide_count $::balance_wide_driver $::balance_wide_span]
   dict for {group data} $::groups {
     foreach pin [dict get $data macros] {
       puts [format "clock_balance: SRAM clock %-40s %.3f ns, lead %.3f ns" $pin [balance_arrival $pin] \

@@ -46,7 +46,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(CENTROIDER_ROOT)/flow/rebuffer_chains.tcl
 remove_rebuffer_chains placement 3
 
+# Data edges are held to the 0.8 ns of the global-route repair
+# (flow/post_grt.tcl) from here on. On run 28, 12,914 pins were over it
+# when the global route began, and its first design repair, where every
+# change is routed at once, took 1 h 41 min; on placement estimates the
+# same repair is a matter of minutes, and the route's repair is left with
+# what the route adds. The limit stays in the SDC that the stage writes.
+set_max_transition 0.8 [current_design]
 estimate_parasitics -placement
+puts "post_cts: slow corner [sta::max_slew_violation_count] pins over the 0.8 ns edge limit"
 repair_design_helper
 detailed_placement
 

@@ -28,13 +28,16 @@ export CTS_SNAPSHOTS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 400 -no_obstruction_aware -apply_ndr none
 
-# Clock wires are estimated on Metal4, and register leaf nets are split
-# until no group spans more than 100 um. On run 25 the clock slew misses at
-# sign-off (185 register clock pins over 150 ps at the typical corner) sat
-# behind balancing buffers whose leaf nets spanned 300 to 900 um. Trial 23w
-# (both switches on) took hold on the global route from -1.84 to -1.48 ns
-# and the overflow from 145 to 111, and setup after repair from -1.38 to
-# -2.03 ns (runs/route_9.rst). An empty layer keeps the platform's clock
-# wire values, and a span of 0 splits by fanout only.
-export CENTROIDER_CLOCK_WIRE_LAYER ?= Metal4
-export CENTROIDER_LEAF_SPAN_UM     ?= 100
+# Two switches: clock wires estimated on one layer, and register leaf nets
+# split until no group spans more than a given width. Both are off. Trial
+# 23w and trial 27t (both on) gave no hold gain on the global route and
+# 0.7 to 1.0 ns worse setup after repair (runs/route_9.rst,
+# runs/route_12.rst), and run 28 (both on, with the label pool RTL) had a
+# first global-route overflow of 1,781 over strips 5 and 6, where the pair
+# channel between them holds 232 clock nets with pins outside it against
+# 181 in run 27 (runs/route_13.rst). The clock slew of long leaf nets is
+# met by their chain driver instead (flow/clock_balance.tcl). An empty
+# layer keeps the platform's clock wire values, and a span of 0 splits by
+# fanout only.
+export CENTROIDER_CLOCK_WIRE_LAYER ?=
+export CENTROIDER_LEAF_SPAN_UM     ?= 0
