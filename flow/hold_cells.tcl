@@ -12,7 +12,10 @@
 # cells are put in front of each such data pin, one at a time, while its
 # hold slack is below the margin and its setup slack stays above the
 # setup margin.
-proc ::hold_delay_cells {label hold_margin setup_margin limit} {
+#
+# With a pin pattern, only endpoints whose pin name matches it are taken:
+# flow/post_grt.tcl takes the scan data pins (*/SCD) alone.
+proc ::hold_delay_cells {label hold_margin setup_margin limit {pattern *}} {
   set inserted 0
   set pins 0
   set stuck 0
@@ -22,7 +25,7 @@ proc ::hold_delay_cells {label hold_margin setup_margin limit} {
   foreach path [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 \
                   -slack_max $hold_margin -sort_by_slack] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin direction] eq "input"} {
+    if {[get_property $pin direction] eq "input" && [string match $pattern [get_full_name $pin]]} {
       lappend names [get_full_name $pin]
     }
   }

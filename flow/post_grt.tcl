@@ -10,12 +10,13 @@
 # capacitance limit at the slow corner, with no repair after the tree
 # (runs/route_7.rst). Here the design is repaired on the global route:
 # slew, capacitance and fanout first, then setup on the worst tenth of the
-# failing endpoints, then hold, each followed by legalization and an
-# incremental global route of the nets that changed. Setup repair is
+# failing endpoints, then delay cells on scan hold paths, each followed by
+# legalization and an incremental global route of the nets that changed.
+# Setup repair is
 # bounded in iterations: in trial 21r (stock repair, unbounded) setup went
 # from -5.59 to -2.38 ns in ten moves and to -1.48 ns by move 300, and the
-# next 1,100 moves took about an hour and gained 0.02 ns. Hold is left to
-# the tree stage and the routed database: repair_timing checks its
+# next 1,100 moves took about an hour and gained 0.02 ns. Hold repair of
+# data paths is left to the tree stage: repair_timing checks its
 # iteration bound only between passes over every failing endpoint, and on
 # run 21's global route one pass over about 3,400 endpoints ran over 10
 # minutes at -0.73 ns without end (trial 22g).
@@ -113,5 +114,24 @@ repair_design_helper
 ::route_legalize post_grt final
 ::route_report post_grt "after final design repair"
 puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# ============================================================================
+# Scan hold
+# ============================================================================
+
+# Of run 27's 798 hold misses at sign-off (func, slow corner), 493 were scan
+# data pins (SCD): a register's output wired straight to its chain
+# neighbour, captured behind a different leaf net that routing led round a
+# strip (worst -1.02 ns, u_labeler.u_fifo.store[2074] to store[3087]).
+# Such a path has most of the period to spare, so delay cells in front of
+# the SCD pin cost no setup; in trial 27h, general hold repair on the
+# global route took setup from -2.33 to -4.11 ns once routed, through
+# cells on data paths (runs/route_12.rst). Here only SCD pins take cells,
+# while their setup slack stays above 1.5 ns, up to a margin of 0.15 ns on
+# the global route's estimates (27h: -0.43 ns estimated, -0.57 ns routed).
+source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
+::hold_delay_cells post_grt_scan 0.15 1.5 30000 */SCD
+::route_legalize post_grt scan_hold
+::route_report post_grt "after scan hold cells"
 
 check_placement -verbose
