@@ -44,7 +44,7 @@ TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_s
 FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/* \
                 $(foreach s,$(FRONT_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl)
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk
-ROUTE_SCRIPTS = pre_grt post_grt route_estimates
+ROUTE_SCRIPTS = pre_grt post_grt route_estimates hold_cells
 ROUTE_INPUTS  = $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/route.mk
 DETAIL_INPUTS = $(FLOW_ROOT)/flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_ROOT)/flow/finish.mk $(FLOW_ROOT)/flow/pre_final_report.tcl
