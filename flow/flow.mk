@@ -40,7 +40,7 @@ OPENROAD_RUN = openroad -no_init -threads 4 -exit
 # files, since ORFS itself compares dates (scripts/restamp_results.py).
 FRONT_SCRIPTS = synth floorplan make_tracks fastroute pins macro_place tapcell pdn power_pins \
                 scan_stitch detail_place rebuffer_chains
-TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split
+TREE_SCRIPTS  = pre_cts post_cts clock_balance clock_gate_buffers clock_fanout_split strip_crossings
 FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/* \
                 $(foreach s,$(FRONT_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl)
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk

@@ -3,6 +3,21 @@
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Strip crossings
+# ============================================================================
+
+# The tree builder places its buffers without regard to the strips, which
+# no wire crosses north-south. On run 29's placement, the first global
+# route had no overflow without the tree (3_place.odb) and 1,658 with the
+# built tree (124 leaf and 162 tree nets with pins on both sides of a strip
+# away from its column's ends); with the tree's cells moved to the side of
+# the strip that their nets need (flow/strip_crossings.tcl), 78
+# (runs/route_14.rst). The balancing below then measures the moved tree.
+source $::env(CENTROIDER_ROOT)/flow/strip_crossings.tcl
+::strip_crossings post_cts_tree 6
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
@@ -77,6 +92,9 @@ if {[remove_rebuffer_chains tree 3] > 0} {
   remove_rebuffer_chains tree_final 3
 }
 repair_timing_helper -hold
+# Balancing chains and repair buffers stand where their loads are; those
+# whose nets are better served across a strip are moved there too.
+::strip_crossings post_cts_repair 4
 detailed_placement
 check_placement -verbose
 
