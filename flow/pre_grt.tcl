@@ -35,3 +35,14 @@ if {[info commands ::centroider_global_route_stock] eq ""} {
   }
   puts "pre_grt: incremental global routes allow congestion"
 }
+
+# Metal3 keeps 70% of its tracks for global routing here, where the
+# floorplan's fastroute.tcl gives it 50% for the stages before. The pair
+# channels between facing strips reach the rest of the block only through
+# their two ends, and those ends are short of east-west tracks: on run
+# 29b's tree the first global route had an overflow of 1,230 at 0.5 (55 of
+# its nets crossing strips 5 and 6 over tiles without capacity, since the
+# way round through the channel ends was full) and none at 0.3, in 1 min
+# 46 s against 7 min 45 s (trial 29a, runs/route_14.rst).
+set_global_routing_layer_adjustment Metal3 0.3
+puts "pre_grt: Metal3 global-route adjustment 0.3"
