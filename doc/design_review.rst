@@ -241,7 +241,12 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        (3.64 to 5.80 ns). Trial 27t, with trial 23w's switches on run 27's
        flow, balanced the tree stage to 3.60 to 4.10 ns, but on the global
        route hold stayed at -1.69 ns and setup lost 1.0 ns
-       (``runs/route_12.rst``). Open.
+       (``runs/route_12.rst``). Since run 29 the switches are off, the
+       balancing chains of leaf nets wider than 150 um end in
+       ``sg13g2_buf_16``, and the tree's cells are moved to the side of a
+       strip that their nets need before balancing; run 29b balanced to a
+       target of 4.69 ns with 448 hold buffers, and was not routed
+       (``runs/route_14.rst``). Open.
    * - T2
      - Nothing repairs a net once global routing has led it round a strip.
      - Bounded repair on the global route (``flow/post_grt.tcl``) and a
@@ -306,7 +311,15 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        and 27: 115; clock nets held to Metal4 and Metal5: 338 (trial 27c);
        run 28, a new placement with the label pool change: 1,781, mostly
        single nets in tiles without capacity over strips 5 to 7, and its
-       detailed route did not converge (``runs/route_13.rst``). Open.
+       detailed route did not converge (``runs/route_13.rst``). Run 29 on
+       that placement: no overflow before the tree, 1,658 with the tree as
+       built, whose buffers stand on both sides of strips, 3,333 at the
+       tree stage's end; placement blockages over the pair channels made it
+       worse (trial 29p), TopMetal1 routing would remove it but signals
+       stay on Metal1 to Metal5 (trial 29m). Moving the tree's cells across
+       strips (run 29b: 1,238) and giving global routing 70% of Metal3's
+       tracks (trial 29a) took run 29c's first route to 0
+       (``runs/route_14.rst``). Detailed routing has not run on it. Open.
    * - T6
      - 33 antenna nets after one round of diodes.
      - Up to three rounds of diodes after detailed routing, each with its

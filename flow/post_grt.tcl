@@ -124,13 +124,18 @@ puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_c
 # neighbour, captured behind a different leaf net that routing led round a
 # strip (worst -1.02 ns, u_labeler.u_fifo.store[2074] to store[3087]).
 # Such a path has most of the period to spare, so delay cells in front of
-# the SCD pin cost no setup; in trial 27h, general hold repair on the
+# the SCD pin cost little setup; in trial 27h, general hold repair on the
 # global route took setup from -2.33 to -4.11 ns once routed, through
-# cells on data paths (runs/route_12.rst). Here only SCD pins take cells,
-# while their setup slack stays above 1.5 ns, up to a margin of 0.15 ns on
-# the global route's estimates (27h: -0.43 ns estimated, -0.57 ns routed).
+# cells on data paths (runs/route_12.rst). Here only SCD pins below 0 ns
+# take cells, planned from one timing update at 0.30 ns a cell for hold
+# and 0.75 ns for setup, while setup slack stays above 1.5 ns
+# (::hold_scan_cells). On run 27's global route (trial 29h) that put 2,401
+# cells in front of 1,809 SCD pins in 16 s: hold went from -1.73 to -1.29
+# ns (296 SCD pins left below 0, worst -0.79 ns) and setup stayed at -2.40
+# ns once the cells were routed; a margin of 0.15 ns took 9,448 cells and
+# cost 0.19 ns of setup (runs/route_14.rst).
 source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
-::hold_delay_cells post_grt_scan 0.15 1.5 30000 */SCD
+::hold_scan_cells post_grt_scan 0.0 1.5 0.30 0.75
 ::route_legalize post_grt scan_hold
 ::route_report post_grt "after scan hold cells"
 

@@ -42,13 +42,25 @@ hold is still repaired at the tree stage only.
 The label pool writes its states a cycle after the decision since 9bd1756
 (run 27r, `runs/rtl_labeler_pool.rst`), which takes the pool's 1,027
 failing setup endpoints of runs 25 and 27 out of one cycle; the bench,
-coverage and mutant checks pass with it. Main's flow inputs are run 28's:
-that RTL, with the tree of trial 27t. Run 28's placement met setup and its
-tree stage ended at -0.28 ns and its global route at -1.28 ns, but its
-first global route had an overflow of 1,781 against 115, mostly over
-strips 5 to 7, and its detailed route did not converge (about 1,300
-violations in its last passes); it was stopped without a sign-off run
-(`runs/route_13.rst`).
+coverage and mutant checks pass with it. Run 28 took that RTL through the
+flow, but its first global route had an overflow of 1,781 and its
+detailed route did not converge (`runs/route_13.rst`).
+
+Runs 29 to 29c (`runs/route_14.rst`) found the cause on run 28's
+placement: the placement routes with no overflow, the clock tree as built
+gives 1,658, because the tree builder puts buffers on both sides of a
+strip, which no wire crosses north-south, and the two ends of the channel
+between strips 5 and 6 run out of east-west tracks for the way round. The
+tree stage now moves cells to the side of a strip that their nets need
+(`flow/strip_crossings.tcl`), and the route stage gives global routing 70%
+of Metal3's tracks instead of 50% (`flow/pre_grt.tcl`). Run 29c's first
+global route had no overflow, and its global-route stage ended at setup
+-1.41 ns (TNS -238 ns) and hold -1.72 ns, against run 27's -2.40 ns (TNS
+-2,660 ns) and -1.73 ns at the same stage. Run 29c was stopped in its
+scan hold step, which timed the design again after every delay cell;
+that step now plans the cells from one timing update (trial 29h). No
+detailed route or sign-off has run on main's flow inputs yet: the
+figures below are run 27's.
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
