@@ -3,6 +3,21 @@
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Strip crossings
+# ============================================================================
+
+# The tree builder places its buffers without regard to the strips, which
+# no wire crosses north-south. On run 29's placement, the first global
+# route had no overflow without the tree (3_place.odb) and 1,658 with the
+# built tree (124 leaf and 162 tree nets with pins on both sides of a strip
+# away from its column's ends); with the tree's cells moved to the side of
+# the strip that their nets need (flow/strip_crossings.tcl), 78
+# (runs/route_14.rst). The balancing below then measures the moved tree.
+source $::env(CENTROIDER_ROOT)/flow/strip_crossings.tcl
+::strip_crossings post_cts_tree 6
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
@@ -46,7 +61,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(CENTROIDER_ROOT)/flow/rebuffer_chains.tcl
 remove_rebuffer_chains placement 3
 
+# Data edges are held to the 0.8 ns of the global-route repair
+# (flow/post_grt.tcl) from here on. On run 28, 12,914 pins were over it
+# when the global route began, and its first design repair, where every
+# change is routed at once, took 1 h 41 min; on placement estimates the
+# same repair is a matter of minutes, and the route's repair is left with
+# what the route adds. The limit stays in the SDC that the stage writes.
+set_max_transition 0.8 [current_design]
 estimate_parasitics -placement
+puts "post_cts: slow corner [sta::max_slew_violation_count] pins over the 0.8 ns edge limit"
 repair_design_helper
 detailed_placement
 
@@ -69,6 +92,9 @@ if {[remove_rebuffer_chains tree 3] > 0} {
   remove_rebuffer_chains tree_final 3
 }
 repair_timing_helper -hold
+# Balancing chains and repair buffers stand where their loads are; those
+# whose nets are better served across a strip are moved there too.
+::strip_crossings post_cts_repair 4
 detailed_placement
 check_placement -verbose
 
