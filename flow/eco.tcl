@@ -5,13 +5,22 @@
 # Nothing after global routing resizes or buffers a net once its detour is
 # known: on run 21 the worst path took 8.9 ns through four single-drive
 # gates on about 0.22 pF each, and 591 pins broke the slew limit at the slow
-# corner (runs/route_7.rst). This stage repairs the routed database on its
-# extracted parasitics and routes the changed nets again. In order: the
-# clock leaf drivers that give a slow edge are sized up, the drivers of
-# routed detours get a buffer, then design repair, setup repair by sizing,
-# hold repair and the hold endpoints that it leaves; only the new and
-# resized cells are legalized, and only the nets that changed are routed
-# again, with one more round of antenna repair.
+# corner (runs/route_7.rst), and on run 27 the sign-off hold misses (798
+# endpoints, worst -1.02 ns) sat behind tree nets that the route led round
+# the strips (runs/route_12.rst). This stage repairs the routed database on
+# its extracted parasitics and routes only what changed: the router's
+# database is opened for an incremental global route, design repair and
+# hold repair run on the extracted values (placement estimates for the nets
+# that they change), only the new and resized cells are legalized, the
+# wires of the nets that changed are taken out, the incremental global
+# route gives those nets guides, and the detailed route joins them to the
+# wires that stayed, with one more round of antenna repair.
+#
+# Trial 23e (runs/route_9.rst) took every wire out and routed the whole
+# design again from a full global route: its detailed route stalled near
+# 400 violations. With the old wires kept under a full global route, the
+# router stood at 834,294 violations in its first pass, since the new
+# guides no longer matched the wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -82,200 +91,30 @@ set before [eco_snapshot]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Clock leaf drivers. The tree's balancing cells (sg13g2_buf_2 and
-# sg13g2_buf_4) were sized for the wire that placement estimated. Where the
-# route led a leaf net round a strip, the register clock pins behind it see
-# a slow edge and come late: on run 23 sums[223] of the run expansion took
-# its clock edge at 1.52 ns of slew from an sg13g2_buf_4 on 0.58 pF, 2.4
-# ns after the mean, and the worst hold miss, the clock slew miss and the
-# shift port skew all ended there (runs/route_9.rst). repair_design leaves
-# clock nets alone, so each buffer that drives such a pin is made an
-# sg13g2_buf_16 here; a driver that is a clock gate or a delay cell is
-# counted and left. The limit is read at the slow corner, where slews are
-# longest, against the typical corner's 150 ps of the clock section.
-proc ::eco_clock_drivers {limit} {
-  set drivers [dict create]
-  set slow 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max_rise]
-    if {![string is double -strict $slew] || $slew <= $limit} {
-      continue
-    }
-    incr slow
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  set swapped 0
-  set left {}
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set master [get_name [get_lib_cells -of_objects $cell]]
-    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
-      replace_cell $cell sg13g2_buf_16
-      incr swapped
-    } elseif {$master ne "sg13g2_buf_16"} {
-      lappend left "$name ($master)"
-    }
-  }
-  puts "eco: $slow clock pins above [format %.3f $limit] ns of slew, [dict size $drivers] drivers, $swapped made sg13g2_buf_16"
-  if {[llength $left]} {
-    puts "eco: drivers left as they are: [lrange $left 0 19]"
-  }
-}
-::eco_clock_drivers 0.200
-# A swapped master leaves the parasitics in a state that repair_design
-# refuses (EST-0104, on run 23's routed database): the estimates and the
-# extracted values are read again, and the wires are unchanged.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
-eco_report "after clock driver sizing"
+# The route stage's layer adjustments, so that the incremental global route
+# gives the changed nets the same room as the route did
+source $::env(CENTROIDER_ROOT)/flow/fastroute.tcl
+set_global_routing_layer_adjustment Metal3 0.3
+global_route -start_incremental
 
-# Drivers of routed detours. The placer and every repair before this stage
-# estimate a net from its pins, and a net that the route led round a strip
-# or a crowded region is then far longer than its pins say: on run 23 a
-# sg13g2_o21ai_1 drove 0.17 pF at 2.5 ns of slew (2.0 ns of delay) on the
-# worst setup path, and _392356_/A took 3.78 ns of slew from an
-# sg13g2_o21ai_1 whose two loads lie 280 um apart on a wire of 1,305 um.
-# repair_design re-estimates each net that it looks at from its pins, so
-# it does not see these (trial 23e, first attempt). Each data net whose
-# driver or any load sees more than the limit of slew on the extracted
-# parasitics gets an sg13g2_buf_8 at its driver, which then drives the
-# routed wire; the driver keeps a short net to the buffer.
-proc ::eco_detour_drivers {limit} {
-  set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster sg13g2_buf_8]
-  # The clock nets: from the clock ports through buffers, inverters, delay
-  # cells and the clock inputs of clock gates
-  set clock_nets [dict create]
-  set queue {}
-  foreach port {clk hclk} {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $clock_nets [$net getName]]} {
-      continue
-    }
-    dict set clock_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set pass [expr {[regexp {^sg13g2_(buf|inv|dlygate4sd)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"}]
-      if {!$pass && [regexp {^sg13g2_s?lgcp} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set pass 1
-      }
-      if {!$pass} {
-        continue
-      }
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  # Nets with a pin above the limit, read pin by pin from the timer
-  set slow_nets [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if {[string is double -strict $slew] && $slew > $limit} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          dict set slow_nets [get_full_name $net] 1
-        }
-        break
-      }
-    }
-  }
-  set picked {}
-  foreach name [dict keys $slow_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
-        || [dict exists $clock_nets $name] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads == 0} {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match sg13g2_tie* [$master getName]] || [regexp {^sg13g2_buf_(8|16)$} [$master getName]]} {
-      continue
-    }
-    lappend picked [list $net $driver]
-  }
-  puts "eco: [dict size $slow_nets] nets with a pin above [format %.2f $limit] ns of slew, [llength $picked] of them data nets with a driver to buffer"
-  set count 0
-  set names {}
-  foreach entry $picked {
-    lassign $entry net driver
-    lappend names [$net getName]
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inst [odb::dbInst_create $block $buffer eco_detour_buf_$count]
-    set short [odb::dbNet_create $block eco_detour_net_$count]
-    $driver disconnect
-    $driver connect $short
-    [$inst findITerm A] connect $short
-    [$inst findITerm X] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr count
-  }
-  puts "eco: [dict size $clock_nets] clock nets left out"
-  puts "eco: $count nets above [format %.2f $limit] ns of slew on the route, each given an sg13g2_buf_8 at its driver"
-  return $names
-}
-# The buffered nets' extracted sections name a driver pin that has left
-# them, so they are taken out of the SPEF, and the timer estimates them from
-# their pins; every other net keeps its extracted values. Without a fresh
-# estimate and SPEF, repair_design stopped with EST-0104 (inconsistent
-# parasitics) after these edits (trial 23e).
-set detour_nets [::eco_detour_drivers 0.80]
-set names_file $::env(RESULTS_DIR)/5_2_eco_detour_nets.txt
-set handle [open $names_file w]
-puts $handle [join $detour_nets \n]
-close $handle
-puts [exec python3 $::env(CENTROIDER_ROOT)/scripts/flow/spef_drop_nets.py \
-  $::env(RESULTS_DIR)/5_2_eco_before.spef $names_file $::env(RESULTS_DIR)/5_2_eco_detour.spef]
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_eco_detour.spef
-eco_report "after detour drivers"
-
+# Slew and load on the extracted values: the route's detours at SRAM pins
+# (run 27: u_strip_8.u_macro/A_BIST_EN at 2.37 ns, A_DOUT loads at 76 fF
+# against 64 fF) are seen here for the first time.
 repair_design_helper
 eco_report "after design repair"
 
-# Setup repair sizes gates and swaps pins only. With buffering as well,
-# it spent 25 minutes on run 23's routed database putting buffers onto the
-# enable of one clock gate (_478679_/GATE) and taking them off again, and
-# ended at -1.14 ns from -1.30 ns with TNS 64 ns worse (trial 23e). Hold
-# repair makes at most three passes over the failing endpoints (its
+# Hold repair, bounded to three passes over the failing endpoints (its
 # iteration bound is checked only between passes), with 20 ps of margin
-# for the difference between this extraction and sign-off's.
-repair_timing -setup -setup_margin 0 -repair_tns $::env(CENTROIDER_REPAIR_TNS_PERCENT) \
-  -max_iterations 300 -match_cell_footprint -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -verbose
-eco_report "after setup repair"
-
-repair_timing -hold -hold_margin 0.02 -max_passes 3 -match_cell_footprint -verbose
+# for the difference between this extraction and sign-off's, and setup
+# kept above 0.1 ns on each path that it lengthens.
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -max_passes 3 -verbose
 eco_report "after hold repair"
 
-# Hold endpoints that repair_timing leaves (flow/hold_cells.tcl)
+# Scan data pins that repair leaves, planned from one timing update
+# (flow/hold_cells.tcl)
 source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
-::hold_delay_cells eco 0.02 0.8 3000
-eco_report "after the hold endpoints that repair left"
+::hold_scan_cells eco_scan 0.02 1.0 0.30 0.75
+eco_report "after scan hold cells"
 
 # Only new and resized cells are legalized: every other placed cell is
 # locked around the detailed placement. Legalizing all of them moved cells
@@ -304,8 +143,8 @@ check_placement -verbose
 # Wires
 # ============================================================================
 
-# The nets that gained or lost a pin, or have a pin on a cell that moved or
-# changed size, are counted for the log.
+# The nets that gained or lost a pin, or have a pin on a cell that was
+# added, moved or changed size, lose their wires; every other wire stays.
 set after [eco_snapshot]
 set touched [dict create]
 dict for {key value} $after {
@@ -324,14 +163,10 @@ dict for {key value} $after {
     }
   }
 }
-# Every signal wire is taken out and the whole design is routed again from
-# a new global route. With the wires of the untouched nets kept, the
-# router assigned tracks to every net all the same and stood at 834,294
-# violations at 60% of its first pass, where a route from nothing ends
-# that pass at 55,358 (trial 23e on run 23's routed database).
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
   set wire [$net getWire]
@@ -340,16 +175,9 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets touched, $destroyed wires taken out"
+puts "eco: [dict size $touched] nets touched, $destroyed of their wires taken out"
 
-# The guides come from a full global route. An incremental one, opened
-# around the repairs, stopped setup repair on run 21's routed database
-# with GRT-0228 and, with placement estimates, GRT-0703 (a pin with no
-# route segment) after 160 iterations (trial 22e).
-# As in the flow's own global route stage: pin access first, then the
-# route with its congestion table in the log.
-pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ============================================================================
@@ -358,7 +186,9 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set start [clock seconds]
 detailed_route {*}$route_args
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 
 if {[check_antennas]} {
   repair_antennas
@@ -369,6 +199,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+estimate_parasitics -placement
 eco_extract 5_2_eco_after
 eco_report "after the new route, extracted"
 
