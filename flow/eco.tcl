@@ -163,6 +163,38 @@ dict for {key value} $after {
     }
   }
 }
+# The router cannot read back its own wires at the SRAMs' pins, which lie
+# off the routing grid: on run 27's routed database 84 such nets (ties of
+# unused SRAM inputs and data nets) stopped the detailed route with
+# DRT-1010 (a non-orthogonal Metal2 wire) at its first pass (trial 30e),
+# as on run 21's (trial 22e). Every net with an SRAM pin is routed again.
+set macro_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr macro_nets
+    }
+  }
+}
+puts "eco: $macro_nets nets at SRAM pins added to the touched nets"
+# The block's ports lie off the grid as well (DRT-1010 at ahb_hrdata[8] on
+# Metal4, trial 30e)
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+      && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr port_nets
+  }
+}
+puts "eco: $port_nets nets at the block's ports added to the touched nets"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -180,12 +212,28 @@ puts "eco: [dict size $touched] nets touched, $destroyed of their wires taken ou
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The incremental global route writes guides for every net, and the
+# detailed router assigns tracks to each net that has a guide, whether or
+# not it keeps its wires: with every guide kept, the first pass on run 27's
+# routed database stood at 492,801 violations at 30% (trial 30e). Only the
+# touched nets keep their guides, so that only they are routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  incr cleared
+}
+puts "eco: guides of $cleared untouched nets cleared"
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_pre_drt.odb
+
 # ============================================================================
 # Detailed route
 # ============================================================================
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"

@@ -134,9 +134,27 @@ puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_c
 # ns (296 SCD pins left below 0, worst -0.79 ns) and setup stayed at -2.40
 # ns once the cells were routed; a margin of 0.15 ns took 9,448 cells and
 # cost 0.19 ns of setup (runs/route_14.rst).
+#
+# On global-route estimates, each insert_buffer runs the global router
+# again for the changed nets (FastRouteCore::run from insert_buffer's
+# parasitics update): in run 30 the step had put in no more than a part of
+# its cells after 25 minutes. As in trial 29h, the route's estimates are
+# written to a SPEF and read back over placement estimates, the
+# incremental route is opened before the cells go in, and the new nets are
+# routed once, after legalization.
 source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
+set scan_spef $::env(RESULTS_DIR)/5_1_grt_scan_hold.spef
+estimate_parasitics -global_routing -spef_file $scan_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $scan_spef]_$corner.spef
+}
+global_route -start_incremental
 ::hold_scan_cells post_grt_scan 0.0 1.5 0.30 0.75
-::route_legalize post_grt scan_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_scan_hold.rpt
+estimate_parasitics -global_routing
+file delete {*}[glob -nocomplain [file rootname $scan_spef]_*.spef]
 ::route_report post_grt "after scan hold cells"
 
 check_placement -verbose
