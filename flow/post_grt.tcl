@@ -142,6 +142,15 @@ puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_c
 # written to a SPEF and read back over placement estimates, the
 # incremental route is opened before the cells go in, and the new nets are
 # routed once, after legalization.
+#
+# Run 30 legalized the whole design around its 2,054 new cells: every cell
+# could move (maximum 170 um, HPWL +3%), the incremental route then ended
+# with congestion (GRT-0115), and setup went from -1.41 to -11.85 ns,
+# where u_front.u_builder.product_sw[9] drove 1.40 pF at 7.9 ns of slew.
+# Only the new cells are legalized now: every other placed cell is locked
+# around the detailed placement, as in the ECO stage. The database before
+# the step is kept, so that the step can be tried again alone.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_scan.odb
 source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
 set scan_spef $::env(RESULTS_DIR)/5_1_grt_scan_hold.spef
 estimate_parasitics -global_routing -spef_file $scan_spef
@@ -150,8 +159,23 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $scan_spef]_$corner.spef
 }
 global_route -start_incremental
+set scan_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set scan_before [$inst getName] 1
+}
 ::hold_scan_cells post_grt_scan 0.0 1.5 0.30 0.75
+set scan_locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $scan_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend scan_locked $inst
+  }
+}
+puts "post_grt: [llength $scan_locked] cells locked while the scan hold cells are legalized"
 detailed_placement
+foreach inst $scan_locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_scan_hold.rpt
 estimate_parasitics -global_routing
 file delete {*}[glob -nocomplain [file rootname $scan_spef]_*.spef]
