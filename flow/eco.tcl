@@ -21,6 +21,13 @@
 # 400 violations. With the old wires kept under a full global route, the
 # router stood at 834,294 violations in its first pass, since the new
 # guides no longer matched the wires.
+#
+# This form does not route either (trial 30e, runs/route_15.rst): on run
+# 27's routed database, with only the touched nets, the nets at SRAM pins
+# and at the ports routed again, the first pass ended at 1,850,301
+# violations on every layer. In a session of its own, the detailed router
+# does not take the database's routed wires back as it drew them. The
+# stage stays off (ECO = 0 in flow/flow.mk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -163,6 +170,17 @@ dict for {key value} $after {
     }
   }
 }
+# Adds a signal net to the touched nets; returns 1 if it was not there.
+proc eco_touch {touched_var net} {
+  upvar 1 $touched_var touched
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [dict exists $touched [$net getName]]} {
+    return 0
+  }
+  dict set touched [$net getName] 1
+  return 1
+}
+
 # The router cannot read back its own wires at the SRAMs' pins, which lie
 # off the routing grid: on run 27's routed database 84 such nets (ties of
 # unused SRAM inputs and data nets) stopped the detailed route with
@@ -170,15 +188,9 @@ dict for {key value} $after {
 # as on run 21's (trial 22e). Every net with an SRAM pin is routed again.
 set macro_nets 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-        && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] 1
-      incr macro_nets
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      incr macro_nets [eco_touch touched [$iterm getNet]]
     }
   }
 }
@@ -187,12 +199,7 @@ puts "eco: $macro_nets nets at SRAM pins added to the touched nets"
 # Metal4, trial 30e)
 set port_nets 0
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-      && ![dict exists $touched [$net getName]]} {
-    dict set touched [$net getName] 1
-    incr port_nets
-  }
+  incr port_nets [eco_touch touched [$bterm getNet]]
 }
 puts "eco: $port_nets nets at the block's ports added to the touched nets"
 set destroyed 0

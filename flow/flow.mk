@@ -121,7 +121,9 @@ flow-final: flow-route
 ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/hold_cells.tcl $(FLOW_ROOT)/scripts/flow/spef_drop_nets.py
 # The stage is off until its detailed route is shown to finish: on run
 # 21's routed database the router stopped with DRT-1010 on wires that it
-# had drawn itself at SRAM pins (trial 22e). ECO = 1 runs it.
+# had drawn itself at SRAM pins (trial 22e), and on run 27's the first
+# pass with the untouched wires kept ended at 1,850,301 violations (trial
+# 30e, runs/route_15.rst). ECO = 1 runs it.
 ECO ?= 0
 
 flow-eco:
