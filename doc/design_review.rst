@@ -272,7 +272,13 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        holds data edges to 0.8 ns in that repair: the unit gate's enable
        passes with 1.85 ns, and 5 slew and 3 capacitance pins are left, all
        at SRAMs, but setup is -1.74 ns through buffers that design repair
-       strung on one long net (``runs/route_12.rst``). Open.
+       strung on one long net (``runs/route_12.rst``). Trial 30e, the ECO
+       stage with the wires of untouched nets kept and an incremental
+       global route around the repairs, took hold from -0.95 to -0.21 ns
+       on run 27's routed database by its own figures, but its detailed
+       route, in a session of its own, ended its first pass at 1,850,301
+       violations on every layer, so the stage stays off
+       (``runs/route_15.rst``). Open.
    * - T3
      - In shift mode the 8.333 ns bound on ``rst_n`` applies to all 21,012
        registers on a 40 ns clock.
@@ -319,7 +325,10 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
        stay on Metal1 to Metal5 (trial 29m). Moving the tree's cells across
        strips (run 29b: 1,238) and giving global routing 70% of Metal3's
        tracks (trial 29a) took run 29c's first route to 0
-       (``runs/route_14.rst``). Detailed routing has not run on it. Open.
+       (``runs/route_14.rst``). Run 31's first route also had none, but
+       the incremental routes of its global-route hook, which allow
+       congestion, left 592 over strips 5 to 7 and their channels by the
+       hook's end (``runs/route_15.rst``). Open.
    * - T6
      - 33 antenna nets after one round of diodes.
      - Up to three rounds of diodes after detailed routing, each with its

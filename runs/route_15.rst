@@ -161,3 +161,92 @@ after detailed routing, which reroute a few nets in the router's session,
 do not meet this. The stage stays off (``ECO = 0``); an ECO that keeps the
 router's session (a hook after the detailed route, before the database is
 written) has not been tried.
+
+4 Run 31: global route
+======================
+
+Run 31's global route and repairs repeat run 30's to the end of the final
+design repair (setup -1.41 ns, TNS -238 ns, hold -1.72 ns, 293 slew and 3
+capacitance pins over). The scan hold step, on route estimates read back
+from a SPEF and with only its own cells legalized::
+
+   post_grt_scan: 1619 scan data endpoints below 0.000 ns, 2073 delay cells in front of 1619 of them, 9 short of setup room or of the four-cell bound
+   post_grt: 181866 cells locked while the scan hold cells are legalized
+   Total cells:                    2073
+   max displacement          325.6 u
+   original HPWL        10102951.6 u
+   legalized HPWL       10296000.2 u
+   delta HPWL                    2 %
+   post_grt: after scan hold cells
+   worst slack max -2.39
+   worst slack min -1.28
+   tns max -388.02
+
+The whole global-route stage took 68 minutes (the scan hold step under a
+minute of it), against 2 h 21 min for run 30. Hold went from -1.72 to
+-1.28 ns, as in trial 29h, but setup from -1.41 to -2.39 ns. The worst
+setup path read back from the written database (route estimates, the
+``func`` clock gate check at ``_494023_``) launches at
+``u_labeler.u_fifo.head_y[6]``, whose output takes 1.02 ns on 0.67 pF at
+1.63 ns of slew, and the next ``sg13g2_buf_4`` 2.00 ns. Its output net
+(``cmd_y[6]``), read from the databases before and after the step:
+
+.. table:: Net ``cmd_y[6]`` before and after the scan hold step (run 31)
+
+   ========================================  ==============================  =========================
+   Pins                                      Before (``5_1_grt_pre_scan``)   After (``5_1_grt``)
+   ========================================  ==============================  =========================
+   driver ``head_y[6]/Q``                    (1,771.7, 960.1) um             the same
+   ``place50429/A``                          (1,394.9, 1,115.1) um           the same
+   scan load                                 ``store[5328]/SCD`` at          delay cell at
+                                             (1,771.7, 975.2) um             (1,774.1, 854.3) um
+   guide boxes, summed length                19, about 684 um                117, about 4,169 um
+   ========================================  ==============================  =========================
+
+The delay cell stands 106 um from the driver, with no macro between, but
+the incremental route that followed the legalization gave the net guide
+boxes over six times as long (each box counted by its longer side), and
+the timer reads the net at 0.67 pF, about 3.5 mm of wire. The congestion
+report that the stage wrote last (``congestion.rpt``, written at the end
+of the hook) lists 555 congested tiles with an overflow of 592, against
+none after the first route: the hook's incremental routes, each with
+congestion allowed, put them back, most of them over strips 5 to 7 and the
+channels between them (x 1,250 to 2,050 um, y 1,250 to 1,750 um), none
+within the box of ``cmd_y[6]``. Why that net took such a way was not
+found. Trial 29h, on run 27's global route, did not show this. The step
+has no repair after
+its route, and a repair of slew and load there, or scan hold cells put in
+before the route's repairs, are candidates; neither has run.
+
+5 Run 31: detailed route
+========================
+
+Run 31 went on into detailed routing (14 threads) from that global route.
+The violations after each of its first eighteen passes::
+
+   69506 16154 15011 603 184 153 153 146 131 127 105 102 96 90 90 89 89 161
+
+The report of the fifteenth pass (``5_route_drc.rpt-15.rpt``, 89
+violations) by type and place:
+
+.. table:: Run 31, detailed route, violations after pass 15
+
+   ================================  =====
+   Type                              Count
+   ================================  =====
+   Short, Metal4                     79
+   Short and spacing, Metal5         8
+   Short, Metal2; spacing, Metal4    2
+   ================================  =====
+
+54 of the 89 lie in x 1,750 to 2,000 um, y 1,250 to 1,500 um (the east end
+of strip 5 and the channel north of it), 34 more in x 1,250 to 2,000 um,
+y 1,250 to 1,750 um, and one in x 2,000 to 2,250 um, y 1,000 to 1,250 um.
+60 of them name ``VSS`` and 27 ``VDD`` (Metal4 straps), the others the
+label FIFO's ``store`` nets and nets of the scan hold cells
+(``post_grt_scan_hold_*``): signal wires that find no track beside the grid
+where the last global route left overflow (section 4). The route was
+stopped after its eighteenth pass (161 violations), since it had not
+converged and its antenna rounds would have run past the session; no
+database was written. As in run 30, no detailed route of main's inputs has
+reached sign-off.

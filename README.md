@@ -58,9 +58,25 @@ global route had no overflow, and its global-route stage ended at setup
 -1.41 ns (TNS -238 ns) and hold -1.72 ns, against run 27's -2.40 ns (TNS
 -2,660 ns) and -1.73 ns at the same stage. Run 29c was stopped in its
 scan hold step, which timed the design again after every delay cell;
-that step now plans the cells from one timing update (trial 29h). No
-detailed route or sign-off has run on main's flow inputs yet: the
-figures below are run 27's.
+that step now plans the cells from one timing update (trial 29h).
+
+Runs 30 and 31 (`runs/route_15.rst`) are the route stage of main's inputs
+on run 29b's tree. In run 30 the scan hold step took 75 minutes, because
+each delay cell on route estimates ran the global router again, and its
+legalization moved the whole design, after which setup read -11.85 ns on
+the global route; it was stopped. The step now puts its cells in on
+estimates read back from a SPEF and legalizes only them (618c29a). Run 31,
+with that step, ended its global-route stage in 68 minutes at setup -2.39
+ns (TNS -388 ns) and hold -1.28 ns: hold gained 0.44 ns, setup lost 0.98
+ns through nets that the last incremental route led far round (overflow
+592 in its last congestion report, against none after the first route).
+Its detailed route stalled near 90 violations, Metal4 shorts against the
+grid at the east end of strip 5, where that overflow lies, and was stopped
+after 18 passes with no database written. No sign-off has run on main's flow inputs yet: the
+figures below are run 27's. Trial 30e, the ECO stage with the untouched
+wires kept, took hold from -0.95 to -0.21 ns on run 27's routed database
+by its own figures, but its route ended the first pass at 1,850,301
+violations, so the stage stays off.
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
@@ -74,7 +90,8 @@ at one register at the fast corner, clock slew at 174 pins, 5 slew and 3
 capacitance pins at SRAMs at the slow corner, 1 antenna net, utilization
 and the own clock tree targets. The ECO stage on the routed database (`flow/eco.tcl`) stays
 off, because its own route stalled near 400 violations
-(`runs/route_10.rst`), and the kit's extra DRC rules were not run
+(`runs/route_10.rst`) and, with the untouched wires kept, ended its first
+pass at 1,850,301 (trial 30e, `runs/route_15.rst`), and the kit's extra DRC rules were not run
 (`signoff/centroider.toml`, `[decks]`). The design is about four times the
 32,000-cell estimate.
 
