@@ -250,3 +250,9 @@ stopped after its eighteenth pass (161 violations), since it had not
 converged and its antenna rounds would have run past the session; no
 database was written. As in run 30, no detailed route of main's inputs has
 reached sign-off.
+
+The layout of run 31's global-route database, with the macros and the
+placed cells (``make flow-image IMAGE_STAGE=5_1_grt``), is
+``runs/img/units_run31_grt.png``; strip 5 is the lowest macro of the second
+column from the west, and the stalled violations lie at its east end and
+in the channel north of it.
