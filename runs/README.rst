@@ -75,8 +75,9 @@ the stage each run reached and its main figures, at the slow corner with the
    29c  d10c19e  global route      -1.41    -238     -1.72  0                              route_14.rst, section 7 (route stage on run 29b's tree, hook's own figures after its final design repair; stopped in the scan hold step, no database written)
    29h  d10c19e  global route      -2.40    -2,671   -1.29  115                            route_14.rst, section 8 (trial: scan hold cells planned from one timing update, on run 27's global route, margin 0 ns; adopted)
    30   dd72814  global route      -11.85   -1,812   -1.91  0                              route_15.rst, section 2 (route stage of main on run 29b's tree; hook's own figures after its scan hold step, which took 75 min and legalized the whole design; stopped in its detailed route)
-   30e  cbe4c82  ECO route                                                                    route_15.rst, section 3 (trial: ECO stage keeping untouched wires, on run 27's routed database; setup -1.28 ns, hold -0.95 -> -0.21 ns by its own figures, first pass of its route 1,850,301 violations; not adopted)
-   31   618c29a  detailed route    -2.39    -388     -1.28  592      161                   route_15.rst, sections 4 and 5 (route stage with the scan hold step on SPEF-read estimates, only its cells legalized; hook's own figures at its end, overflow of its last congestion report; detailed route stalled near 90 violations and stopped after 18 passes)
+   30e  cbe4c82  ECO route                                                                 route_15.rst, section 3 (trial: ECO stage keeping untouched wires, on run 27's routed database; setup -1.28 ns, hold -0.95 -> -0.21 ns by its own figures, first pass of its route 1,850,301 violations; not adopted)
+   31   618c29a  detailed route    -2.39    -388     -1.28  592       161                  route_15.rst, sections 4 and 5 (route stage with the scan hold step on SPEF-read estimates, only its cells legalized; hook's own figures at its end, overflow of its last congestion report; detailed route stalled near 90 violations and stopped after 18 passes)
+   31e  7db0feb  ECO route                                                                 route_15.rst, section 6 (trial: hold repairs inside the detailed router's session on run 27's global route; hold -0.96 -> -0.21 ns by its own figures; the second route started over on every net, 22,455 violations after its first pass; stopped)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

@@ -2,9 +2,9 @@
 .. bench_second_pass.rst    mutant survivors and coverage
 .. ----------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run: bench second pass, survivors and coverage
-=============================================
+==============================================
 
 1 What was run
 ==============

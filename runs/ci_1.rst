@@ -51,14 +51,14 @@ ran beside it on the same machine.
 
 .. table:: ``make ci-place``, before and after
 
-   ===========================  ===========  ==========
-   Step                         68d3391      after
-   ===========================  ===========  ==========
-   global placement             about 11 min 1 min 31 s
-   detailed placement, repair   about 11 min 1 min 41 s
-   repair_design                             2 min 19 s
-   whole step                   2,304 s      782 s
-   ===========================  ===========  ==========
+   ===========================  ============  ==========
+   Step                         68d3391       after
+   ===========================  ============  ==========
+   global placement             about 11 min  1 min 31 s
+   detailed placement, repair   about 11 min  1 min 41 s
+   repair_design                              2 min 19 s
+   whole step                   2,304 s       782 s
+   ===========================  ============  ==========
 
 .. code-block:: text
 

@@ -2,9 +2,9 @@
 .. placement_3.rst    placement runs 5 to 7, the flow's mode pins
 .. ----------------------------------------------------------------------------
 
-==============================================
+================================================
 Runs 5 to 7: placement after the second RTL pass
-==============================================
+================================================
 
 1 What was run
 ==============

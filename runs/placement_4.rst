@@ -2,9 +2,9 @@
 .. placement_4.rst    placement runs 8 to 11
 .. ----------------------------------------------------------------------------
 
-==============================================
+===========================================================
 Runs 8 to 11: the flow's mode pins and the calibration path
-==============================================
+===========================================================
 
 1 What was run
 ==============

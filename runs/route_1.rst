@@ -2,9 +2,9 @@
 .. route_1.rst    where the global-route overflow lies
 .. ----------------------------------------------------------------------------
 
-==========================================
+=============================================
 Global-route overflow of the run-11 placement
-==========================================
+=============================================
 
 1 What was run
 ==============

@@ -256,3 +256,36 @@ placed cells (``make flow-image IMAGE_STAGE=5_1_grt``), is
 ``runs/img/units_run31_grt.png``; strip 5 is the lowest macro of the second
 column from the west, and the stalled violations lie at its east end and
 in the channel north of it.
+
+6 Trial 31e: ECO in the detailed router's session
+=================================================
+
+Trial 31e ran the flow's detailed route (14 threads, antenna rounds
+off) on a copy of run 27's global-route database, with a
+``POST_DETAIL_ROUTE_TCL`` hook (``scripts/flow/eco_session_trial.tcl``) that repeats the repairs of trial 30e inside
+the router's session (no repair of slew and load) and calls
+``detailed_route`` again there, so that the router would update its own
+design instead of reading the wires back. The hook is not in the flow.
+The first route ended with no violation (56,560 after its first pass, 0
+after its fifth). The hook then gave, on its own extraction::
+
+   eco31: routed, extracted
+   worst slack max -1.29
+   worst slack min -0.96
+   eco31: after hold repair
+   worst slack max -1.33
+   worst slack min -0.60
+   eco31_scan: 174 scan data endpoints below 0.020 ns, 192 delay cells in front of 174 of them, 0 short of setup room or of the four-cell bound
+   eco31: after scan hold cells
+   worst slack min -0.21
+   eco31: 4913 nets touched, 0 wires taken out, 461 s
+
+No touched net had a wire to take out inside that session, which was not
+understood. The second ``detailed_route`` did not work as an incremental
+route: it ran pin access on every instance again (4 min 18 s), read all
+1,702,497 guides, assigned tracks to every net, and ended its first pass
+at 22,455 violations, against 56,560 for the first route from nothing. It
+was stopped in its second pass at the end of the session. The trial
+shows that an ECO in the router's session costs a second full detailed
+route here; whether that route converges, and what sign-off makes of the
+repaired database, was not found.

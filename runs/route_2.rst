@@ -112,7 +112,7 @@ strip field to a band of 0.10 H at the bend. On their placements:
    ==============================  ========  ============  ==========
    run 14 (baseline)               3,470     -0.417        -31.7
    blockages                       353       -0.47         -61.1
-   blockages, band 0.10 H          crashed (GRT-0228)
+   blockages, band 0.10 H          crashed   (GRT-0228)
    ==============================  ========  ============  ==========
 
 With the blockages only 134 vertical overflow is left over the SRAMs and 15

@@ -2,9 +2,9 @@
 .. route_3.rst    run 16, strip field blockages through the tree
 .. ----------------------------------------------------------------------------
 
-==========================================
+====================================================
 Run 16: strip field blockages, tree and global route
-==========================================
+====================================================
 
 1 What was run
 ==============
@@ -103,15 +103,15 @@ The trial's power moved little, because full load fell with partial load.
 
 .. table:: Standard-cell power, slow corner, placement parasitics, mW
 
-   ============  ==============  ===========  ===========
-   Workload      Run 15's tree   Trial tree   Limit
-   ============  ==============  ===========  ===========
+   ============  ==============  ============  ===========
+   Workload      Run 15's tree   Trial tree    Limit
+   ============  ==============  ============  ===========
    full load     46.6            42.9
    of it clock   24.8            21.1
-   idle          5.87 (12.6%)    5.41 (12.6%) 15%
-   partial load  20.8 (44.7%)    18.6 (43.3%) 35%
+   idle          5.87 (12.6%)    5.41 (12.6%)  15%
+   partial load  20.8 (44.7%)    18.6 (43.3%)  35%
    of it clock   12.7            10.5
-   ============  ==============  ===========  ===========
+   ============  ==============  ============  ===========
 
 The clock network is half of full-load power and more than half of
 partial-load power, and the front end's share runs at the full pixel rate in

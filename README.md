@@ -76,7 +76,9 @@ after 18 passes with no database written. No sign-off has run on main's flow inp
 figures below are run 27's. Trial 30e, the ECO stage with the untouched
 wires kept, took hold from -0.95 to -0.21 ns on run 27's routed database
 by its own figures, but its route ended the first pass at 1,850,301
-violations, so the stage stays off.
+violations, so the stage stays off; inside the router's session (trial
+31e) the second route started over on every net and was stopped
+unfinished.
 
 Closed: function (bench, coverage, mutants, gate-level simulation,
 equivalence), structure, crossings, placement, the power grid and IR drop,
