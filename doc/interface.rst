@@ -402,6 +402,12 @@ accept every order.
    * - Commit during a frame
      - The set is loaded into the free bank at once and becomes active at
        the next frame start. The running frame keeps its set.
+   * - Commit while an earlier set waits for its first frame start
+     - The new set goes to the bank that does not hold the waiting set, as
+       soon as that bank has no frame in flight, even when it is the active
+       bank. Until the new set has passed its check, a frame start takes the
+       waiting set. A waiting set is never overwritten before a frame has
+       used it.
    * - Commit back to back with another (its address phase in the first
        commit's data phase)
      - The first transfer has not started, so the second set replaces the
@@ -415,12 +421,11 @@ accept every order.
        waits and ``COMMIT`` reads 1 until the bank is released. The release
        is the edge T on which the bank's last trailer is transferred, and a
        frame start taken by the core on edge T + 2 keeps the old bank while
-       one taken on T + 3 uses the waiting set (bench run frames). Before the
-       first frame start a further set goes to the bank that does not hold
-       the eligible set, and the newest one becomes active.
+       one taken on T + 3 uses the waiting set (bench run frames).
    * - Frame start during the two-cycle check of a loaded set
-     - The frame keeps the old bank, and the new set becomes active at the
-       following frame start.
+     - The frame takes the set that was eligible before the copy (a set
+       waiting for its first frame start, else the active bank), and the
+       new set becomes active at the following frame start.
    * - Frame start during an open window
      - The window ends at the last row received, and the frame is closed
        and trailed as usual. This holds also when the new frame start is

@@ -728,15 +728,19 @@ when a commit is accepted, and every transfer to the core, the first and any
 repeat after a core reset, is sent from that copy. A commit is refused when
 ``THRESHOLD < BLACK_LEVEL`` or while a transfer is crossing.
 
-The core loads the set into the bank that is not active as soon as the
-transfer arrives and that bank has no frame in flight. After a core reset
-``STATUS[1]`` reads 0 and the first set goes to bank 1. The copy then takes a
-two-cycle check, and the bank becomes eligible only if ``hresetn`` stayed
-high for the whole copy. At the next frame start an eligible new bank
-becomes the active bank. A frame start during the check keeps the old bank,
-and the new set waits for the following frame start. Before the first frame
-start a further set goes to the bank that does not hold the eligible set, so
-the newest eligible set becomes active at the first frame start.
+The core loads the set as soon as the transfer arrives and the target bank
+has no frame in flight. While an eligible set waits for its first frame
+start, the target is the bank that does not hold it, which may be the active
+bank. Otherwise the target is the bank that is not active. After a core
+reset ``STATUS[1]`` reads 0 and the first set goes to bank 1. The copy then
+takes a two-cycle check, and the bank becomes eligible only if ``hresetn``
+stayed high for the whole copy. At the next frame start the newest eligible
+set becomes active. A frame start during the check takes the set that was
+eligible before the copy (the waiting set, else the active one), and the new
+set waits for the following frame start. A set that was eligible at a frame
+start is therefore never overwritten by a later one before a frame has used
+it, and a further commit may wait until the active bank's frames have
+finished.
 
 Every closed blob carries its frame's bank index through the fit unit,
 undistortion and output. Each taken frame start gives exactly one trailer,

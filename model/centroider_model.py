@@ -507,9 +507,15 @@ class Centroider:
 
     def write(self, addr, data):
         if self.registers.write(addr, data):
-            # A set is loaded into the bank that is not active, and bank 0 is
-            # the active one after reset, so the first set goes to bank 1.
-            self.pending = (1 - (self.active or 0), self.registers.snapshot())
+            # A set is loaded into the bank that does not hold a set still
+            # waiting for its first frame, else into the bank that is not
+            # active. Bank 0 is the active one after reset, so the first set
+            # goes to bank 1.
+            if self.pending is not None:
+                bank = 1 - self.pending[0]
+            else:
+                bank = 1 - (self.active or 0)
+            self.pending = (bank, self.registers.snapshot())
             self.commits += 1
 
     def frame(self, pixels):

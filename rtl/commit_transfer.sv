@@ -167,10 +167,10 @@ module commit_transfer (
   // Banks
   // ==========================================================================
 
-  // A new set goes to a bank that no frame in flight uses. Before the first
-  // frame after a core reset it also avoids the bank holding the eligible
-  // set, because that set must stay usable by a frame that starts during
-  // the copy.
+  // A new set goes to a bank that no frame in flight uses. While an eligible
+  // set waits for its first frame start, the new set goes to the other bank,
+  // even the active one, because the waiting set must stay usable by a frame
+  // that starts during the copy or its check.
   logic [2:0] in_flight [2];
   logic       active_valid;
   logic       fresh;
@@ -178,7 +178,7 @@ module commit_transfer (
   logic       copy_bank;
   logic       enable_seen;
 
-  assign target      = (fresh && !active_valid) ? !fresh_bank : !active_bank;
+  assign target      = fresh ? !fresh_bank : !active_bank;
   assign target_free = (in_flight[target] == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -218,7 +218,7 @@ module commit_transfer (
       if (load_done) begin
         fresh      <= 1'b1;
         fresh_bank <= copy_bank;
-      end else if (frame_start || (load_start && (target == fresh_bank))) begin
+      end else if (frame_start) begin
         fresh <= 1'b0;
       end
     end
