@@ -145,8 +145,8 @@ zero, and write data above a field's width is ignored.
      - RO
      - clk
      - 0
-     - [15:0] frame starts ignored because processing was not enabled,
-       saturating
+     - [15:0] frame starts not taken (``ENABLE`` clear, no bank loaded, or
+       seven frames in flight), saturating
    * - 0x040
      - ``MBIST``
      - RO
@@ -278,10 +278,12 @@ has no back-pressure. The pair layout, line and frame framing and the
 minimum blanking are given in the Centroider specification, section 2.1.
 
 While the core is in reset every pixel input is ignored. A frame start is
-taken only while ``CONTROL.ENABLE`` is set and a bank is loaded. Otherwise
-the frame is skipped and counted in ``FRAME_SKIP``. After a core reset the
-committed set must cross again before a frame can be taken, so frame starts
-in that time are skipped as well.
+taken only while ``CONTROL.ENABLE`` is set, a bank is loaded and fewer than
+seven frames are in flight (Centroider specification, section 5.3). A frame
+is in flight from its taken frame start until its trailer is transferred.
+Otherwise the frame is skipped and counted in ``FRAME_SKIP``. After a core
+reset the committed set must cross again before a frame can be taken, so
+frame starts in that time are skipped as well.
 
 4 Result stream
 ===============
@@ -291,7 +293,9 @@ The stream follows AXI4-Stream with ``m_axis_tdata``, ``m_axis_tvalid``,
 rising edge of ``clk`` with ``m_axis_tvalid`` and ``m_axis_tready`` both
 high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata`` stay unchanged
 until the beat is transferred. The sink may hold ``m_axis_tready`` low for
-any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``.
+any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``. Every
+taken frame gives its trailer however long the stall, because frame starts
+are skipped while seven frames are in flight (section 3).
 
 Each blob gives four beats and each processed frame one trailer beat, laid
 out as in the Centroider specification, section 3. The four beats of a
@@ -426,6 +430,10 @@ accept every order.
      - The frame takes the set that was eligible before the copy (a set
        waiting for its first frame start, else the active bank), and the
        new set becomes active at the following frame start.
+   * - Frame start with seven frames in flight
+     - The frame start is skipped and counted in ``FRAME_SKIP``. A trailer
+       transferred on edge T frees its place for a frame start taken on
+       edge T + 2, and one taken on T + 1 is still skipped.
    * - Frame start during an open window
      - The window ends at the last row received, and the frame is closed
        and trailed as usual. This holds also when the new frame start is

@@ -97,11 +97,12 @@ starts at row 0 is therefore taken while the front end wakes.
 2.2 Window and pixel classes
 ----------------------------
 
-A frame is processed only while ``CONTROL.ENABLE`` is set and a calibration
-bank is loaded. Any other frame start is ignored and counted in
-``FRAME_SKIP``, and the frame gives no trailer. A processed frame takes the
-window, levels and calibration of the bank that is active at its frame start
-(section 5.3), sampled three edges after the internal frame start.
+A frame is processed only while ``CONTROL.ENABLE`` is set, a calibration
+bank is loaded and fewer than seven frames are in flight (section 5.3). Any
+other frame start is ignored and counted in ``FRAME_SKIP``, and the frame
+gives no trailer. A processed frame takes the window, levels and calibration
+of the bank that is active at its frame start (section 5.3), sampled three
+edges after the internal frame start.
 
 A pixel is inside the window when ``WIN_X0 <= x < WIN_X0 + WIN_W`` and
 ``WIN_Y0 <= y < WIN_Y0 + WIN_H``, with both sums clipped at 1024. For a
@@ -381,11 +382,11 @@ dropped.
      - the run
      - ``FIFO_OVERFLOW``
      - bit 50, runs dropped
-   * - fit queue full (32 tokens, or 4 frame-end tokens)
+   * - fit queue full (32 blobs)
      - the closed blob
      - ``FIT_DROP``
      - blobs dropped
-   * - frame start while not enabled
+   * - frame start while not enabled, or with seven frames in flight
      - the frame
      - ``FRAME_SKIP``
      - none, the frame gives no trailer
@@ -397,7 +398,9 @@ trailer's record count. Under a long ``m_axis_tready`` stall the output FIFO
 fills, the fit unit stops issuing, and closes back up into the fit queue.
 ``FIT_DROP`` then rises first as long as fewer than 223 blobs are open
 (256 labels less the 32 queued and the one being read). ``LABEL_SHORT``
-rises first only when more labels than that are held.
+rises first only when more labels than that are held. Frame-end tokens have
+four places of their own beside the 32 blobs, and once seven frames are in
+flight further frame starts are skipped (section 5.3).
 
 3 Records
 =========
@@ -743,9 +746,15 @@ it, and a further commit may wait until the active bank's frames have
 finished.
 
 Every closed blob carries its frame's bank index through the fit unit,
-undistortion and output. Each taken frame start gives exactly one trailer,
-and a bank is released when the trailer of its last frame has been sent. An
-assertion checks that no bank has more than 7 frames in flight.
+undistortion and output. A frame is in flight from its taken frame start
+until its trailer is transferred. Each taken frame start gives exactly one
+trailer, and a bank is released when the trailer of its last frame has been
+sent. A frame start is taken only while fewer than seven frames are in
+flight in both banks together. Any other frame start is skipped and counted
+in ``FRAME_SKIP``, so a long ``m_axis_tready`` stall costs whole frames, each
+counted, and never the trailer of a taken frame. Seven frame ends fit in the
+fit queue's four token places and three run FIFO entries, and an assertion
+checks the limit.
 
 5.4 Modes
 ---------

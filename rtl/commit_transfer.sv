@@ -225,9 +225,13 @@ module commit_transfer (
   end
 
   // Frames in flight per bank, from frame start to trailer
-  logic start_bank;
+  localparam int FRAME_LIMIT = 7;
 
-  assign start_bank = fresh ? fresh_bank : active_bank;
+  logic       start_bank;
+  logic [3:0] in_flight_total;
+
+  assign start_bank      = fresh ? fresh_bank : active_bank;
+  assign in_flight_total = {1'b0, in_flight[0]} + {1'b0, in_flight[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,6 +252,10 @@ module commit_transfer (
   // Frame enable and status
   // ==========================================================================
 
+  // A frame start is refused while seven frames are in flight, the most
+  // whose frame ends the run FIFO and the fit queue hold during an output
+  // stall. The front end never takes starts on consecutive cycles, so only
+  // this cycle's start can be missing from the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen       <= 1'b0;
@@ -256,7 +264,8 @@ module commit_transfer (
       frame_in_progress <= 1'b0;
     end else begin
       enable_seen       <= enable;
-      frame_enable      <= enable_seen && (active_valid || fresh);
+      frame_enable      <= enable_seen && (active_valid || fresh) &&
+                           (in_flight_total + 4'(frame_start) < 4'(FRAME_LIMIT));
       bank_loaded       <= active_valid || fresh;
       frame_in_progress <= (in_flight[0] != 3'd0) || (in_flight[1] != 3'd0);
     end
@@ -271,7 +280,7 @@ module commit_transfer (
     else $error("commit_transfer: frame start with no loaded bank");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    frame_start -> (in_flight[start_bank] != 3'd7))
+    frame_start -> (in_flight_total < 4'(FRAME_LIMIT)))
     else $error("commit_transfer: more than seven frames in flight");
 
   assert property (@(posedge clk) disable iff (!rst_n)

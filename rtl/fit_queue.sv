@@ -30,19 +30,23 @@ module fit_queue #(
 
   import centroider_pkg::*;
 
-  localparam int PW = $clog2(DEPTH);
-  localparam int TW = $clog2(TOKEN_DEPTH);
+  localparam int ENTRIES = DEPTH + TOKEN_DEPTH;
+  localparam int PW      = $clog2(ENTRIES);
+  localparam int BW      = $clog2(DEPTH + 1);
+  localparam int TW      = $clog2(TOKEN_DEPTH);
 
   // ==========================================================================
   // Main queue, one entry per token
   // ==========================================================================
 
-  logic [DEPTH-1:0]       entry_frame_end;
-  logic [DEPTH-1:0][7:0]  entry_label;
-  logic [DEPTH-1:0]       entry_lost;
-  logic [PW-1:0]          write_pointer;
-  logic [PW-1:0]          read_pointer;
-  logic [PW:0]            count;
+  // Frame-end tokens have places of their own beside the DEPTH blobs, so a
+  // queue full of blobs never holds a frame end back in the labeler
+  logic [ENTRIES-1:0]       entry_frame_end;
+  logic [ENTRIES-1:0][7:0]  entry_label;
+  logic [ENTRIES-1:0]       entry_lost;
+  logic [PW-1:0]            write_pointer;
+  logic [PW-1:0]            read_pointer;
+  logic [BW-1:0]            blob_count;
 
   logic [TOKEN_DEPTH-1:0][16:0] token_frame;
   logic [TOKEN_DEPTH-1:0][19:0] token_loss;
@@ -53,13 +57,18 @@ module fit_queue #(
   frame_t current_frame;
 
   logic push;
+  logic push_blob;
   logic push_token;
+  logic pop_blob;
   logic pop_token;
 
-  // A full token store blocks blobs too, so close_ready never depends on the token kind
-  assign push_ready = (count != DEPTH[PW:0]) && (token_count != TOKEN_DEPTH[TW:0]);
+  // The labeler never offers a blob and a token together, and its token
+  // flag comes from a register
+  assign push_ready = push_frame_end ? (token_count != TOKEN_DEPTH[TW:0]) : (blob_count != DEPTH[BW-1:0]);
   assign push       = push_valid && push_ready;
+  assign push_blob  = push && !push_frame_end;
   assign push_token = push && push_frame_end;
+  assign pop_blob   = pop && !head_frame_end;
   assign pop_token  = pop && head_frame_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,18 +87,18 @@ module fit_queue #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      blob_count    <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == PW'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == PW'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+      if (push_blob && !pop_blob) begin
+        blob_count <= blob_count + 1'b1;
+      end else if (pop_blob && !push_blob) begin
+        blob_count <= blob_count - 1'b1;
       end
     end
   end
@@ -146,7 +155,7 @@ module fit_queue #(
   // Head
   // ==========================================================================
 
-  assign empty          = (count == '0);
+  assign empty          = (blob_count == '0) && (token_count == '0);
   assign head_valid     = !empty;
   assign head_frame_end = entry_frame_end[read_pointer];
   assign head_label     = entry_label[read_pointer];

@@ -74,8 +74,10 @@ module pixel_front (
     end
   end
 
+  // frame_enable lags the frames-in-flight count by one start, so a start
+  // right after a taken one is refused like any other
   assign start_seen  = pin_valid & pin_frame_start;
-  assign start_taken = start_seen & frame_enable;
+  assign start_taken = start_seen & frame_enable & !frame_start;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +85,7 @@ module pixel_front (
       ev_frame_skip <= 1'b0;
     end else begin
       frame_start   <= start_taken;
-      ev_frame_skip <= start_seen & !frame_enable;
+      ev_frame_skip <= start_seen & !start_taken;
     end
   end
 

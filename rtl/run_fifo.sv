@@ -109,6 +109,8 @@ module run_fifo
   // still waiting at the tail, and a frame end replaces a waiting row end,
   // because the labeler gives the same result for the folded sequence. The
   // tail must be at least two entries behind the head to be folded.
+  // Frame ends never fold into each other. The frame admission limit keeps
+  // at most three of them here while the labeler waits at a full token store.
   logic       near_full;
   logic       is_marker;
   logic       tail_marker;
@@ -330,7 +332,8 @@ module run_fifo
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(in_valid && is_marker) || write_entry || fold);
+      assert (!(in_valid && is_marker) || write_entry || fold)
+        else $error("run_fifo: %s marker lost", in_kind == RK_FRAME_END ? "frame-end" : "row-end");
       assert (head_load == (taken || (entry_writes & read_select) != 0));
       assert (head_load == (taken || (drops_writes & read_select) != 0));
       assert (empty || take_incoming == ((entry_writes & next_select) != 0));
