@@ -439,7 +439,7 @@ Unlisted bits are zero. The flags are defined below.
    Bit   Name            Set when
    ====  ==============  ================================================================
    53    ``GAUSS``       the centroid comes from the Gaussian fit
-   54    ``FALLBACK``    the blob has saturated pixels but the intensity centroid is given
+   54    ``FALLBACK``    the blob has saturated pixels and no accepted fit (section 4.1)
    55    ``OVERSIZE``    ``XMAX - XMIN >= 64`` or ``YMAX - YMIN >= 64``
    56    ``EOVF``        more than 1,023 fit pixels
    57    ``SOVF``        the saturated count saturated
@@ -511,14 +511,29 @@ re-referenced only from fields that are exact or kept modulo at least 2^k.
 The local sums are then converted to the lane format of section 4.3. The
 constant term is eliminated first, and the remaining symmetric 3 x 3 system
 is solved by Gaussian elimination with pivots in the order x, y, r², then
-back substitution. A pivot counts as zero when it is not positive, and
-``d`` must be negative. The box centre enters the final step with 32
-fraction bits, because as an integer the lane would drop products below
-1/8 pixel.
+back substitution. The box centre enters the final step with 32 fraction
+bits, because as an integer the lane would drop products below 1/8 pixel.
+
+The fit is accepted when all of these hold:
+
+* each pivot times 2^20 exceeds the local diagonal sum of its column
+  (``XX`` for x, ``YY`` for y, ``R4`` for r²), each test formed as one
+  lane operation whose result must be positive
+* ``d`` is negative
+* the centroid lies on the box, ``XMIN - 1/2 <= XC <= XMAX + 1/2`` and
+  ``YMIN - 1/2 <= YC <= YMAX + 1/2``, compared on the Q16.16 results
+
+The pivot test rejects systems that are singular in exact arithmetic (fit
+pixels on one line or one circle), whose rounding leaves a pivot below
+2^-29 of its diagonal. Spots with σ from 0.7 to 9 pixels keep the ratio
+above 2^-12. The box test rejects nearly flat fits, whose ``d`` is close
+to zero and whose centre lies far from the blob. A spot centred more than
+half a pixel beyond the window edge therefore gets the intensity centroid
+of its visible part.
 
 The intensity centroid is given, with ``FALLBACK`` set, when the blob has
 saturated pixels and any of these holds: ``E < 4``, ``EOVF``, ``OVERSIZE``,
-a pivot that is not positive, or ``d`` not negative.
+or the fit is not accepted.
 
 4.2 Undistortion
 ----------------

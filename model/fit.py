@@ -106,11 +106,17 @@ def rereference(fields):
 # ============================================================================
 
 # Each step is (dst, op, a, b, c, neg_product, neg_addend, halve_b, check).
-# a and b name lane values or ZERO and ONE. c names a lane value, ZERO, ONE
-# or an integer source: a local sum ("INT.X1"), SW, SWX, SWY, the box centre
-# with 32 fraction bits (XR, YR) or half a Q16.16 step (HALF_LSB). halve_b
-# takes b times 1/2. A check ends the fit when the result is not positive
-# ("POSITIVE") or not negative ("NEGATIVE"). FIX steps write XC and YC.
+# a and b name lane values or ZERO, ONE and PIVOT_SCALE. c names a lane
+# value, ZERO, ONE or an integer source: a local sum ("INT.X1"), SW, SWX,
+# SWY, the box centre with 32 fraction bits (XR, YR) or half a Q16.16 step
+# (HALF_LSB). halve_b takes b times 1/2. A check ends the fit when the
+# result is not positive ("POSITIVE") or not negative ("NEGATIVE"). FIX
+# steps write XC and YC.
+
+# A pivot times 2^20 must exceed its column's local diagonal sum. Good spots
+# keep the ratio of the two above 2^-12, and an exactly singular system
+# leaves rounding below 2^-29, so the limit sits near the middle in bits.
+PIVOT_SCALE = A.Lf(0, 20, 1 << 31)
 
 
 def _reciprocal(dst, src):
@@ -135,6 +141,10 @@ def _convert(dst, src):
     return [(dst, "FMA", "ZERO", "ZERO", src, 0, 0, 0, None)]
 
 
+def _pivot_check(pivot, diagonal):
+    return [(pivot + ".margin", "FMA", pivot, "PIVOT_SCALE", diagonal, 0, 1, 0, "POSITIVE")]
+
+
 INTENSITY_STEPS = (
     _convert("sw", "SW")
     + _reciprocal("iw", "sw")
@@ -156,23 +166,26 @@ GAUSS_STEPS = (
     + _msub("m12", "f1", "Y1", "XY") + _msub("m13", "f1", "R2", "XR2")
     + _msub("m22", "f2", "Y1", "YY") + _msub("m23", "f2", "R2", "YR2")
     + _msub("m33", "f3", "R2", "R4")
-    + _msub("m11", "f1", "X1", "XX", "POSITIVE")
+    + _msub("m11", "f1", "X1", "XX")
 
     # Pivot x'
     + _reciprocal("i1", "m11")
+    + _pivot_check("m11", "XX")
     + _mul("g2", "m12", "i1") + _mul("g3", "m13", "i1")
     + _msub("n23", "g2", "m13", "m23") + _msub("n33", "g3", "m13", "m33")
     + _msub("s2", "g2", "r1", "r2") + _msub("s3", "g3", "r1", "r3")
-    + _msub("n22", "g2", "m12", "m22", "POSITIVE")
+    + _msub("n22", "g2", "m12", "m22")
 
     # Pivot y'
     + _reciprocal("i2", "n22")
+    + _pivot_check("n22", "YY")
     + _mul("h3", "n23", "i2")
     + _msub("t3", "h3", "s2", "s3")
-    + _msub("p33", "h3", "n23", "n33", "POSITIVE")
+    + _msub("p33", "h3", "n23", "n33")
 
     # Pivot r'^2 and back substitution
     + _reciprocal("i3", "p33")
+    + _pivot_check("p33", "R4")
     + _mul("d", "t3", "i3", "NEGATIVE")
     + _msub("u", "n23", "d", "s2") + _mul("c", "u", "i2")
     + _msub("w", "m12", "c", "r1") + _msub("v", "m13", "d", "w") + _mul("b", "v", "i1")
@@ -203,7 +216,7 @@ def run_lane_program(steps, fields, local=None):
     if local is not None:
         for name, value in local.items():
             integer["INT." + name] = A.int_addend(value)
-    value = {"ZERO": A.ZERO, "ONE": A.ONE}
+    value = {"ZERO": A.ZERO, "ONE": A.ONE, "PIVOT_SCALE": PIVOT_SCALE}
     result = {"XC": 0, "YC": 0}
     failed = False
     for dst, op, a, b, c, neg_product, neg_addend, halve_b, check in steps:
@@ -230,10 +243,19 @@ def intensity_centroid(fields):
     return xc, yc
 
 
+def inside_box(xc, yc, fields):
+    """The Q16.16 centre lies on the box's pixels, each edge taken half a
+    pixel out."""
+    half = 1 << 15
+    return ((fields["XMIN"] << 16) - half <= xc <= (fields["XMAX"] << 16) + half
+            and (fields["YMIN"] << 16) - half <= yc <= (fields["YMAX"] << 16) + half)
+
+
 def gaussian_centroid(fields):
-    """Centroid from the 4x4 normal equations, or None when a pivot or d fails."""
+    """Centroid from the 4x4 normal equations, or None when a pivot, d or
+    the box check fails."""
     xc, yc, failed = run_lane_program(GAUSS_STEPS, fields, rereference(fields))
-    return None if failed else (xc, yc)
+    return None if failed or not inside_box(xc, yc, fields) else (xc, yc)
 
 
 # ============================================================================

@@ -168,10 +168,11 @@ def reref_module(rows):
 # ============================================================================
 
 # Operand codes of fit_sequencer
-A_ZERO    = 28
-A_ONE     = 29
-A_RESULT  = 30
-A_INTSIGN = 31
+A_PIVOT_SCALE = 27
+A_ZERO        = 28
+A_ONE         = 29
+A_RESULT      = 30
+A_INTSIGN     = 31
 
 C_REG    = 0
 C_ZERO   = 1
@@ -228,7 +229,7 @@ def solve_rows(steps, local_register):
                 last_read[source] = max(last_read.get(source, -1), issue[step[0]])
 
     register = {}
-    free = list(range(A_ZERO))
+    free = list(range(A_PIVOT_SCALE))
     rows = []
     count = 0
     for cycle, index in enumerate(slots):
@@ -248,6 +249,8 @@ def solve_rows(steps, local_register):
                 return A_ZERO, 0
             if name == "ONE":
                 return A_ONE, 0
+            if name == "PIVOT_SCALE":
+                return A_PIVOT_SCALE, 0
             distance = cycle - issue[name]
             if distance == DISTANCE:
                 return 0, 1

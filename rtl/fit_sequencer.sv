@@ -10,6 +10,10 @@ module fit_sequencer (
   input  logic        gauss,
   input  logic [9:0]  centre_x,
   input  logic [9:0]  centre_y,
+  input  logic [9:0]  x_min,
+  input  logic [9:0]  x_max,
+  input  logic [9:0]  y_min,
+  input  logic [9:0]  y_max,
   input  logic [29:0] sw,
   input  logic [39:0] swx,
   input  logic [39:0] swy,
@@ -35,10 +39,11 @@ module fit_sequencer (
   // Operand codes below REGISTERS name a register. The table from
   // model/fit_schedule.py reads a producer at the lane's forward distance
   // through the forward path, and at the lane's latency from its result.
-  localparam logic [4:0] S_ZERO    = 5'd28;
-  localparam logic [4:0] S_ONE     = 5'd29;
-  localparam logic [4:0] S_RESULT  = 5'd30;
-  localparam logic [4:0] S_INTSIGN = 5'd31;
+  localparam logic [4:0] S_PIVOT_SCALE = 5'd27;
+  localparam logic [4:0] S_ZERO        = 5'd28;
+  localparam logic [4:0] S_ONE         = 5'd29;
+  localparam logic [4:0] S_RESULT      = 5'd30;
+  localparam logic [4:0] S_INTSIGN     = 5'd31;
 
   localparam logic [3:0] C_REG      = 4'd0;
   localparam logic [3:0] C_ZERO     = 4'd1;
@@ -150,10 +155,12 @@ module fit_sequencer (
   // Operands
   // ==========================================================================
 
-  localparam logic [42:0] LANE_ZERO  = '0;
-  localparam logic [42:0] LANE_ONE   = {1'b0, 10'd0, 32'h8000_0000};
+  localparam logic [42:0] LANE_ZERO        = '0;
+  localparam logic [42:0] LANE_ONE         = {1'b0, 10'd0, 32'h8000_0000};
   // -2^36, added to a negative local sum read as an unsigned 36-bit number
-  localparam logic [42:0] LANE_WRAP  = {1'b1, 10'd36, 32'h8000_0000};
+  localparam logic [42:0] LANE_WRAP        = {1'b1, 10'd36, 32'h8000_0000};
+  // 2^20, by which a pivot must still exceed its column's local diagonal sum
+  localparam logic [42:0] LANE_PIVOT_SCALE = {1'b0, 10'd20, 32'h8000_0000};
 
   logic [REGISTERS-1:0][42:0] regs;
   logic [42:0] out_result;
@@ -165,11 +172,12 @@ module fit_sequencer (
   function automatic logic [42:0] operand(input logic [4:0] code, input logic [REGISTERS-1:0][42:0] file,
                                           input logic [42:0] result, input logic sum_negative);
     case (code)
-      S_ZERO:    return LANE_ZERO;
-      S_ONE:     return LANE_ONE;
-      S_RESULT:  return result;
-      S_INTSIGN: return sum_negative ? LANE_WRAP : LANE_ZERO;
-      default:   return file[code];
+      S_PIVOT_SCALE: return LANE_PIVOT_SCALE;
+      S_ZERO:        return LANE_ZERO;
+      S_ONE:         return LANE_ONE;
+      S_RESULT:      return result;
+      S_INTSIGN:     return sum_negative ? LANE_WRAP : LANE_ZERO;
+      default:       return file[code];
     endcase
   endfunction
 
@@ -259,6 +267,22 @@ module fit_sequencer (
   assign result_zero     = (out_result[31:0] == '0);
   assign result_negative = out_result[42] && !result_zero;
 
+  // Box check of the fitted centre, one coordinate per FIX result, with
+  // each edge half a pixel out
+  logic [9:0]         box_low;
+  logic [9:0]         box_high;
+  logic signed [31:0] fixed_result;
+  logic signed [31:0] low_edge;
+  logic signed [31:0] high_edge;
+  logic               outside_box;
+
+  assign box_low      = (tag_fix_to[3] == TO_XC) ? x_min : y_min;
+  assign box_high     = (tag_fix_to[3] == TO_XC) ? x_max : y_max;
+  assign fixed_result = out_result[31:0];
+  assign low_edge     = $signed({6'b0, box_low, 16'b0}) - 32'sh8000;
+  assign high_edge    = $signed({6'b0, box_high, 16'h8000});
+  assign outside_box  = (fixed_result < low_edge) || (fixed_result > high_edge);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       failed <= 1'b0;
@@ -270,6 +294,8 @@ module fit_sequencer (
       end else if (tag_check[3] == CHECK_POSITIVE && (result_zero || result_negative)) begin
         failed <= 1'b1;
       end else if (tag_check[3] == CHECK_NEGATIVE && !result_negative) begin
+        failed <= 1'b1;
+      end else if (in_gauss && tag_fix_to[3] != '0 && outside_box) begin
         failed <= 1'b1;
       end
       if (tag_fix_to[3] == TO_XC) begin

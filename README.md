@@ -118,7 +118,7 @@ netlist, before the label pool change.
 | Idle power / full load | at most 15% | 11.0% |
 | Partial load / full load | at most 35% | 23.4% |
 | Static IR drop per rail | at most 2% at 1.25 x full load | 0.650% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
-| Saturated blob spacing x LANES / 2 | at most 120 cycles | 105.5 (211 cycles at LANES = 1) |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | 106 (212 cycles at LANES = 1) |
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 128,220 after synthesis, buffers and ties aside (size check passes) |
