@@ -239,7 +239,7 @@ def check_partial_load(case):
 
 def shapes():
     case = Case("shapes", "U, V, ring, spiral, combs, 100 x 100 blob, stripes at field limits, "
-                "saturated spots near 0, 1000 and powers of two, full-width row")
+                "saturated spots near 0, 1000 and powers of two, full-width row, singular and flat fits")
     pixels = {}
 
     # U and V
@@ -377,6 +377,26 @@ def shapes():
         block(pixels, x0, 8, x0 + 7, 8, 460)
     writes = cal_writes(win=(0, 0, 1024, 80), levels=(100, 1000, 20))
     case.frames.append(Frame(pixels, rows=80, writes=writes))
+
+    # frame 7: fits that must fall back. The four fit pixels of the first
+    # blob lie on one circle and those of the second on one row, so both
+    # systems are singular. The third is a saturated block in a nearly flat
+    # rim, whose fitted centre lies far outside its box.
+    pixels = {}
+    block(pixels, 537, 20, 541, 21, 1000)
+    block(pixels, 539, 8, 539, 19, 1000)
+    for (x, y), value in {(536, 20): 333, (542, 20): 444, (536, 21): 555, (542, 21): 666}.items():
+        put(pixels, x, y, value)
+    block(pixels, 212, 11, 217, 12, 1000)
+    block(pixels, 212, 10, 217, 10, lambda x, y: (300, 320, 350, 340, 310, 305)[x - 212])
+    block(pixels, 302, 12, 305, 14, 1000)
+    block(pixels, 301, 11, 306, 11, lambda x, y: (404, 404, 404, 404, 403, 404)[x - 301])
+    block(pixels, 301, 15, 306, 15, lambda x, y: (403, 403, 401, 402, 400, 401)[x - 301])
+    for y, (left, right) in zip(range(12, 15), ((404, 404), (402, 403), (403, 400))):
+        put(pixels, 301, y, left)
+        put(pixels, 306, y, right)
+    writes = cal_writes(win=(0, 0, 1024, 40), levels=(100, 900, 10))
+    case.frames.append(Frame(pixels, rows=40, line=LINE_MIN, writes=writes))
     return case
 
 
@@ -390,6 +410,8 @@ def check_shapes(case):
     assert all(len(result.blobs) == 1 for result in case.results[2:5])
     assert len(case.results[5].blobs) == 6
     assert len(case.results[6].blobs) == 202
+    assert len(case.results[7].blobs) == 3
+    assert all(blob.flags["FALLBACK"] for blob in case.results[7].blobs)
 
 
 def frames():
