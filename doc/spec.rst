@@ -158,9 +158,14 @@ The front end is active from one row before the window to one row after it.
 It sends, for every run of row ``y``, the run's own sums over its pixels
 (table below), then a row-end marker for ``y``. At most one run ends per
 pair, so a row can give up to 512 runs, and the front end sends at most one
-entry per cycle. After the last window row it classifies one internal row
-of not-above pixels at one pair per cycle and sends a frame-end marker. The
-labeler closes every open blob before it passes the frame-end marker on.
+entry per cycle. A run that is still open at the last column of a 64-pixel
+block (columns 63, 127, and so on) also gives a progress entry at that pair.
+It has a kind of its own and carries the run's span so far, and its sums are
+not used. The labeler takes it only into an empty run FIFO and scans the row
+above with it while the run goes on (section 2.6). After the last window
+row it classifies one internal row of not-above pixels at one pair per cycle
+and sends a frame-end marker. The labeler closes every open blob before it
+passes the frame-end marker on.
 Sums marked "mod" are kept modulo the stated power of two. The products
 ``x w`` and ``x l`` of a pair are formed as ``(w0 + w1) x0 + w1``.
 
@@ -285,6 +290,26 @@ survives and the other root is pointed at it, and the surviving word gets
 each row every root that was present in row y-1 and not touched in row y is
 closed and queued for the fit unit.
 
+The previous row is read through a prefetch of four entries, one per cycle,
+and each of its runs is read once. The first run of the row above that a run
+joins is part of the run's own cost. A run of the row above that reaches
+past the run is held in a carry register with the run's root, so the next
+run joins it without a lookup, or drops it in the same cycle as its first
+lookup. A bar above a row of runs therefore costs nothing beyond the runs.
+Every other run of the row above is passed at one cycle each: a run that is
+joined after a run's first join, and a run that lies wholly between two runs
+of the row (or before the first) and joins none of them.
+
+A long run is scanned while it arrives. With each progress entry the labeler
+joins the runs of the row above up to that column, walking the parent table
+as needed. It takes the first root without an accumulator update, which the
+run issues when it arrives, and stops at a second root, whose merge must
+follow that update. The run then walks to that root again. Otherwise the run
+itself scans only the runs above its last 64 columns, and a bar under a row
+of 256 one-pixel runs is done 16 cycles after it reaches the head of the run
+FIFO. A progress entry is taken only when the run FIFO is empty, so it uses
+cycles in which the labeler would otherwise wait.
+
 The cost of each kind of work is listed below.
 
 .. table:: Labeler costs
@@ -293,6 +318,7 @@ The cost of each kind of work is listed below.
    Work                            Cost
    ==============================  ============================================
    run                             2 cycles
+   run of the row above passed     1 cycle more
    parent-table hop                2 cycles more
    each further root merged        2 cycles more
    fit read                        5 slots (10 cycles)
@@ -310,11 +336,12 @@ the bar run.
 
 The labeler keeps up with a line of period ``L`` cycles when
 
-   2 runs + 2 hops + 2 merges + 10 fit reads + 5 <= L
+   2 runs + passed + 2 hops + 2 merges + 10 fit reads + 5 <= L
 
-holds for that row. In the 586-cycle row, 256 runs leave room for about 35
-hops or merges, or about 7 fit reads. Bursts above this rate are absorbed by
-the run FIFO.
+holds for that row, where ``passed`` counts the runs of the row above that
+are passed. Each of them is passed at most once. In the 586-cycle row, 256
+runs with none passed leave room for about 35 hops or merges, or about 7 fit
+reads. Bursts above this rate are absorbed by the run FIFO.
 
 The run FIFO has 20 entries, 18 for runs and 2 kept for markers. Its head is
 a register loaded one cycle ahead, so the labeler sees register outputs only. The worst

@@ -298,6 +298,25 @@ def unpack_word(lanes):
 # =============================================================================
 
 
+def passed_runs(previous, runs):
+    """Runs of row y-1 that cost the labeler a cycle each in row y.
+
+    The first join of a run is part of its own two cycles. Every further
+    join costs a cycle, and so does a run of row y-1 that lies wholly
+    between two runs of row y, or before the first.
+    """
+    passed = 0
+    left = -1
+    for run in runs:
+        joins = sum(1 for x_start, x_end, _ in previous
+                    if x_start <= run["x_end"] and run["x_start"] <= x_end)
+        passed += max(joins - 1, 0)
+        passed += sum(1 for x_start, x_end, _ in previous
+                      if x_start > left and x_end < run["x_start"])
+        left = run["x_end"]
+    return passed
+
+
 class Labeler:
     """Row-by-row labeling with the parent-table semantics of the RTL.
 
@@ -312,7 +331,7 @@ class Labeler:
         self.words = {}
         self.created = 0
         self.merges = 0
-        self.row_stats = []     # (y, runs, merges, open roots, closes)
+        self.row_stats = []     # (y, runs, merges, passed, open roots, closes)
 
     def root(self, label):
         while self.parent[label] != label:
@@ -357,7 +376,8 @@ class Labeler:
             if top not in touched and top in self.words:
                 closed.append(self.words.pop(top))
         self.merges += merges
-        self.row_stats.append((y, len(runs), merges, len(self.words), len(closed)))
+        self.row_stats.append((y, len(runs), merges, passed_runs(self.previous, runs),
+                               len(self.words), len(closed)))
         self.previous = current
         return closed
 

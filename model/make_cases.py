@@ -163,11 +163,12 @@ def check_rates(case, frame, result):
     starts = []
     finishes = []
     busy_until = 0
-    for y, runs, merges, open_roots, _ in result.labeler.row_stats:
+    for y, runs, merges, passed, open_roots, _ in result.labeler.row_stats:
         if runs > RUNS_PER_ROW:
             raise ValueError(f"{case.name}: row {y} has {runs} runs")
-        if 2 * runs + 2 * merges > line - 64:
-            raise ValueError(f"{case.name}: row {y} needs {2 * runs + 2 * merges} labeler cycles")
+        cycles = 2 * runs + passed + 2 * merges
+        if cycles > line - 64:
+            raise ValueError(f"{case.name}: row {y} needs {cycles} labeler cycles")
 
         # closes of row y reach the fit queue while row y + 1 arrives
         now = (y + 2) * line

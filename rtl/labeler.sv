@@ -72,6 +72,10 @@ module labeler
 
   localparam int unsigned PREFETCH = 4;
 
+  // Progress entries of an open run use the kind code that the package
+  // leaves free
+  localparam run_kind_t RK_PROGRESS = run_kind_t'(2'd3);
+
   // ==========================================================================
   // Run FIFO
   // ==========================================================================
@@ -85,6 +89,24 @@ module labeler
   logic       pop_head;
   logic       fifo_overflow;
   logic       fifo_empty;
+  logic       fifo_in_valid;
+  logic       fifo_idle;
+  logic       head_progress;
+  logic       head_scan;
+
+  // A progress entry is taken only into an empty FIFO, so it never costs a
+  // run its place, never meets a fold, and its run, the only entry that can
+  // follow it, is never dropped. The FIFO is known empty from a register,
+  // which keeps the test shallow on the FIFO's write enables.
+  assign fifo_in_valid = run_valid && !(run_kind == RK_PROGRESS && !fifo_idle);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_idle <= 1'b1;
+    end else begin
+      fifo_idle <= fifo_empty && !fifo_in_valid;
+    end
+  end
 
   run_fifo #(
     .DEPTH   (FIFO_DEPTH),
@@ -92,7 +114,7 @@ module labeler
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (run_valid),
+    .in_valid   (fifo_in_valid),
     .in_kind    (run_kind),
     .in_run     (run),
     .in_y       (run_y),
@@ -111,8 +133,10 @@ module labeler
   logic [9:0] x_start;
   logic [9:0] x_end;
 
-  assign x_start = head_run.x_start;
-  assign x_end   = head_run.x_end;
+  assign x_start       = head_run.x_start;
+  assign x_end         = head_run.x_end;
+  assign head_progress = head_kind == RK_PROGRESS;
+  assign head_scan     = head_kind == RK_RUN || head_progress;
 
   // ==========================================================================
   // Run table banks
@@ -155,7 +179,7 @@ module labeler
   table_entry_t        first;
   table_entry_t        second;
 
-  assign marker_at_head   = head_valid && head_kind != RK_RUN;
+  assign marker_at_head   = head_valid && !head_scan;
   assign previous_drained = (read_pointer == previous_count) && !read_issued && !read_captured;
   assign prefetch_issue   = !marker_at_head && (read_pointer < previous_count) &&
                             (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
@@ -325,6 +349,16 @@ module labeler
   logic [7:0]    root_next;
   logic          sums_taken;
   logic          sums_taken_now;
+  logic          update_owed;
+  logic          update_owed_next;
+  logic          progress_done;
+  logic          carry_valid;
+  logic          carry_valid_next;
+  logic [9:0]    carry_x_end;
+  logic          carry_hit;
+  logic          carry_join;
+  logic          carry_joined;
+  logic          first_done;
   logic          drops_taken;
 
   logic          command_free;
@@ -350,6 +384,14 @@ module labeler
   assign sums_taken_now = sums_taken || (cmd_valid && cmd_ready && cmd_kind != CMD_MERGE);
   assign lookahead_done = (prefetch_count >= 3'd2) ? (second.x_start > x_end)
                                                    : previous_drained;
+  assign first_done     = (prefetch_count != 3'd0) ? (first.x_start > x_end)
+                                                   : previous_drained;
+
+  // The previous-row run that a run's scan ends on, when it reaches past the
+  // run, leaves the prefetch into the carry register. Its root is then the
+  // run's root, which stays in root, so the next run joins it without a
+  // lookup, or drops it in the same cycle as its first lookup.
+  assign carry_hit = carry_valid && (carry_x_end >= x_start);
 
   // Both candidate labels are compared with the root, and the state picks
   // the results
@@ -375,6 +417,11 @@ module labeler
     parent_write       = 1'b0;
     parent_write_label = gone_label;
     parent_write_value = keep_label;
+    update_owed_next   = update_owed;
+    progress_done      = 1'b0;
+    carry_valid_next   = carry_valid;
+    carry_join         = 1'b0;
+    carry_joined       = 1'b0;
     touch              = 1'b0;
     touch_label        = lookup_label;
     merge              = 1'b0;
@@ -391,7 +438,7 @@ module labeler
     done_now           = 1'b0;
     root_hit           = 1'b0;
 
-    if (head_valid && head_kind == RK_RUN) begin
+    if (head_valid && head_scan) begin
 
       // Scan the previous row
       if (!scan_done) begin
@@ -406,33 +453,81 @@ module labeler
           end
         end else begin
           if (row_full) begin
-            drop_row_limit = 1'b1;
+            drop_row_limit = !head_progress;
+            done_now       = head_progress;
           end else if (!adjacent) begin
             done_now = 1'b1;
+          end else if (carry_hit) begin
+            carry_join = 1'b1;
           end else if (prefetch_count == 0) begin
-            done_now = previous_drained;
+            carry_valid_next = 1'b0;
+            done_now         = previous_drained;
           end else if (first.x_end < x_start) begin
+            carry_valid_next = 1'b0;
             prefetch_pop = 1'b1;
           end else if (first.x_start > x_end) begin
-            done_now = 1'b1;
+            carry_valid_next = 1'b0;
+            done_now         = 1'b1;
           end else if (overlap_merged) begin
+            carry_valid_next  = 1'b0;
             parent_read       = 1'b1;
             engine_state_next = ENGINE_WALK;
           end else begin
-            root_hit = 1'b1;
+            carry_valid_next = 1'b0;
+            root_hit         = 1'b1;
           end
         end
       end
 
-      // Join the root of an overlapping run
-      if (root_hit && (command_free || (root_valid && lookup_is_root))) begin
+      // Update owed by a progress entry, ahead of any merge of its run
+      if (update_owed && !head_progress && command_free) begin
+        command_issue    = 1'b1;
+        command_kind     = CMD_UPDATE;
+        command_read     = root;
+        command_write    = root;
+        update_owed_next = 1'b0;
+      end
+
+      // Join the root of the carried run
+      if (carry_join) begin
+        if (root_valid) begin
+          carry_joined = 1'b1;
+        end else if (head_progress || command_free) begin
+          command_issue    = !head_progress;
+          command_kind     = CMD_UPDATE;
+          command_read     = root;
+          command_write    = root;
+          root_valid_next  = 1'b1;
+          update_owed_next = head_progress;
+          touch            = 1'b1;
+          touch_label      = root;
+          carry_joined     = 1'b1;
+        end
+        if (carry_joined) begin
+          if (carry_x_end > x_end) begin
+            done_now = 1'b1;
+          end else begin
+            carry_valid_next = 1'b0;
+            done_now         = first_done;
+          end
+        end
+      end
+
+      // Join the root of an overlapping run. A progress entry issues no
+      // command: it takes its first root and leaves the update to its run,
+      // and it stops at a second root, whose merge needs that update first.
+      if (root_hit && root_valid && !lookup_is_root && head_progress) begin
+        engine_state_next = ENGINE_SCAN;
+        done_now          = 1'b1;
+      end else if (root_hit && ((command_free && !update_owed) || (root_valid ? lookup_is_root : head_progress))) begin
         engine_state_next = ENGINE_SCAN;
         if (!root_valid) begin
-          command_issue   = 1'b1;
-          command_kind    = CMD_UPDATE;
-          root_next       = lookup_label;
-          root_valid_next = 1'b1;
-          touch           = 1'b1;
+          command_issue    = !head_progress;
+          command_kind     = CMD_UPDATE;
+          root_next        = lookup_label;
+          root_valid_next  = 1'b1;
+          update_owed_next = head_progress;
+          touch            = 1'b1;
         end else if (!lookup_is_root) begin
           command_issue   = 1'b1;
           command_kind    = CMD_MERGE;
@@ -444,18 +539,22 @@ module labeler
           touch_label     = keep_label;
           parent_write    = 1'b1;
         end
+        prefetch_pop = 1'b1;
         if (first.x_end > x_end) begin
-          done_now = 1'b1;
+          carry_valid_next = 1'b1;
+          done_now         = 1'b1;
         end else begin
-          prefetch_pop = 1'b1;
-          done_now     = lookahead_done;
+          done_now = lookahead_done;
         end
       end
 
-      // Finish the run
+      // Finish the run. A progress entry leaves its root, and the update
+      // that it owes, to the entries of its run that follow.
       if ((scan_done || done_now) && !drop_row_limit) begin
         scan_done_next = 1'b1;
-        if (!root_valid && !root_valid_next) begin
+        if (head_progress) begin
+          progress_done = 1'b1;
+        end else if (!root_valid && !root_valid_next) begin
           if (!free_any) begin
             drop_label_short = 1'b1;
           end else if (command_free) begin
@@ -472,7 +571,7 @@ module labeler
         end
       end
 
-      pop_head = table_write || drop_row_limit || drop_label_short;
+      pop_head = table_write || drop_row_limit || drop_label_short || progress_done;
     end
 
     // Row end
@@ -516,17 +615,35 @@ module labeler
       root_valid   <= 1'b0;
       root         <= '0;
       sums_taken   <= 1'b0;
+      update_owed  <= 1'b0;
     end else if (pop_head) begin
       engine_state <= engine_state_next;
       scan_done    <= 1'b0;
-      root_valid   <= 1'b0;
+      root_valid   <= progress_done && root_valid_next;
+      root         <= root_next;
       sums_taken   <= 1'b0;
+      update_owed  <= progress_done && update_owed_next;
     end else begin
       engine_state <= engine_state_next;
       scan_done    <= scan_done_next;
       root_valid   <= root_valid_next;
       root         <= root_next;
       sums_taken   <= sums_taken_now;
+      update_owed  <= update_owed_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_valid <= 1'b0;
+      carry_x_end <= '0;
+    end else if (prefetch_clear) begin
+      carry_valid <= 1'b0;
+    end else begin
+      carry_valid <= carry_valid_next;
+      if (prefetch_pop) begin
+        carry_x_end <= first.x_end;
+      end
     end
   end
 
@@ -726,6 +843,7 @@ module labeler
       assert (!(offer_valid && token_valid));
       assert (!root_hit || lookup_root);
       assert (!(parent_read && parent_write));
+      assert (!(marker_at_head && (root_valid || update_owed)));
       assert (!$past(touch || merge || alloc) || (root_valid && !engine_state.eval));
     end
   end

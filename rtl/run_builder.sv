@@ -32,6 +32,9 @@ module run_builder (
 
   import centroider_pkg::*;
 
+  // Progress entries use the kind code that the package leaves free
+  localparam run_kind_t RK_PROGRESS = run_kind_t'(2'd3);
+
   // The tag holds {x_start, x_end} with a pair and the frame with a marker
   typedef struct packed {
     logic        valid;
@@ -43,6 +46,7 @@ module run_builder (
     logic        lit;
     logic        run_start;
     logic        run_end;
+    logic        progress;
     logic [1:0]  fit;
   } control_t;
 
@@ -97,6 +101,7 @@ module run_builder (
   assign in_control.lit       = in_lit;
   assign in_control.run_start = in_start;
   assign in_control.run_end   = in_end;
+  assign in_control.progress  = in_above[1] & !in_end & (in_col[4:0] == 5'd31);
   assign in_control.fit       = in_fit;
   assign in_load              = in_valid & (in_kind == RK_RUN) & (|in_above);
 
@@ -388,15 +393,21 @@ module run_builder (
   // ==========================================================================
 
   logic  product_load;
+  logic  progress_emit;
   logic  emit;
   run_t  open_run;
   run_t  product;
   run_t  sum;
   run_t  total;
 
-  assign product_load = product_control.valid & (product_control.kind == RK_RUN) & product_control.any;
-  assign emit         = product_control.valid
-                      & ((product_control.kind != RK_RUN) | (product_control.any & product_control.run_end));
+  // A run still open at the last column of a 64-pixel block is also sent as
+  // a progress entry with its span so far. The labeler scans the row above
+  // with it while the run goes on, and the run itself follows as usual.
+  assign product_load  = product_control.valid & (product_control.kind == RK_RUN) & product_control.any;
+  assign progress_emit = (product_control.kind == RK_RUN) & product_control.progress;
+  assign emit          = product_control.valid
+                       & ((product_control.kind != RK_RUN)
+                          | (product_control.any & (product_control.run_end | product_control.progress)));
 
   // pair sums as a run
   always_comb begin
@@ -448,7 +459,7 @@ module run_builder (
     end else begin
       run_valid <= emit;
       if (emit) begin
-        run_kind <= product_control.kind;
+        run_kind <= progress_emit ? RK_PROGRESS : product_control.kind;
         run_y    <= product_control.row;
       end
       if (product_load)
