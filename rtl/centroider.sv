@@ -351,6 +351,7 @@ module centroider #(
 
   sram_2p_512x32 u_lb0 (
     .clk       (line_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .a_en      (lb0_a_en),
     .a_write   (lb0_a_write),
@@ -368,6 +369,7 @@ module centroider #(
 
   sram_2p_512x32 u_lb1 (
     .clk       (line_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .a_en      (lb1_a_en),
     .a_write   (lb1_a_write),
@@ -466,6 +468,7 @@ module centroider #(
 
   sram_2p_512x32 u_rt (
     .clk       (label_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .a_en      (rt_a_en),
     .a_write   (rt_a_write),
@@ -483,6 +486,7 @@ module centroider #(
 
   sram_1p_256x16 u_pt (
     .clk       (label_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (pt_en),
     .write     (pt_write),
@@ -536,6 +540,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_0 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[0]),
     .write     (st_write[0]),
@@ -548,6 +553,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_1 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[1]),
     .write     (st_write[1]),
@@ -560,6 +566,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_2 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[2]),
     .write     (st_write[2]),
@@ -572,6 +579,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_3 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[3]),
     .write     (st_write[3]),
@@ -584,6 +592,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_4 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[4]),
     .write     (st_write[4]),
@@ -596,6 +605,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_5 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[5]),
     .write     (st_write[5]),
@@ -608,6 +618,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_6 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[6]),
     .write     (st_write[6]),
@@ -620,6 +631,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_7 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[7]),
     .write     (st_write[7]),
@@ -632,6 +644,7 @@ module centroider #(
 
   sram_1p_256x64 u_strip_8 (
     .clk       (strip_mem_clk),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .en        (st_en[8]),
     .write     (st_write[8]),

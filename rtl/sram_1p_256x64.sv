@@ -4,6 +4,7 @@
 
 module sram_1p_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        en,
   input  logic        write,
@@ -78,12 +79,14 @@ module sram_1p_256x64 (
   // Idle around a BIST_EN change
   // ==========================================================================
 
-  // The macro allows no access in the cycle before and after BIST_EN changes
+  // The macro allows no access in the cycle before and after BIST_EN
+  // changes. A core reset may clear BIST_EN next to an access and is left
+  // out, because the contents are undefined after a reset during BIST.
   logic idle;
 
   assign idle = !men && !bist_men;
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ($past(bist.bist_en) != $past(bist.bist_en, 2)) -> (idle && $past(idle) && $past(idle, 2)))
     else $error("sram_1p_256x64: access next to a BIST_EN change");
 

@@ -4,6 +4,7 @@
 
 module sram_2p_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        a_en,
   input  logic        a_write,
@@ -102,12 +103,14 @@ module sram_2p_512x32 (
   // Idle around a BIST_EN change
   // ==========================================================================
 
-  // The macro allows no access in the cycle before and after BIST_EN changes
+  // The macro allows no access in the cycle before and after BIST_EN
+  // changes. A core reset may clear BIST_EN next to an access and is left
+  // out, because the contents are undefined after a reset during BIST.
   logic idle;
 
   assign idle = !a_men && !b_men && !a_bist_men;
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ($past(bist.bist_en) != $past(bist.bist_en, 2)) -> (idle && $past(idle) && $past(idle, 2)))
     else $error("sram_2p_512x32: access next to a BIST_EN change");
 
