@@ -152,8 +152,9 @@ The serious findings are listed in the table below.
      - passes, run 2
    * - S6
      - A fabric reset during the bank copy leaves a torn bank in the core.
-     - The bank becomes eligible only after the core has seen ``hresetn``
-       stay high for the whole copy, otherwise the copy is discarded.
+     - The committed set has no reset, so every copy takes a whole set. A
+       copy that the core has not checked when it sees ``hresetn`` low is
+       discarded.
      - Bench run ``resets``.
      - passes, run 2 (resets sweep)
 

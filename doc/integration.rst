@@ -285,8 +285,9 @@ lengths and effects are listed below. The Centroider specification, section
    * - ``hresetn``
      - 60 ns
      - synchronous to ``hclk``, timed as an ``hclk`` input
-     - every ``hclk`` register, including ``CONTROL.ENABLE`` and the
-       committed copy, while the status copy and the core's banks are kept
+     - every ``hclk`` register, including ``CONTROL.ENABLE``, and marks the
+       committed copy empty, while the status copy and the core's banks are
+       kept
 
 The same lengths hold when both resets are asserted together. In shift,
 both resets stay at 1 while the chains shift: the tester applies and

@@ -342,8 +342,10 @@ zero data. A transfer is refused in the cases listed below.
    * - write
      - the register is read-only
    * - any access to a ``clk`` register
-     - the core is in reset, and until the ``hclk`` side has seen the
-       release (2 ``hclk`` edges) and the first status refresh has arrived
+     - the address phase is on the fourth ``hclk`` edge after ``rst_n``
+       falls or later, and possibly on the third, until the ``hclk`` side
+       has seen the release (2 or 3 ``hclk`` edges) and the first status
+       refresh has arrived
    * - write to ``COMMIT``, whatever its data
      - ``THRESHOLD < BLACK_LEVEL``, counting a write to either register that
        is in its data phase, or a transfer is crossing to the core
@@ -431,13 +433,21 @@ accept every order.
        that overlaps BIST gives undefined records. Software clears
        ``ENABLE`` and waits for ``STATUS[2]`` to read 0 before raising
        ``mbist_en``. After a full run every macro word reads 0.
+   * - Core reset against an AHB transfer to a ``clk`` register
+     - A transfer whose address phase comes before ERROR starts (section
+       5.2) completes as before the reset. A read returns the status copy
+       and a write to ``COMMIT`` replaces the committed copy, which crosses
+       after the release.
    * - Core reset during a commit transfer
      - Both halves of the handshake are cleared and no set is loaded. After
        the release the committed copy crosses again without a new commit,
        and ``COMMIT`` reads 1 until it has been taken.
    * - Fabric reset during a commit transfer
-     - Both halves of the handshake are cleared, and a copy that was under
-       way is discarded. The core keeps its banks. The committed copy is
-       cleared, so nothing crosses until software commits again.
+     - Both halves of the handshake are cleared, the core's half on the
+       second or third ``clk`` edge after ``hresetn`` falls. A copy that was
+       under way then is either discarded or becomes eligible, always with
+       the whole set committed before the reset. The core keeps its banks.
+       The committed copy is marked empty, so nothing crosses until software
+       commits again.
    * - Core reset during BIST
      - The run stops, and the macro contents are undefined.

@@ -681,10 +681,12 @@ crossing is bounded to one core period.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer on ``clk``, bypassed by ``test_mode``. ``hresetn`` is asserted
 asynchronously and released synchronously to ``hclk`` by the fabric, as
-AMBA requires, and is timed as a synchronous input. Each side sees the
-other side's reset asserted at once and its release after two edges of its
-own clock. Either reset clears both halves of the commit handshake, so a
-one-sided reset makes no false transfer. The minimum lengths are listed
+AMBA requires, and is timed as a synchronous input. Each side samples the
+other side's reset through a two-flop synchronizer on its own clock and
+sees both its assertion and its release on the second or third edge of its
+own clock after the change, so the other reset reaches its registers only
+on those edges. Either reset clears both halves of the commit handshake, so
+a one-sided reset makes no false transfer. The minimum lengths are listed
 below.
 
 .. table:: Reset lengths
@@ -703,21 +705,26 @@ phase. The same lengths hold when both resets are asserted together.
 
 A core reset alone clears every unit on ``clk``: pixels in flight, labels,
 queued blobs, records not yet sent, both calibration banks, the frame number
-and the status counters. While it lasts, pixels are ignored,
-``m_axis_tvalid`` is low, and registers whose logic is on ``clk`` answer
-ERROR. They answer ERROR until the ``hclk`` side has seen the release and
-the first status refresh has arrived. A BIST run stops, and the macro
+and the status counters. While it lasts, pixels are ignored and
+``m_axis_tvalid`` is low. Registers whose logic is on ``clk`` answer ERROR
+once the ``hclk`` side has seen the reset, and until it has seen the
+release and the first status refresh has arrived. Transfers before that
+are answered from the status copy and the committed copy, as before the
+reset (interface, section 5.2). A BIST run stops, and the macro
 contents are undefined afterwards. After the release the committed set is
 sent to the core again without a new commit. No bank is active until the
 first frame start after the release (``STATUS[0]`` reads 0).
 
 A fabric reset alone returns every ``hclk`` register to its reset value,
-including ``CONTROL.ENABLE`` and the committed copy. The status copy is
-kept, so status reads are OKAY in the first cycle after ``hresetn`` rises,
-as are accesses to every register on ``hclk``. The core keeps its banks
-and finishes the frame in progress. Later frame starts are skipped until
-software sets ``ENABLE`` again. A set that was being copied into the core
-when ``hresetn`` fell is discarded.
+including ``CONTROL.ENABLE``, and marks the committed copy empty. The
+committed copy itself has no reset and keeps its contents. The status copy
+and its refresh follow the core reset alone, so status reads are OKAY in
+the first cycle after ``hresetn`` rises, as are accesses to every register
+on ``hclk``. The core keeps its banks and finishes the frame in progress.
+Later frame starts are skipped until software sets ``ENABLE`` again. A set
+that the core was copying when it saw ``hresetn`` fall is either discarded
+or becomes eligible, and in both cases it is the whole set that was
+committed before the reset.
 
 5.3 Commit and banks
 --------------------
@@ -731,8 +738,9 @@ repeat after a core reset, is sent from that copy. A commit is refused when
 The core loads the set into the bank that is not active as soon as the
 transfer arrives and that bank has no frame in flight. After a core reset
 ``STATUS[1]`` reads 0 and the first set goes to bank 1. The copy then takes a
-two-cycle check, and the bank becomes eligible only if ``hresetn`` stayed
-high for the whole copy. At the next frame start an eligible new bank
+two-cycle check, and the bank becomes eligible only if the core has not
+seen ``hresetn`` low before the check ends. At the next frame start an
+eligible new bank
 becomes the active bank. A frame start during the check keeps the old bank,
 and the new set waits for the following frame start. Before the first frame
 start a further set goes to the bank that does not hold the eligible set, so
@@ -830,9 +838,10 @@ placement each clock's flops are cut into vertical bands by x, one band per
 chain, and each band is stitched from south to north in stripes 25 um tall,
 west to east and east to west in turn. A chain stays within
 one clock, so no lockup latches are needed. In shift every macro enable is
-forced low by ``scan_en``, and the core reset synchronizer is bypassed by
-``test_mode``. The unit and macro clock gates are held open by ``test_mode``
-and the gates from synthesis by ``scan_en``.
+forced low by ``scan_en``, and the core reset synchronizer and the copies
+of each reset on the other clock are bypassed by ``test_mode``. The unit
+and macro clock gates are held open by ``test_mode`` and the gates from
+synthesis by ``scan_en``.
 
 ``mbist_ctrl`` runs a March C- at 120 MHz through the macros' BIST ports on
 all 13 macros at once. Each collar fans out the data background locally and

@@ -241,17 +241,19 @@ module ahb_regs #(
   // Response
   // ==========================================================================
 
-  // ERROR takes two cycles: HREADYOUT low with HRESP high, then both high
+  // ERROR takes two cycles, HREADYOUT low with HRESP high, then both high.
+  // Both outputs are decoded from the two ERROR flags, so that the second
+  // cycle always follows the first.
   logic error_first;
+  logic error_second;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      write_active  <= 1'b0;
-      write_index   <= '0;
-      error_first   <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= '0;
+      write_active <= 1'b0;
+      write_index  <= '0;
+      ahb_hrdata   <= '0;
+      error_first  <= 1'b0;
+      error_second <= 1'b0;
     end else begin
       if (ahb_hready) begin
         write_active <= take && ahb_hwrite && !refuse;
@@ -259,19 +261,12 @@ module ahb_regs #(
         ahb_hrdata   <= (take && !ahb_hwrite && !refuse) ? read_value : 32'd0;
       end
 
-      if (error_first) begin
-        error_first   <= 1'b0;
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b1;
-      end else if (ahb_hready && take && refuse) begin
-        error_first   <= 1'b1;
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
-      end else if (ahb_hready) begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b0;
-      end
+      error_first  <= ahb_hready && take && refuse;
+      error_second <= error_first;
     end
   end
+
+  assign ahb_hreadyout = !error_first;
+  assign ahb_hresp     = error_first || error_second;
 
 endmodule

@@ -54,15 +54,20 @@ module commit_transfer (
   assign live_magnitude.p2         = live.p2[31] ? -live.p2 : live.p2;
   assign live_magnitude.k3_tripled = {1'b0, live_magnitude.k3} + {live_magnitude.k3, 1'b0};
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      committed           <= '0;
-      committed_magnitude <= '0;
-      has_commit          <= 1'b0;
-    end else if (commit) begin
+  // The committed set has no reset, so that a host reset never changes it
+  // while the core may be copying it. has_commit marks it absent instead.
+  always_ff @(posedge hclk) begin
+    if (commit) begin
       committed           <= live;
       committed_magnitude <= live_magnitude;
-      has_commit          <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      has_commit <= 1'b0;
+    end else if (commit) begin
+      has_commit <= 1'b1;
     end
   end
 
@@ -99,8 +104,9 @@ module commit_transfer (
   // ==========================================================================
 
   // The copy is taken in one cycle from the held committed set. A host reset
-  // clears clk_link_rst_n at once, so a copy that may have caught the set
-  // while it was being reset never finishes its check and stays ineligible.
+  // clears clk_link_rst_n on the second or third clk edge after hresetn
+  // falls, so a copy in progress then is either discarded or becomes
+  // eligible, always with the whole set.
   localparam int CHECK_CYCLES = 2;
 
   typedef enum logic [1:0] {

@@ -48,28 +48,35 @@ module config_regs #(
   // Reset crossings
   // ==========================================================================
 
-  // Each side sees the other reset asserted at once and released after two
-  // of its own clock edges. The link resets clear both halves of every
-  // handshake when either domain is reset.
+  // Each side samples the other side's reset as a level, so that the other
+  // reset reaches its registers only on edges of its own clock. The copy of
+  // the core reset has no reset of its own, because a host reset must
+  // neither clear the status copy nor hide a core reset. Scan takes both
+  // from the reset pins. The link resets clear both halves of every commit
+  // and clear handshake when either domain is reset.
+  logic host_sampled_n;
+  logic core_sampled_n;
   logic host_seen_n;
   logic core_seen_n;
   logic clk_link_rst_n;
   logic hclk_link_rst_n;
 
-  reset_sync u_host_seen (
-    .clk       (clk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (host_seen_n)
+  sync_2ff #(.RESET_VALUE(1'b0)) u_host_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hresetn),
+    .q     (host_sampled_n)
   );
 
-  reset_sync u_core_seen (
-    .clk       (hclk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_seen_n)
+  sync_2ff #(.RESET_VALUE(1'b0)) u_core_seen (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_sampled_n)
   );
 
+  assign host_seen_n     = test_mode ? hresetn : host_sampled_n;
+  assign core_seen_n     = test_mode ? rst_n : core_sampled_n;
   assign clk_link_rst_n  = rst_n & host_seen_n;
   assign hclk_link_rst_n = hresetn & core_seen_n;
 
@@ -274,15 +281,16 @@ module config_regs #(
     mbist_fail, mbist_done, mbist_result
   };
 
+  // The status crossing follows the core reset alone on both sides, so that
+  // a host reset keeps the copy and its refresh.
   status_sync #(.WIDTH(STATUS_BITS)) u_status (
-    .clk          (clk),
-    .clk_rst_n    (clk_link_rst_n),
-    .data_in      (status_core),
-    .hclk         (hclk),
-    .hclk_rst_n   (hclk_link_rst_n),
-    .mirror_rst_n (core_seen_n),
-    .data_out     (status_mirror),
-    .valid        (status_valid)
+    .clk        (clk),
+    .clk_rst_n  (rst_n),
+    .data_in    (status_core),
+    .hclk       (hclk),
+    .hclk_rst_n (core_seen_n),
+    .data_out   (status_mirror),
+    .valid      (status_valid)
   );
 
   assign {

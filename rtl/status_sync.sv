@@ -10,7 +10,6 @@ module status_sync #(
   input  logic [WIDTH-1:0] data_in,
   input  logic             hclk,
   input  logic             hclk_rst_n,
-  input  logic             mirror_rst_n,
   output logic [WIDTH-1:0] data_out,
   output logic             valid
 );
@@ -22,6 +21,9 @@ module status_sync #(
   // Four-phase request and acknowledge, so that a reset of either side drops
   // its own level and can never be taken for a new transfer.
   logic             request;
+  logic             request_next;
+  logic             hold;
+  logic             capture;
   logic             acknowledge;
   logic             acknowledge_seen;
   logic             request_seen;
@@ -34,15 +36,33 @@ module status_sync #(
     .q     (acknowledge_seen)
   );
 
+  // hold follows request but is set by the reset, and the snapshot has no
+  // reset. A core reset can fall while the host side loads the snapshot, and
+  // this keeps the snapshot unchanged from then until after the release.
+  assign capture = !hold && !acknowledge_seen;
+
+  always_comb begin
+    request_next = request;
+    if (capture) begin
+      request_next = 1'b1;
+    end else if (request && acknowledge_seen) begin
+      request_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      request  <= 1'b0;
-      snapshot <= '0;
-    end else if (!request && !acknowledge_seen) begin
-      request  <= 1'b1;
-      snapshot <= data_in;
-    end else if (request && acknowledge_seen) begin
       request <= 1'b0;
+      hold    <= 1'b1;
+    end else begin
+      request <= request_next;
+      hold    <= request_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      snapshot <= data_in;
     end
   end
 
@@ -65,10 +85,8 @@ module status_sync #(
     end
   end
 
-  // The mirror is cleared by a core reset only, so a host reset alone keeps
-  // status readable from its first cycle.
-  always_ff @(posedge hclk or negedge mirror_rst_n) begin
-    if (!mirror_rst_n) begin
+  always_ff @(posedge hclk or negedge hclk_rst_n) begin
+    if (!hclk_rst_n) begin
       data_out <= '0;
       valid    <= 1'b0;
     end else if (request_seen && !acknowledge) begin

@@ -66,16 +66,16 @@ to     = ["u_core_reset.meta", "u_core_reset.sync"]
 reason = "the core reset is asserted asynchronously and released through its two-flop reset synchronizer on clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["hresetn"]
-to     = ["u_config.u_host_seen.meta", "u_config.u_host_seen.sync"]
-reason = "a host reset is seen on clk through a two-flop chain, so that a host reset clears the core half of the commit handshake"
+to     = ["u_config.u_host_seen.meta"]
+reason = "a host reset is data on clk, where it clears the core half of the handshakes, so it is sampled as a level by a two-flop synchronizer and asserts and releases on clk edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_core_reset.sync"]
-to     = ["u_config.u_core_seen.meta", "u_config.u_core_seen.sync"]
-reason = "a core reset is seen on hclk through a two-flop chain, so that it clears the host half of the handshakes and the status mirror"
+to     = ["u_config.u_core_seen.meta"]
+reason = "a core reset is data on hclk, where it refuses core-side accesses and clears the host half of the handshakes and the status copy, so it is sampled as a level by a two-flop synchronizer and asserts and releases on hclk edges"
 
 [[crossing]]
 scheme = "qualified"
