@@ -78,7 +78,7 @@
       "tb/record_checker.sv",
       "tb/centroider_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [
       "tests/cases"
     ],

@@ -934,6 +934,8 @@ module centroider_tb;
 
     // the core still runs on the committed set
     replay_frame(1'b1);
+
+    test_reset_crossings();
   endtask
 
   // ==========================================================================
@@ -1107,6 +1109,8 @@ module centroider_tb;
     repeat (20) @(posedge hclk);
     for (int i = 0; i < 4; i++)
       expect_read(counter[i], 32'h0, '1);
+
+    test_bar_over_runs();
   endtask
 
   localparam int COMB_TEETH      = 48;
@@ -1224,6 +1228,8 @@ module centroider_tb;
     run_case("random", 1 << 30);
   endtask
 
+  `include "centroider_tb_ports.svh"
+
   initial begin
     string test;
     int    seed;
@@ -1266,6 +1272,7 @@ module centroider_tb;
       "backpressure": test_backpressure();
       "overflow":     test_overflow();
       "frames":       test_frames();
+      "shapes":       test_shapes();
       "random":       test_random();
       default:        run_case(test, 1 << 30);
     endcase

@@ -1,0 +1,622 @@
+// ----------------------------------------------------------------------------
+// centroider_tb_ports.svh    fit rejection, labeler rate and reset tests
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Beats and responses at the ports
+  // ==========================================================================
+
+  bit           port_capture = 1'b0;
+  logic [255:0] port_records  [$];
+  logic [63:0]  port_trailers [$];
+
+  always @(posedge clk)
+    if (port_capture && item_valid) begin
+      if (item_trailer)
+        port_trailers.push_back(item_data[63:0]);
+      else
+        port_records.push_back(item_data);
+    end
+
+  // Accepted transfers have no wait state, so HREADYOUT is low only in the
+  // first cycle of an ERROR
+  always @(negedge hclk)
+    if (hresetn && ahb_hreadyout === 1'b0 && ahb_hresp !== 1'b1)
+      fail("ahb_hreadyout low without ahb_hresp");
+
+  // ==========================================================================
+  // Frames built by the test
+  // ==========================================================================
+
+  // Pairs keyed by row and pair index, and the above pixels of the window
+  logic [19:0] built_pairs [bit [18:0]];
+  bit          built_above [bit [19:0]];
+  int          built_x0;
+  int          built_y0;
+  int          built_x1;
+  int          built_y1;
+  int          built_threshold;
+  int          built_saturation;
+
+  typedef struct {
+    int     n;
+    longint sw;
+    longint swx;
+    longint swy;
+    int     sat;
+    int     xmin;
+    int     xmax;
+    int     ymin;
+    int     ymax;
+    int     xs [$];
+    int     ys [$];
+    int     vs [$];
+  } blob_t;
+
+  // The whole set is written, with the intrinsics at their reset values
+  // and no distortion
+  task automatic write_window(input int x0, input int y0, input int width, input int height,
+                              input int threshold, input int saturation, input int black);
+    int values [7];
+    values = '{x0, y0, width, height, threshold, saturation, black};
+    for (int i = 0; i < RW_COUNT; i++)
+      write_ok(RW_ADDR[i], i < 7 ? 32'(values[i]) : RW_RESET[i]);
+
+    built_x0         = x0;
+    built_y0         = y0;
+    built_x1         = (x0 + width > 1024 ? 1024 : x0 + width) - 1;
+    built_y1         = (y0 + height > 1024 ? 1024 : y0 + height) - 1;
+    built_threshold  = threshold;
+    built_saturation = saturation;
+  endtask
+
+  task automatic commit_window(input int x0, input int y0, input int width, input int height,
+                               input int threshold, input int saturation, input int black);
+    write_window(x0, y0, width, height, threshold, saturation, black);
+    write_ok(COMMIT, 32'h1);
+    wait_commit_done();
+  endtask
+
+  task automatic frame_clear();
+    built_pairs.delete();
+    built_above.delete();
+    port_records.delete();
+    port_trailers.delete();
+    port_capture = 1'b1;
+  endtask
+
+  task automatic pixel_put(input int x, input int y, input int value);
+    bit [18:0]   key;
+    logic [19:0] pair;
+    key  = {10'(y), 9'(x / 2)};
+    pair = built_pairs.exists(key) ? built_pairs[key] : 20'h0;
+    if (x % 2 == 1)
+      pair[19:10] = 10'(value);
+    else
+      pair[9:0] = 10'(value);
+    built_pairs[key] = pair;
+    if (value > built_threshold && x >= built_x0 && x <= built_x1 && y >= built_y0 && y <= built_y1)
+      built_above[{10'(y), 10'(x)}] = 1'b1;
+  endtask
+
+  function automatic blob_t blob_new();
+    blob_t blob;
+    blob.n    = 0;
+    blob.sw   = 0;
+    blob.swx  = 0;
+    blob.swy  = 0;
+    blob.sat  = 0;
+    blob.xmin = 1 << 20;
+    blob.xmax = -1;
+    blob.ymin = 1 << 20;
+    blob.ymax = -1;
+    return blob;
+  endfunction
+
+  // Every pixel of a blob is above the threshold and inside the window
+  task automatic blob_put(ref blob_t blob, input int x, input int y, input int value);
+    pixel_put(x, y, value);
+    blob.n++;
+    blob.sw  += value - built_threshold;
+    blob.swx += longint'(value - built_threshold) * x;
+    blob.swy += longint'(value - built_threshold) * y;
+    if (value >= built_saturation)
+      blob.sat++;
+    if (x < blob.xmin) blob.xmin = x;
+    if (x > blob.xmax) blob.xmax = x;
+    if (y < blob.ymin) blob.ymin = y;
+    if (y > blob.ymax) blob.ymax = y;
+    blob.xs.push_back(x);
+    blob.ys.push_back(y);
+    blob.vs.push_back(value);
+  endtask
+
+  function automatic bit is_above(input int x, input int y);
+    if (x < 0 || y < 0 || x > 1023 || y > 1023)
+      return 1'b0;
+    return built_above.exists({10'(y), 10'(x)});
+  endfunction
+
+  function automatic int fit_pixels(input blob_t blob);
+    int count;
+    int x;
+    int y;
+    count = 0;
+    foreach (blob.xs[i]) begin
+      x = blob.xs[i];
+      y = blob.ys[i];
+      if (blob.vs[i] < built_saturation &&
+          !(is_above(x - 1, y) && is_above(x + 1, y) && is_above(x, y - 1) && is_above(x, y + 1)))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // The built pairs replace the loaded case in the pixel source as frame 0
+  task automatic frame_send(input int rows, input int line);
+    int count;
+    count = 0;
+    foreach (built_pairs[key]) begin
+      count++;
+      u_pixels.pixels[count] = {8'd0, 6'd0, key[18:9], 7'd0, key[8:0], 4'd0, built_pairs[key]};
+    end
+    u_pixels.pixel_count = count;
+    u_pixels.frames[1]   = {16'(rows), 16'(LINE_MIN - 512), 16'(line), 16'd0};
+    u_pixels.frame_count = 1;
+    u_pixels.next_pixel  = 1;
+    allow_cycles(longint'(rows) * line + DRAIN_CYCLES);
+    u_pixels.send_rows(0, 1 << 30);
+    u_pixels.idle(u_pixels.blank(0));
+  endtask
+
+  // The record checker matches only the trailer's number and count, and the
+  // record fields are checked here
+  task automatic expect_built_frame(input int number);
+    u_records.expect_empty(number, 1'b1, 1'b0);
+    u_records.set_loose(u_records.frames - 1);
+  endtask
+
+  // ==========================================================================
+  // Record checks
+  // ==========================================================================
+
+  localparam int RECORD_XC       = 64;
+  localparam int RECORD_YC       = 96;
+  localparam int RECORD_SW       = 128;
+  localparam int RECORD_N        = 160;
+  localparam int RECORD_FLAGS    = 181;
+  localparam int RECORD_XMIN     = 192;
+  localparam int RECORD_XMAX     = 202;
+  localparam int RECORD_YMIN     = 212;
+  localparam int RECORD_YMAX     = 222;
+  localparam int RECORD_SAT      = 232;
+
+  localparam int FLAG_GAUSS      = 0;
+  localparam int FLAG_FALLBACK   = 1;
+  localparam int FLAG_OVERSIZE   = 2;
+  localparam int FLAG_EOVF       = 3;
+  localparam int FLAG_BORDER     = 6;
+
+  function automatic int record_field(input logic [255:0] record, input int low, input int bits);
+    return int'((record >> low) & ((256'b1 << bits) - 1));
+  endfunction
+
+  // The intensity centroid is SWX times the reciprocal of SW plus half a
+  // Q16.16 step, truncated. The reciprocal's error is far below one step at
+  // any coordinate, so the result is the rounded quotient or one step off.
+  function automatic longint intensity_q16(input longint moment, input longint weight);
+    return (moment * 131072 + weight) / (2 * weight);
+  endfunction
+
+  task automatic check_blob(input string name, input blob_t blob, input int frame);
+    logic [255:0] record;
+    logic [10:0]  flags;
+    logic [10:0]  want;
+    int           hits;
+    longint       xc;
+    longint       yc;
+    longint       x_want;
+    longint       y_want;
+    int           fit;
+
+    hits = 0;
+    foreach (port_records[i])
+      if (record_field(port_records[i], 248, 8) == (frame & 8'hFF) &&
+          record_field(port_records[i], RECORD_XMIN, 10) == blob.xmin &&
+          record_field(port_records[i], RECORD_XMAX, 10) == blob.xmax &&
+          record_field(port_records[i], RECORD_YMIN, 10) == blob.ymin &&
+          record_field(port_records[i], RECORD_YMAX, 10) == blob.ymax) begin
+        record = port_records[i];
+        hits++;
+      end
+    if (hits != 1) begin
+      fail($sformatf("%s: %0d records with box %0d..%0d x %0d..%0d", name, hits, blob.xmin, blob.xmax,
+                     blob.ymin, blob.ymax));
+      return;
+    end
+
+    if (record_field(record, RECORD_N, 21) != blob.n || longint'(record_field(record, RECORD_SW, 30)) != blob.sw ||
+        record_field(record, RECORD_SAT, 14) != blob.sat)
+      fail($sformatf("%s: N %0d, SW %0d, SAT %0d, expected %0d, %0d, %0d", name, record_field(record, RECORD_N, 21),
+                     record_field(record, RECORD_SW, 30), record_field(record, RECORD_SAT, 14), blob.n, blob.sw,
+                     blob.sat));
+
+    // the intensity centroid for every blob that these tests build
+    fit  = fit_pixels(blob);
+    want = '0;
+    want[FLAG_FALLBACK] = (blob.sat != 0);
+    want[FLAG_OVERSIZE] = (blob.xmax - blob.xmin >= 64) || (blob.ymax - blob.ymin >= 64);
+    want[FLAG_EOVF]     = (fit > 1023);
+    want[FLAG_BORDER]   = (blob.xmin == built_x0) || (blob.xmax == built_x1) ||
+                          (blob.ymin == built_y0) || (blob.ymax == built_y1);
+    flags = record[RECORD_FLAGS +: 11];
+    if (flags != want)
+      fail($sformatf("%s: flags %03h, expected %03h (GAUSS is bit 0, FALLBACK bit 1, LOST bit 7)", name, flags,
+                     want));
+
+    xc     = longint'($signed(record[RECORD_XC +: 32]));
+    yc     = longint'($signed(record[RECORD_YC +: 32]));
+    x_want = intensity_q16(blob.swx, blob.sw);
+    y_want = intensity_q16(blob.swy, blob.sw);
+    $display("%s: XC %0.4f YC %0.4f flags %03h, intensity centroid %0.4f %0.4f", name, real'(xc) / 65536.0,
+             real'(yc) / 65536.0, flags, real'(x_want) / 65536.0, real'(y_want) / 65536.0);
+    if (xc < longint'(blob.xmin) * 65536 || xc > longint'(blob.xmax) * 65536 ||
+        yc < longint'(blob.ymin) * 65536 || yc > longint'(blob.ymax) * 65536)
+      fail($sformatf("%s: centroid %0.4f %0.4f outside the box %0d..%0d x %0d..%0d", name, real'(xc) / 65536.0,
+                     real'(yc) / 65536.0, blob.xmin, blob.xmax, blob.ymin, blob.ymax));
+    if (xc - x_want > 1 || x_want - xc > 1 || yc - y_want > 1 || y_want - yc > 1)
+      fail($sformatf("%s: centroid %08h %08h, intensity centroid %08h %08h", name, xc[31:0], yc[31:0],
+                     x_want[31:0], y_want[31:0]));
+  endtask
+
+  function automatic logic [63:0] last_trailer();
+    if (port_trailers.size() == 0)
+      return '0;
+    return port_trailers[port_trailers.size() - 1];
+  endfunction
+
+  // ==========================================================================
+  // Gaussian fit of a singular or flat system
+  // ==========================================================================
+
+  // Three saturated blobs in one frame of 16 rows, each of which must get
+  // FALLBACK. The circle has four fit pixels on one circle beside a
+  // saturated column, so its r² pivot is exactly zero. The line has six
+  // collinear fit pixels along a saturated block, a zero y pivot. The rim
+  // rings a saturated block within a few counts, so d is barely negative.
+  localparam int FIT_ROWS = 16;
+
+  task automatic test_fit_rejects();
+    blob_t circle;
+    blob_t line;
+    blob_t rim;
+    int    number;
+    int    rim_top    [6] = '{404, 404, 404, 404, 403, 404};
+    int    rim_bottom [6] = '{403, 403, 401, 402, 400, 401};
+    int    rim_left   [3] = '{404, 402, 403};
+    int    rim_right  [3] = '{404, 403, 400};
+    int    row_values [6] = '{300, 400, 500, 600, 700, 800};
+
+    commit_window(0, 0, 1024, FIT_ROWS, 100, 900, 10);
+    frame_clear();
+
+    circle = blob_new();
+    for (int y = 1; y <= 12; y++)
+      blob_put(circle, 539, y, 1000);
+    for (int y = 13; y <= 14; y++)
+      for (int x = 537; x <= 541; x++)
+        blob_put(circle, x, y, 1000);
+    blob_put(circle, 536, 13, 333);
+    blob_put(circle, 542, 13, 444);
+    blob_put(circle, 536, 14, 555);
+    blob_put(circle, 542, 14, 666);
+
+    line = blob_new();
+    for (int x = 212; x <= 217; x++) begin
+      blob_put(line, x, 3, row_values[x - 212]);
+      blob_put(line, x, 4, 1000);
+      blob_put(line, x, 5, 1000);
+    end
+
+    rim = blob_new();
+    for (int x = 301; x <= 306; x++) begin
+      blob_put(rim, x, 4, rim_top[x - 301]);
+      blob_put(rim, x, 8, rim_bottom[x - 301]);
+    end
+    for (int y = 5; y <= 7; y++) begin
+      blob_put(rim, 301, y, rim_left[y - 5]);
+      blob_put(rim, 306, y, rim_right[y - 5]);
+      for (int x = 302; x <= 305; x++)
+        blob_put(rim, x, y, 1000);
+    end
+
+    number = u_records.last_number + 1;
+    expect_built_frame(number);
+    frame_send(FIT_ROWS, LINE_MIN);
+    wait_trailers(DRAIN_CYCLES);
+
+    check_blob("fit, four fit pixels on a circle", circle, number);
+    check_blob("fit, collinear fit pixels", line, number);
+    check_blob("fit, flat rim", rim, number);
+    if (port_records.size() != 3)
+      fail($sformatf("fit: %0d records, expected 3", port_records.size()));
+  endtask
+
+  task automatic test_shapes();
+    run_case("shapes", 1 << 30);
+    test_fit_rejects();
+  endtask
+
+  // ==========================================================================
+  // Labeler rate: a bar across many runs of the row above
+  // ==========================================================================
+
+  localparam int BAR_VALUE   = 300;
+  localparam int RUN_PITCH   = 4;
+  localparam int LADDER_ROWS = 12;
+  localparam int LADDER_LINE = 586;
+  localparam int STEP_ROWS   = 5;
+  localparam int STEP_LINE   = 612;
+
+  task automatic build_bar(ref blob_t blob, input int y);
+    for (int x = 0; x < 1024; x++)
+      blob_put(blob, x, y, BAR_VALUE);
+  endtask
+
+  task automatic build_runs(ref blob_t blob, input int y);
+    for (int x = 0; x < 1024; x += RUN_PITCH)
+      blob_put(blob, x, y, BAR_VALUE);
+  endtask
+
+  task automatic check_no_drops(input string name, input int number);
+    logic [63:0] trailer;
+    trailer = last_trailer();
+    if (port_trailers.size() != 1 || int'(trailer[15:0]) != number)
+      fail($sformatf("%s: %0d trailers, last for frame %0d", name, port_trailers.size(), trailer[15:0]));
+    else if (trailer[50:40] != 0)
+      fail($sformatf("%s: trailer shows %0d runs dropped and loss flags %03b", name, trailer[47:40], trailer[50:48]));
+  endtask
+
+  task automatic run_ladder(input string name, input int rows, input int line, input int first_bar,
+                            input int last_bar, input int first_runs, input int last_runs);
+    blob_t blob;
+    int    number;
+
+    commit_window(0, 0, 1024, rows, 100, 1023, 0);
+    frame_clear();
+    blob = blob_new();
+    for (int y = first_bar; y <= last_bar; y += 2)
+      build_bar(blob, y);
+    for (int y = first_runs; y <= last_runs; y += 2)
+      build_runs(blob, y);
+
+    number = u_records.last_number + 1;
+    expect_built_frame(number);
+    frame_send(rows, line);
+    wait_trailers(DRAIN_CYCLES);
+
+    check_no_drops(name, number);
+    check_blob(name, blob, number);
+    if (port_records.size() != 1)
+      fail($sformatf("%s: %0d records, expected 1", name, port_records.size()));
+  endtask
+
+  // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
+  // odd rows 3 to 11, in 586-cycle rows. Then one bar between two such rows,
+  // in 612-cycle rows.
+  task automatic test_bar_over_runs();
+    logic [31:0] start_count;
+    logic [31:0] count;
+    read_ok(FIFO_OVERFLOW, start_count);
+    run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
+    run_ladder("labeler, one bar between two rows of runs", STEP_ROWS, STEP_LINE, 2, 2, 1, 3);
+    repeat (20) @(posedge hclk);
+    read_ok(FIFO_OVERFLOW, count);
+    if (count != start_count)
+      fail($sformatf("labeler: FIFO_OVERFLOW rose from %0d to %0d", start_count, count));
+  endtask
+
+  // ==========================================================================
+  // A reset of one side across the other side's transfers
+  // ==========================================================================
+
+  // rst_n falls this long before the hclk edge that ends the address phase
+  // of a read of FRAME_COUNT or a write to COMMIT. Negative values fall in
+  // the data phase.
+  localparam int  CORE_PHASES = 8;
+  localparam real CORE_PHASE_NS [CORE_PHASES] = '{19.5, 10.0, 1.5, 0.3, 0.05, -0.05, -1.0, -12.0};
+
+  // hresetn falls this long after the hclk edge that ends the data phase of
+  // a write to COMMIT or of a counter clear. The set is copied and checked
+  // about 40 to 70 ns after its commit, and the clear is taken about 20 ns
+  // after its write.
+  localparam int  FABRIC_PHASES = 5;
+  localparam real COMMIT_PHASE_NS [FABRIC_PHASES] = '{-2.0, 45.0, 58.0, 66.0, 90.0};
+  localparam real CLEAR_PHASE_NS  [FABRIC_PHASES] = '{-2.0, 12.0, 19.0, 25.0, 40.0};
+
+  localparam int PROBE_X     = 10;
+  localparam int PROBE_VALUE = 400;
+
+  realtime reset_fall;
+
+  task automatic core_reset_at(input real before_ns);
+    @(posedge hclk);
+    #(HCLK_PERIOD * 1ns - before_ns * 1ns);
+    rst_n = 1'b0;
+    reset_fall = $realtime;
+  endtask
+
+  task automatic core_reset_end();
+    realtime left;
+    u_records.abandon();
+    left = reset_fall + RESET_MIN - $realtime;
+    if (left > 0)
+      #(left);
+    rst_n = 1'b1;
+    wait_commit_done();
+    wait_bank_loaded();
+  endtask
+
+  // hresetn is asserted at any time and released on an hclk edge
+  task automatic fabric_reset_at(input real after_ns);
+    repeat (2) @(posedge hclk);
+    #(HCLK_PERIOD * 1ns + after_ns * 1ns);
+    hresetn = 1'b0;
+    reset_fall = $realtime;
+    do
+      @(posedge hclk);
+    while ($realtime < reset_fall + RESET_MIN);
+    hresetn <= #(SKEW) 1'b1;
+  endtask
+
+  // One window row with a probe pixel, which is above the threshold of the
+  // set committed first and below that of the second
+  task automatic probe_frame(input int number, output int records);
+    frame_clear();
+    pixel_put(PROBE_X, 0, PROBE_VALUE);
+    expect_built_frame(number);
+    frame_send(1, LINE_MIN);
+    wait_trailers(DRAIN_CYCLES);
+    records = port_records.size();
+  endtask
+
+  task automatic core_reset_sweep();
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic        read_error;
+    logic        commit_error;
+    int          records;
+
+    commit_window(0, 0, 1024, 1, 100, 1023, 0);
+    for (int p = 0; p < CORE_PHASES; p++) begin
+      allow_cycles(40_000);
+
+      // a read answered OKAY returns the whole value before the reset or 0
+      read_ok(FRAME_COUNT, previous);
+      fork
+        u_ahb.read(FRAME_COUNT, data, read_error);
+        core_reset_at(CORE_PHASE_NS[p]);
+      join
+      if (!read_error && data != previous && data != 0)
+        fail($sformatf("FRAME_COUNT read %08h across a core reset, %08h before it", data, previous));
+      core_reset_end();
+
+      // a commit answered ERROR is not taken, and one answered OKAY is
+      write_ok(THRESHOLD, 32'(PROBE_VALUE + 100));
+      fork
+        u_ahb.write(COMMIT, 32'h1, commit_error);
+        core_reset_at(CORE_PHASE_NS[p]);
+      join
+      core_reset_end();
+      probe_frame(0, records);
+      $display("resets: rst_n %0.2f ns before the address phase ends, FRAME_COUNT read %s, COMMIT %s, %0d records",
+               CORE_PHASE_NS[p], read_error ? "ERROR" : "OKAY", commit_error ? "ERROR" : "OKAY", records);
+      if (records != (commit_error ? 1 : 0))
+        fail($sformatf("COMMIT answered %s across a core reset, but the frame ran on the %s set",
+                       commit_error ? "ERROR" : "OKAY", records == 1 ? "old" : "new"));
+      write_ok(THRESHOLD, 32'd100);
+      write_ok(COMMIT, 32'h1);
+      wait_commit_done();
+      if (errors != 0)
+        return;
+    end
+  endtask
+
+  // The set first committed holds the whole image at THRESHOLD 100, the
+  // second only the right half at THRESHOLD 300. A pixel of 200 in the
+  // right half and one of 400 in the left half show which window and which
+  // threshold the frame took.
+  localparam int SPLIT_X     = 512;
+  localparam int LEFT_PROBE  = 300;
+  localparam int RIGHT_PROBE = 600;
+
+  task automatic write_split(input bit right);
+    if (right)
+      write_window(SPLIT_X, 0, 1024 - SPLIT_X, 1, 300, 1023, 0);
+    else
+      write_window(0, 0, 1024, 1, 100, 1023, 0);
+  endtask
+
+  task automatic split_frame(input int number, output bit right_window, output bit low_threshold);
+    repeat (8) @(posedge clk);
+    frame_clear();
+    built_threshold = 0;
+    pixel_put(RIGHT_PROBE, 0, 200);
+    pixel_put(LEFT_PROBE, 0, 400);
+    expect_built_frame(number);
+    frame_send(1, LINE_MIN);
+    wait_trailers(DRAIN_CYCLES);
+    right_window  = 1'b1;
+    low_threshold = 1'b0;
+    foreach (port_records[i]) begin
+      if (record_field(port_records[i], RECORD_XMIN, 10) == LEFT_PROBE)
+        right_window = 1'b0;
+      if (record_field(port_records[i], RECORD_XMIN, 10) == RIGHT_PROBE)
+        low_threshold = 1'b1;
+    end
+  endtask
+
+  task automatic fabric_reset_sweep();
+    logic [31:0] frames_before;
+    logic [31:0] records_before;
+    logic [31:0] frames_after;
+    logic [31:0] records_after;
+    logic        error;
+    bit          right;
+    bit          taken;
+    bit          right_window;
+    bit          low_threshold;
+    int          number;
+
+    number = u_records.last_number + 1;
+    write_split(1'b0);
+    write_ok(COMMIT, 32'h1);
+    wait_commit_done();
+    split_frame(number, right_window, low_threshold);
+    right = 1'b0;
+
+    for (int p = 0; p < FABRIC_PHASES; p++) begin
+      allow_cycles(40_000);
+
+      // a set copied while hresetn falls is taken whole or not at all
+      number++;
+      write_split(!right);
+      fork
+        u_ahb.write(COMMIT, 32'h1, error);
+        fabric_reset_at(COMMIT_PHASE_NS[p]);
+      join
+      write_ok(CONTROL, 32'h1);
+      split_frame(number, right_window, low_threshold);
+      if (right_window != !low_threshold)
+        fail($sformatf("frame took the %s window with the %s threshold after hresetn across a commit",
+                       right_window ? "right" : "whole", low_threshold ? "low" : "high"));
+      taken = (right_window != right);
+      right = right_window;
+
+      // a counter clear cut by hresetn clears every counter or none
+      read_ok(FRAME_COUNT, frames_before);
+      read_ok(RECORD_COUNT, records_before);
+      fork
+        u_ahb.write(CONTROL, 32'h3, error);
+        fabric_reset_at(CLEAR_PHASE_NS[p]);
+      join
+      write_ok(CONTROL, 32'h1);
+      repeat (16) @(posedge hclk);
+      read_ok(FRAME_COUNT, frames_after);
+      read_ok(RECORD_COUNT, records_after);
+      $display("resets: hresetn %0.1f ns after a commit, frame on the %s set, %0.1f ns after a clear, counters %0d %0d -> %0d %0d",
+               COMMIT_PHASE_NS[p], taken ? "new" : "old", CLEAR_PHASE_NS[p], frames_before, records_before,
+               frames_after, records_after);
+      if (!(frames_after == frames_before && records_after == records_before) &&
+          !(frames_after == 0 && records_after == 0))
+        fail($sformatf("counters %0d %0d after hresetn across a clear, %0d %0d before", frames_after, records_after,
+                       frames_before, records_before));
+      if (errors != 0)
+        return;
+    end
+  endtask
+
+  task automatic test_reset_crossings();
+    core_reset_sweep();
+    fabric_reset_sweep();
+  endtask
