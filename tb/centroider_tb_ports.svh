@@ -48,9 +48,9 @@
     int     xmax;
     int     ymin;
     int     ymax;
-    int     xs [$];
-    int     ys [$];
-    int     vs [$];
+    int     pixel_x     [$];
+    int     pixel_y     [$];
+    int     pixel_value [$];
   } blob_t;
 
   // The whole set is written, with the intrinsics at their reset values
@@ -126,9 +126,9 @@
     if (x > blob.xmax) blob.xmax = x;
     if (y < blob.ymin) blob.ymin = y;
     if (y > blob.ymax) blob.ymax = y;
-    blob.xs.push_back(x);
-    blob.ys.push_back(y);
-    blob.vs.push_back(value);
+    blob.pixel_x.push_back(x);
+    blob.pixel_y.push_back(y);
+    blob.pixel_value.push_back(value);
   endtask
 
   function automatic bit is_above(input int x, input int y);
@@ -142,10 +142,10 @@
     int x;
     int y;
     count = 0;
-    foreach (blob.xs[i]) begin
-      x = blob.xs[i];
-      y = blob.ys[i];
-      if (blob.vs[i] < built_saturation &&
+    foreach (blob.pixel_x[i]) begin
+      x = blob.pixel_x[i];
+      y = blob.pixel_y[i];
+      if (blob.pixel_value[i] < built_saturation &&
           !(is_above(x - 1, y) && is_above(x + 1, y) && is_above(x, y - 1) && is_above(x, y + 1)))
         count++;
     end
