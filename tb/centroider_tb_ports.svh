@@ -491,7 +491,8 @@
     for (int p = 0; p < CORE_PHASES; p++) begin
       allow_cycles(40_000);
 
-      // a read answered OKAY returns the whole value before the reset or 0
+      // a read answered OKAY returns the whole value before the reset or 0,
+      // and a refused one returns 0
       read_ok(FRAME_COUNT, previous);
       fork
         u_ahb.read(FRAME_COUNT, data, read_error);
@@ -499,6 +500,8 @@
       join
       if (!read_error && data != previous && data != 0)
         fail($sformatf("FRAME_COUNT read %08h across a core reset, %08h before it", data, previous));
+      if (read_error && data != 0)
+        fail($sformatf("FRAME_COUNT read answered ERROR with data %08h", data));
       core_reset_end();
 
       // a commit answered ERROR is not taken, and one answered OKAY is
@@ -585,6 +588,7 @@
         u_ahb.write(COMMIT, 32'h1, error);
         fabric_reset_at(COMMIT_PHASE_NS[p]);
       join
+      expect_read(COMMIT, 32'h0, '1);
       write_ok(CONTROL, 32'h1);
       split_frame(number, right_window, low_threshold);
       if (right_window != !low_threshold)
