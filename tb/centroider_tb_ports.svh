@@ -355,7 +355,7 @@
   localparam int RUN_PITCH   = 4;
   localparam int LADDER_ROWS = 12;
   localparam int LADDER_LINE = 586;
-  localparam int STEP_ROWS   = 5;
+  localparam int STEP_ROWS   = 6;
   localparam int STEP_LINE   = 612;
 
   task automatic build_bar(ref blob_t blob, input int y);
@@ -402,14 +402,14 @@
   endtask
 
   // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
-  // odd rows 3 to 11, in 586-cycle rows. Then one bar between two such rows,
-  // in 612-cycle rows.
+  // odd rows 3 to 11, in 586-cycle rows. Then bars on rows 1 and 3 and runs
+  // on rows 2 and 4, in 612-cycle rows.
   task automatic test_bar_over_runs();
     logic [31:0] start_count;
     logic [31:0] count;
     read_ok(FIFO_OVERFLOW, start_count);
     run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
-    run_ladder("labeler, one bar between two rows of runs", STEP_ROWS, STEP_LINE, 2, 2, 1, 3);
+    run_ladder("labeler, two bars and two rows of runs", STEP_ROWS, STEP_LINE, 1, 3, 2, 4);
     repeat (20) @(posedge hclk);
     read_ok(FIFO_OVERFLOW, count);
     if (count != start_count)
