@@ -421,10 +421,11 @@
   // ==========================================================================
 
   // rst_n falls this long before the hclk edge that ends the address phase
-  // of a read of FRAME_COUNT or a write to COMMIT. Negative values fall in
-  // the data phase.
-  localparam int  CORE_PHASES = 8;
-  localparam real CORE_PHASE_NS [CORE_PHASES] = '{19.5, 10.0, 1.5, 0.3, 0.05, -0.05, -1.0, -12.0};
+  // of a read of FRAME_COUNT or a write to COMMIT, around each of the three
+  // edges before it. Negative values fall in the data phase.
+  localparam int  CORE_PHASES = 10;
+  localparam real CORE_PHASE_NS [CORE_PHASES] = '{60.5, 40.05, 39.95, 20.05, 19.95, 10.0, 1.5, 0.05, -0.05, -12.0};
+  localparam int  TRANSFER_DELAY = 3;
 
   // hresetn falls this long after the hclk edge that ends the data phase of
   // a write to COMMIT or of a counter clear. The set is copied and checked
@@ -441,7 +442,7 @@
 
   task automatic core_reset_at(input real before_ns);
     @(posedge hclk);
-    #(HCLK_PERIOD * 1ns - before_ns * 1ns);
+    #((TRANSFER_DELAY + 1) * HCLK_PERIOD * 1ns - before_ns * 1ns);
     rst_n = 1'b0;
     reset_fall = $realtime;
   endtask
@@ -495,7 +496,10 @@
       // and a refused one returns 0
       read_ok(FRAME_COUNT, previous);
       fork
-        u_ahb.read(FRAME_COUNT, data, read_error);
+        begin
+          repeat (TRANSFER_DELAY) @(posedge hclk);
+          u_ahb.read(FRAME_COUNT, data, read_error);
+        end
         core_reset_at(CORE_PHASE_NS[p]);
       join
       if (!read_error && data != previous && data != 0)
@@ -507,7 +511,10 @@
       // a commit answered ERROR is not taken, and one answered OKAY is
       write_ok(THRESHOLD, 32'(PROBE_VALUE + 100));
       fork
-        u_ahb.write(COMMIT, 32'h1, commit_error);
+        begin
+          repeat (TRANSFER_DELAY) @(posedge hclk);
+          u_ahb.write(COMMIT, 32'h1, commit_error);
+        end
         core_reset_at(CORE_PHASE_NS[p]);
       join
       core_reset_end();
