@@ -775,6 +775,8 @@ module centroider_tb;
     fork
       core_reset_wait();
       begin
+        // the hclk side sees the core reset on its second or third edge
+        repeat (3) @(posedge hclk);
         expect_error(1'b0, STATUS, 3'd2);
         expect_error(1'b0, FRAME_COUNT, 3'd2);
         expect_read(ID, ID_VALUE, '1);
