@@ -12,7 +12,7 @@ SIGNOFF := signoff run $(CONFIG)
 # so the run now has the machine to itself.
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases programs model-check bench mutants coverage early ci signoff own-all clean
+.PHONY: all cases programs model-check bench mutants coverage throughput early ci signoff own-all clean
 
 all: bench
 
@@ -42,6 +42,49 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# ------------------------------------------------------------------------------
+# Record spacing at other widths
+# ------------------------------------------------------------------------------
+
+# The bench is built again with LANES set in a copy of the top module, and
+# thirty spots in one row give the record spacing in full_load (saturated)
+# and partial_load (unsaturated). A run fails when the spacing exceeds the
+# figure of specification section 4.5. Outside sign-off and CI.
+THROUGHPUT_LANES ?= 2 4
+THROUGHPUT_WORK  ?= build/throughput
+THROUGHPUT_JOBS  ?= 2
+THROUGHPUT_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/centroider.sv'))")
+THROUGHPUT_TB     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+THROUGHPUT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+THROUGHPUT_MODELS = $(addprefix $(THROUGHPUT_SRAM)/, RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                      RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+                    scripts/gatesim/sg13g2_clock_gates.v
+
+throughput:
+	@test -n "$(PDK_ROOT)" || { echo "throughput: PDK_ROOT is not set"; exit 1; }; \
+	failed=0; \
+	for lanes in $(THROUGHPUT_LANES); do \
+	  work=$(THROUGHPUT_WORK)/lanes$$lanes; \
+	  mkdir -p $$work; \
+	  sed "s/parameter int LANES = 1$$/parameter int LANES = $$lanes/" rtl/centroider.sv > $$work/centroider.sv; \
+	  grep -q "parameter int LANES = $$lanes$$" $$work/centroider.sv || { echo "throughput: no LANES default in rtl/centroider.sv"; exit 1; }; \
+	  echo "throughput: building the bench at LANES = $$lanes"; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module centroider_tb \
+	    --Mdir $$work/obj -o bench -j $(THROUGHPUT_JOBS) -Itb \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	    $(THROUGHPUT_MODELS) $(THROUGHPUT_RTL) $$work/centroider.sv $(THROUGHPUT_TB) > $$work/build.log 2>&1 \
+	    || { echo "throughput: build failed, see $$work/build.log"; exit 1; }; \
+	  for test in full_load partial_load; do \
+	    $$work/obj/bench +test=$$test +spots=30 +period_ns=8.333 > $$work/$$test.log 2>&1; \
+	    grep -h "^spots:\|^ERROR" $$work/$$test.log; \
+	    grep -q "^BENCH PASS" $$work/$$test.log || { echo "throughput: $$test at LANES = $$lanes FAILED"; failed=$$((failed + 1)); }; \
+	  done; \
+	  grep -q "^FIGURE lanes $$lanes$$" $$work/full_load.log || { echo "throughput: the build reads another LANES"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
 
 include flow/flow.mk
 include flow/own_checks.mk

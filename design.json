@@ -78,7 +78,9 @@
       "tb/record_checker.sv",
       "tb/centroider_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -496,11 +496,13 @@ module centroider_tb;
     run_workload("full_load");
     print_spacing("sat_blob_cycles", 1'b1);
     print_lanes();
+    spot_row_spacing(1'b1);
   endtask
 
   task automatic test_partial_load();
     run_workload("partial_load");
     print_spacing("unsat_blob_cycles", 1'b0);
+    spot_row_spacing(1'b0);
   endtask
 
   task automatic run_workload(input string name);
@@ -601,6 +603,7 @@ module centroider_tb;
     mbist_en <= #(SKEW) 1'b0;
     repeat (32) @(posedge clk);
     run_case("calibration", 1);
+    core_reset_in_bist();
   endtask
 
   // ==========================================================================
@@ -1018,6 +1021,7 @@ module centroider_tb;
         hold = 1'b0;
       end
     join
+    long_stall_frames();
   endtask
 
   // The overload frame has the size of the case's first frame, with stripes
@@ -1215,6 +1219,7 @@ module centroider_tb;
 
     bank_switch(2, 1'b0);
     bank_switch(3, 1'b1);
+    set_around_frame_start();
   endtask
 
   task automatic test_random();
@@ -1223,6 +1228,8 @@ module centroider_tb;
     stall_max   = 24;
     run_case("random", 1 << 30);
   endtask
+
+  `include "centroider_tb_stream.svh"
 
   initial begin
     string test;
