@@ -78,9 +78,7 @@
       "tb/record_checker.sv",
       "tb/centroider_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": ["tb"],
     "data": [
       "tests/cases"
     ],

@@ -1222,14 +1222,14 @@ module centroider_tb;
     set_around_frame_start();
   endtask
 
+  `include "centroider_tb_stream.svh"
+
   task automatic test_random();
     gap_percent = 5;
     ready_max   = 24;
     stall_max   = 24;
     run_case("random", 1 << 30);
   endtask
-
-  `include "centroider_tb_stream.svh"
 
   initial begin
     string test;

@@ -122,7 +122,7 @@
     u_records.set_loose(u_records.frames - 1);
   endtask
 
-  task automatic write_window(input int top, input int height, input int threshold, input int saturation,
+  task automatic write_set(input int top, input int height, input int threshold, input int saturation,
                               input int black);
     write_ok(WIN_X0, 32'd0);
     write_ok(WIN_Y0, 32'(top));
@@ -155,7 +155,7 @@
     bit          idle;
 
     write_ok(CONTROL, 32'h1);
-    write_window(0, STALL_ROWS, 100, 1023, 0);
+    write_set(0, STALL_ROWS, 100, 1023, 0);
     write_ok(COMMIT, 32'h1);
     wait_commit_done();
     wait_bank_loaded();
@@ -271,7 +271,7 @@
     allow_cycles(20_000 * (SET_SWEEP_LAST - SET_SWEEP_FIRST + 2));
 
     // set 0 becomes active
-    write_window(0, SET_ROWS, set_threshold(0), 1023, 0);
+    write_set(0, SET_ROWS, set_threshold(0), 1023, 0);
     write_ok(COMMIT, 32'h1);
     wait_commit_done();
     frame_offset(offset);
@@ -346,7 +346,7 @@
     limit = spacing_limit(lanes, saturated);
     kind  = saturated ? "saturated" : "unsaturated";
 
-    write_window(0, SPOT_ROWS, 64, 1000, 16);
+    write_set(0, SPOT_ROWS, 64, 1000, 16);
     write_ok(COMMIT, 32'h1);
     wait_commit_done();
 
@@ -407,7 +407,7 @@
 
     allow_cycles(BIST_CYCLES + 20 * BIST_SCENE_ROWS * LINE_MIN + DRAIN_CYCLES);
     write_ok(CONTROL, 32'h1);
-    write_window(0, BIST_SCENE_ROWS, 100, 1000, 0);
+    write_set(0, BIST_SCENE_ROWS, 100, 1000, 0);
     write_ok(COMMIT, 32'h1);
     wait_commit_done();
     wait_bank_loaded();
