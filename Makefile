@@ -48,9 +48,11 @@ coverage:
 # ------------------------------------------------------------------------------
 
 # The bench is built again with LANES set in a copy of the top module, and
-# thirty spots in one row give the record spacing in full_load (saturated)
-# and partial_load (unsaturated). A run fails when the spacing exceeds the
-# figure of specification section 4.5. Outside sign-off and CI.
+# the backpressure run ends with rows of thirty saturated and thirty
+# unsaturated spots, whose record spacing must not exceed the figure of
+# specification section 4.5. Outside sign-off and CI. The model is compiled
+# without optimization, because one evaluation function of the flattened
+# design takes about twenty minutes to compile at -O1.
 THROUGHPUT_LANES ?= 2 4
 THROUGHPUT_WORK  ?= build/throughput
 THROUGHPUT_JOBS  ?= 2
@@ -74,15 +76,14 @@ throughput:
 	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module centroider_tb \
 	    --Mdir $$work/obj -o bench -j $(THROUGHPUT_JOBS) -Itb \
-	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	    $(THROUGHPUT_MODELS) $(THROUGHPUT_RTL) $$work/centroider.sv $(THROUGHPUT_TB) > $$work/build.log 2>&1 \
 	    || { echo "throughput: build failed, see $$work/build.log"; exit 1; }; \
-	  for test in full_load partial_load; do \
-	    $$work/obj/bench +test=$$test +spots=30 +period_ns=8.333 > $$work/$$test.log 2>&1; \
-	    grep -h "^spots:\|^ERROR" $$work/$$test.log; \
-	    grep -q "^BENCH PASS" $$work/$$test.log || { echo "throughput: $$test at LANES = $$lanes FAILED"; failed=$$((failed + 1)); }; \
-	  done; \
-	  grep -q "^FIGURE lanes $$lanes$$" $$work/full_load.log || { echo "throughput: the build reads another LANES"; failed=$$((failed + 1)); }; \
+	  $$work/obj/bench +test=backpressure +spots=30 +period_ns=8.333 > $$work/backpressure.log 2>&1; \
+	  grep -h "^spots:\|^ERROR" $$work/backpressure.log; \
+	  test $$(grep -c "^spots: 30 .* at $$lanes lanes" $$work/backpressure.log) -eq 2 \
+	    && grep -q "^BENCH PASS" $$work/backpressure.log \
+	    || { echo "throughput: LANES = $$lanes FAILED, see $$work/backpressure.log"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
 

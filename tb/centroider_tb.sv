@@ -496,13 +496,11 @@ module centroider_tb;
     run_workload("full_load");
     print_spacing("sat_blob_cycles", 1'b1);
     print_lanes();
-    spot_row_spacing(1'b1);
   endtask
 
   task automatic test_partial_load();
     run_workload("partial_load");
     print_spacing("unsat_blob_cycles", 1'b0);
-    spot_row_spacing(1'b0);
   endtask
 
   task automatic run_workload(input string name);
@@ -1021,6 +1019,8 @@ module centroider_tb;
         hold = 1'b0;
       end
     join
+    spot_row_spacing(1'b1);
+    spot_row_spacing(1'b0);
     long_stall_frames();
   endtask
 

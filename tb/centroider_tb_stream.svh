@@ -312,11 +312,12 @@
   // Spots close in one row, and their records leave at the sustained
   // spacing of specification section 4.5 for the build's LANES. Ten spots
   // show it at one lane. Wider builds need thirty (+spots=30) to fill the
-  // undistortion slots and the output FIFO.
+  // undistortion slots and the output FIFO. The rows are sent outside the
+  // full_load and partial_load runs, whose whole activity gives power.
   localparam int  SPOT_COUNT   = 10;
-  localparam int  SPOT_ROWS    = 24;
+  localparam int  SPOT_ROWS    = 10;
   localparam real SPOT_SIGMA   = 1.2;
-  localparam real SPOT_ROW     = 10.5;
+  localparam real SPOT_ROW     = 4.5;
 
   // Cycles per record by LANES. A saturated record takes the fit figure,
   // which exceeds the undistortion figure at every width. An unsaturated
