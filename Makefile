@@ -12,7 +12,7 @@ SIGNOFF := signoff run $(CONFIG)
 # so the run now has the machine to itself.
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases programs model-check bench mutants coverage early ci signoff own-all clean
+.PHONY: all cases programs model-check bench mutants coverage throughput early ci signoff own-all clean
 
 all: bench
 
@@ -42,6 +42,50 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# ------------------------------------------------------------------------------
+# Record spacing at other widths
+# ------------------------------------------------------------------------------
+
+# The bench is built again with LANES set in a copy of the top module, and
+# the backpressure run ends with rows of thirty saturated and thirty
+# unsaturated spots, whose record spacing must not exceed the figure of
+# specification section 4.5. Outside sign-off and CI. The model is compiled
+# without optimization, because one evaluation function of the flattened
+# design takes about twenty minutes to compile at -O1.
+THROUGHPUT_LANES ?= 2 4
+THROUGHPUT_WORK  ?= build/throughput
+THROUGHPUT_JOBS  ?= 2
+THROUGHPUT_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/centroider.sv'))")
+THROUGHPUT_TB     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+THROUGHPUT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+THROUGHPUT_MODELS = $(addprefix $(THROUGHPUT_SRAM)/, RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                      RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+                    scripts/gatesim/sg13g2_clock_gates.v
+
+throughput:
+	@test -n "$(PDK_ROOT)" || { echo "throughput: PDK_ROOT is not set"; exit 1; }; \
+	failed=0; \
+	for lanes in $(THROUGHPUT_LANES); do \
+	  work=$(THROUGHPUT_WORK)/lanes$$lanes; \
+	  mkdir -p $$work; \
+	  sed "s/parameter int LANES = 1$$/parameter int LANES = $$lanes/" rtl/centroider.sv > $$work/centroider.sv; \
+	  grep -q "parameter int LANES = $$lanes$$" $$work/centroider.sv || { echo "throughput: no LANES default in rtl/centroider.sv"; exit 1; }; \
+	  echo "throughput: building the bench at LANES = $$lanes"; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module centroider_tb \
+	    --Mdir $$work/obj -o bench -j $(THROUGHPUT_JOBS) -Itb \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	    $(THROUGHPUT_MODELS) $(THROUGHPUT_RTL) $$work/centroider.sv $(THROUGHPUT_TB) > $$work/build.log 2>&1 \
+	    || { echo "throughput: build failed, see $$work/build.log"; exit 1; }; \
+	  $$work/obj/bench +test=backpressure +spots=30 +period_ns=8.333 > $$work/backpressure.log 2>&1; \
+	  grep -h "^spots:\|^ERROR" $$work/backpressure.log; \
+	  test $$(grep -c "^spots: 30 .* at $$lanes lanes" $$work/backpressure.log) -eq 2 \
+	    && grep -q "^BENCH PASS" $$work/backpressure.log \
+	    || { echo "throughput: LANES = $$lanes FAILED, see $$work/backpressure.log"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
 
 include flow/flow.mk
 include flow/own_checks.mk

@@ -601,6 +601,7 @@ module centroider_tb;
     mbist_en <= #(SKEW) 1'b0;
     repeat (32) @(posedge clk);
     run_case("calibration", 1);
+    core_reset_in_bist();
   endtask
 
   // ==========================================================================
@@ -1022,6 +1023,9 @@ module centroider_tb;
         hold = 1'b0;
       end
     join
+    spot_row_spacing(1'b1);
+    spot_row_spacing(1'b0);
+    long_stall_frames();
   endtask
 
   // The overload frame has the size of the case's first frame, with stripes
@@ -1221,7 +1225,10 @@ module centroider_tb;
 
     bank_switch(2, 1'b0);
     bank_switch(3, 1'b1);
+    set_around_frame_start();
   endtask
+
+  `include "centroider_tb_stream.svh"
 
   task automatic test_random();
     gap_percent = 5;
