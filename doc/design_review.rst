@@ -67,7 +67,9 @@ The serious findings are listed in the table below.
      - passes, run 2; bar run takes 18 cycles in the unit test
    * - R6
      - Under ``tready`` low, results in flight reach a full output FIFO.
-     - Credit-based issue from the fit queue.
+     - Credits taken as the undistortion unit accepts a result, whose
+       slots cannot stall. While the FIFO is full the fit engines keep
+       their results.
      - Bench run ``backpressure``: long random stalls during closes.
      - passes, run 2; stalls of at most 400 cycles do not fill the FIFO, so longer stalls are open
    * - R7
@@ -127,8 +129,8 @@ The serious findings are listed in the table below.
    * - S2
      - The output FIFO room check ignored the trailer of a frame ending
        between two issued blobs, so a beat could be lost.
-     - Every trailer reserves its beat when it passes the issue point, so it
-       is part of the room check of every later record.
+     - Every trailer reserves its beat when the undistortion unit accepts
+       it, so it is part of the room check of every later record.
      - Bench run ``backpressure``.
      - unit test of the output unit; run 2 does not reach a full FIFO
    * - S3

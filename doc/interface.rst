@@ -291,7 +291,10 @@ The stream follows AXI4-Stream with ``m_axis_tdata``, ``m_axis_tvalid``,
 rising edge of ``clk`` with ``m_axis_tvalid`` and ``m_axis_tready`` both
 high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata`` stay unchanged
 until the beat is transferred. The sink may hold ``m_axis_tready`` low for
-any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``.
+any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``. Beats
+wait for the sink in an output FIFO of ``4 (LANES + 1)`` beats (Centroider
+specification, section 3.3), and no beat is lost however long the sink
+stalls.
 
 Each blob gives four beats and each processed frame one trailer beat, laid
 out as in the Centroider specification, section 3. The four beats of a

@@ -394,7 +394,8 @@ The row limit counts the runs of a row that the labeler enters in the run
 table, so a run already dropped for another reason does not count towards
 it. A blob dropped at the fit queue gives no record and is not counted in the
 trailer's record count. Under a long ``m_axis_tready`` stall the output FIFO
-fills, the fit unit stops issuing, and closes back up into the fit queue.
+fills, the undistortion unit stops accepting, the fit engines keep their
+results and stop taking blobs, and closes back up into the fit queue.
 ``FIT_DROP`` then rises first as long as fewer than 223 blobs are open
 (256 labels less the 32 queued and the one being read). ``LABEL_SHORT``
 rises first only when more labels than that are held.
@@ -477,14 +478,27 @@ processed frame. Its fields are listed below.
 3.3 Output
 ----------
 
-The output FIFO holds 16 beats of 65 bits. The fit queue issues a blob only
-when the FIFO's free beats, less those already reserved, are at least 4, and
-reserves them at issue. A frame-end token is issued only when at least one
-beat is free and every fit and undistortion engine is idle, and it reserves
-its trailer beat at issue. It has priority at the output, so a trailer
-always follows its own frame's records and nothing in flight is lost or held
-past the undistortion bound. The ``m_axis_`` outputs come from registers,
-with a skid register for ``m_axis_tready``.
+The output FIFO holds ``4 (LANES + 1)`` beats of 65 bits, 8 at
+``LANES`` = 1 and 20 at ``LANES`` = 4. Space is reserved where a result
+enters the undistortion unit, because a slot runs a fixed schedule and
+cannot wait for the FIFO. A blob is accepted only when the FIFO's free beats,
+less those already reserved, are at least 4, and a trailer only when at
+least one is free and every slot is idle. Each reserves its beats as it is
+accepted and releases them when they are written. A full FIFO therefore
+holds results in the fit unit's output register and engines, never in a
+slot.
+
+The depth follows from the slots. A slot may take its next blob in the
+cycle after it finishes, while its previous record is still in the output
+register and holds its 4 beats. With every slot busy, ``LANES + 1`` records
+are then reserved, so an empty FIFO of ``4 (LANES + 1)`` beats lets each
+slot start again at once. A smaller FIFO would add the drain time of a
+record to every slot's period.
+
+A frame-end token leaves the fit queue only when every fit engine is idle,
+and its trailer has priority at the fit unit's output, so a trailer always
+follows its own frame's records. The ``m_axis_`` outputs come from
+registers, with a skid register for ``m_axis_tready``.
 
 4 Arithmetic
 ============
@@ -639,27 +653,49 @@ percentile of 1.5e-5 px. A wider random set of 3,000 cases has 9 above 1e-4 px, 
 --------------
 
 The throughput goals scale with the lanes: a saturated blob every
-``240 / LANES`` cycles and an unsaturated one every ``160 / LANES``. The
-undistortion unit has one slot per lane, so its blob spacing is
-``154 / LANES`` cycles. The sustained figures per record are listed below.
-A record's spacing is the larger of its fit and undistortion figures.
+``240 / LANES`` cycles and an unsaturated one every ``160 / LANES``.
+
+There is one fit engine per lane. An engine holds a saturated blob for 210
+cycles from its issue until its result is handed on: 18 to read the
+accumulator word and decide, 57 for the re-reference, 134 for the solve and
+1 to hand the result on. An unsaturated blob takes 46 cycles, 27 of them for
+the solve. Every blob's words load into the registers of the shared
+re-reference unit, so the next blob is issued only when the unit is
+released: 18 cycles after the issue of an unsaturated blob, once its engine
+has decided, and 90 cycles after that of a saturated one, once its engine
+has read the local sums. The undistortion unit has one slot per lane, each
+busy for 154 cycles per blob. The spacing of records is the largest of
+these figures, which are listed below with the measured spacing.
 
 .. table:: Cycles per record
 
-   =====  =============  ===============  ============  ================
-   LANES  Fit saturated  Fit unsaturated  Undistortion  Goal sat / unsat
-   =====  =============  ===============  ============  ================
-   1      207            42               154           240 / 160
-   2      104            21               77            120 / 80
-   3      86             14               51.3          80 / 53.3
-   4      86             14               38.5          60 / 40
-   =====  =============  ===============  ============  ================
+   =====  =============  ===============  ============  ====================  ================
+   LANES  Fit saturated  Fit unsaturated  Undistortion  Measured sat / unsat  Goal sat / unsat
+   =====  =============  ===============  ============  ====================  ================
+   1      210            46               154           210.0 / 154.0         240 / 160
+   2      105            23               77            104.5 / 75.0          120 / 80
+   3      90             18               51.3          90.0 / 49.0           80 / 53.3
+   4      90             18               38.5          90.0 / 37.8           60 / 40
+   =====  =============  ===============  ============  ====================  ================
 
 With 3 or 4 lanes the saturated goal is missed, because the shared
-re-reference unit limits the fit to 86 cycles. The testbench measures
-``sat_blob_cycles`` in ``full_load`` and ``unsat_blob_cycles`` in
-``partial_load`` as the mean spacing of records from a band of blobs that
-close in one row, and prints ``lanes`` from the ``LANES`` register.
+re-reference unit limits the fit to 90 cycles per blob.
+
+The measured figures are the mean spacing of 30 records from one row of
+spots. The RTL was built at each ``LANES`` value and given a window of 1024
+x 24 pixels from (0, 0) with ``THRESHOLD`` 64, ``SAT_LEVEL`` 1000 and
+``BLACK_LEVEL`` 16, lines of 512 pairs with 2 idle cycles between them, and
+``m_axis_tready`` held high. Spot ``i`` (0 to 29) is a Gaussian of sigma 1.2
+px centred at y = 10.5 and x = 20 + 33 i plus up to 0.9 px, with a peak of
+700 for the unsaturated figure and 2,500 clipped to 1,023 for the saturated
+one, so that all of them close in one row. The mean includes the first
+records, which leave before the slots and engines are all busy, so it can
+lie slightly below the steady figure.
+
+The testbench measures ``sat_blob_cycles`` in ``full_load`` and
+``unsat_blob_cycles`` in ``partial_load`` in the same way, from a band of
+blobs that close in one row, and prints ``lanes`` from the ``LANES``
+register.
 
 5 Clocks, resets and configuration
 ==================================
@@ -797,7 +833,7 @@ while they share their unit's enable. The enables are listed below.
    ``u_gate_front``        wake: from the taken frame start until two cycles after the flush empties
    ``u_gate_label``        runs, row-end work, closes, releases or loss events remain
    ``u_gate_accum``        an update, merge, fit read or release is in flight
-   ``u_gate_fit``          the fit queue or an engine holds work, or a reservation is made
+   ``u_gate_fit``          the fit queue, an engine or the output register holds work
    ``u_gate_undist``       a slot is busy or a result is handed on
    ``u_gate_out``          the FIFO holds beats, or a reservation, trailer or record event is pending
    ``u_gate_line_mem``     front-end wake, BIST, or the BIST entry and exit hold

@@ -113,7 +113,7 @@ module centroider #(
                       | release_valid | rd_valid;
 
   assign fit_enable = close_valid | fit_busy | in_reset
-                    | rd_valid | rd_req_valid | reserve_record | reserve_trailer | und_valid;
+                    | rd_valid | rd_req_valid | und_valid;
 
   assign undist_enable = und_valid | undist_busy | in_reset
                        | out_valid;
@@ -674,10 +674,6 @@ module centroider #(
     .rd_valid        (rd_valid),
     .rd_lane         (rd_lane),
     .rd_data         (rd_data),
-    .reserve_record  (reserve_record),
-    .reserve_trailer (reserve_trailer),
-    .room_record     (room_record),
-    .room_trailer    (room_trailer),
     .cal0            (cal0),
     .cal1            (cal1),
     .und_valid       (und_valid),
@@ -698,32 +694,38 @@ module centroider #(
   undistort #(
     .LANES (LANES)
   ) u_undistort (
-    .clk         (undist_clk),
-    .rst_n       (core_rst_n),
-    .und_valid   (und_valid),
-    .und_ready   (und_ready),
-    .und_trailer (und_trailer),
-    .und_bank    (und_bank),
-    .und_xc      (und_xc),
-    .und_yc      (und_yc),
-    .und_beat2   (und_beat2),
-    .und_beat3   (und_beat3),
-    .cal0        (cal0),
-    .cal1        (cal1),
-    .magnitude0  (magnitude0),
-    .magnitude1  (magnitude1),
-    .out_valid   (out_valid),
-    .out_trailer (out_trailer),
-    .out_data    (out_data),
-    .out_bank    (out_bank),
-    .busy        (undist_busy)
+    .clk             (undist_clk),
+    .rst_n           (core_rst_n),
+    .und_valid       (und_valid),
+    .und_ready       (und_ready),
+    .und_trailer     (und_trailer),
+    .und_bank        (und_bank),
+    .und_xc          (und_xc),
+    .und_yc          (und_yc),
+    .und_beat2       (und_beat2),
+    .und_beat3       (und_beat3),
+    .cal0            (cal0),
+    .cal1            (cal1),
+    .magnitude0      (magnitude0),
+    .magnitude1      (magnitude1),
+    .reserve_record  (reserve_record),
+    .reserve_trailer (reserve_trailer),
+    .room_record     (room_record),
+    .room_trailer    (room_trailer),
+    .out_valid       (out_valid),
+    .out_trailer     (out_trailer),
+    .out_data        (out_data),
+    .out_bank        (out_bank),
+    .busy            (undist_busy)
   );
 
   // ==========================================================================
   // Stream output
   // ==========================================================================
 
-  stream_out u_stream (
+  stream_out #(
+    .LANES (LANES)
+  ) u_stream (
     .clk             (out_clk),
     .rst_n           (core_rst_n),
     .in_valid        (out_valid),

@@ -25,12 +25,6 @@ module fit_unit #(
   input  logic [3:0]  rd_lane,
   input  logic [63:0] rd_data,
 
-  // Output space
-  output logic        reserve_record,
-  output logic        reserve_trailer,
-  input  logic        room_record,
-  input  logic        room_trailer,
-
   input  centroider_pkg::cal_t cal0,
   input  centroider_pkg::cal_t cal1,
 
@@ -116,13 +110,10 @@ module fit_unit #(
 
   // A trailer leaves the queue only when every engine is idle, so each record
   // of its frame is already in the output register or beyond.
-  assign issue_blob    = head_valid && !head_frame_end && any_free && !reading && reref_free && room_record;
-  assign issue_trailer = head_valid && head_frame_end && (engine_busy == '0) && !reading &&
-                         !trailer_valid && room_trailer;
+  assign issue_blob    = head_valid && !head_frame_end && any_free && !reading && reref_free;
+  assign issue_trailer = head_valid && head_frame_end && (engine_busy == '0) && !reading && !trailer_valid;
 
-  assign pop             = issue_blob || issue_trailer;
-  assign reserve_record  = issue_blob;
-  assign reserve_trailer = issue_trailer;
+  assign pop = issue_blob || issue_trailer;
 
   always_comb begin
     engine_assign = '0;

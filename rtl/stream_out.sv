@@ -2,7 +2,9 @@
 // stream_out.sv    output FIFO, credits and AXI4-Stream master
 // ----------------------------------------------------------------------------
 
-module stream_out (
+module stream_out #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         in_valid,
@@ -25,27 +27,38 @@ module stream_out (
 
   import centroider_pkg::*;
 
-  localparam int DEPTH = 16;
+  // A record per undistortion slot, and one more so that a slot can start
+  // again before its last record is written
+  localparam int DEPTH = RECORD_BEATS * (LANES + 1);
+  localparam int PW    = $clog2(DEPTH);
+  localparam int CW    = $clog2(DEPTH + 1);
 
   // ==========================================================================
   // FIFO storage
   // ==========================================================================
 
-  logic [64:0] entry [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  count;
-  logic [2:0]  write_beats;
-  logic        pop;
+  logic [64:0]   entry [DEPTH];
+  logic [PW-1:0] write_pointer;
+  logic [PW-1:0] read_pointer;
+  logic [CW-1:0] count;
+  logic [2:0]    write_beats;
+  logic          pop;
+
+  function automatic logic [PW-1:0] advance(input logic [PW-1:0] pointer, input logic [2:0] beats);
+    logic [PW:0] sum;
+    sum = (PW + 1)'(pointer) + (PW + 1)'(beats);
+    return (sum >= (PW + 1)'(DEPTH)) ? PW'(sum - (PW + 1)'(DEPTH)) : PW'(sum);
+  endfunction
 
   assign write_beats = !in_valid  ? 3'd0 :
                        in_trailer ? 3'd1 : 3'(RECORD_BEATS);
 
-  // A record lands in four entries in one cycle. Entry i only ever takes
-  // lane i mod 4 of the rotated input, so the write needs one rotation and
-  // no per-entry select.
+  // A record lands in four entries in one cycle. DEPTH is a multiple of
+  // four, so entry i only ever takes lane i mod 4 of the rotated input, and
+  // the write needs one rotation and no per-entry select.
   logic [64:0] lane [RECORD_BEATS];
   logic [64:0] rotated [RECORD_BEATS];
+  logic [PW:0] offset [DEPTH];
 
   always_comb begin
     for (int k = 0; k < RECORD_BEATS; k++) begin
@@ -53,6 +66,11 @@ module stream_out (
     end
     for (int k = 0; k < RECORD_BEATS; k++) begin
       rotated[k] = lane[2'(k - int'(write_pointer[1:0]))];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      offset[i] = ((PW + 1)'(i) >= (PW + 1)'(write_pointer)) ?
+                  (PW + 1)'(i) - (PW + 1)'(write_pointer) :
+                  (PW + 1)'(i + DEPTH) - (PW + 1)'(write_pointer);
     end
   end
 
@@ -63,7 +81,7 @@ module stream_out (
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (in_valid && (4'(i - int'(write_pointer)) < 4'(write_beats))) begin
+        if (in_valid && (offset[i] < (PW + 1)'(write_beats))) begin
           entry[i] <= rotated[i % RECORD_BEATS];
         end
       end
@@ -76,9 +94,9 @@ module stream_out (
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + 4'(write_beats);
-      read_pointer  <= read_pointer + 4'(pop);
-      count         <= count + 5'(write_beats) - 5'(pop);
+      write_pointer <= advance(write_pointer, write_beats);
+      read_pointer  <= advance(read_pointer, 3'(pop));
+      count         <= count + CW'(write_beats) - CW'(pop);
     end
   end
 
@@ -86,21 +104,21 @@ module stream_out (
   // Credits
   // ==========================================================================
 
-  // Reservations are made by the fit unit when it issues a blob or a trailer
-  // and released when the beats are written, so every issued result has its
-  // space. Trailer reservations count against records, so a trailer issued
-  // between two records can never be squeezed out.
-  logic [4:0] reserved;
-  logic [4:0] reserved_next;
-  logic [4:0] count_next;
-  logic [5:0] spare_next;
+  // The undistortion unit reserves a record's beats when it accepts the
+  // blob, and a trailer's beat when it accepts the trailer. Its slots run a
+  // fixed schedule that cannot stall, so every write must find its space.
+  // The reservation is released when the beats are written.
+  logic [CW-1:0] reserved;
+  logic [CW-1:0] reserved_next;
+  logic [CW-1:0] count_next;
+  logic [CW:0]   spare_next;
 
   assign reserved_next = reserved
-                         + (reserve_record  ? 5'(RECORD_BEATS) : 5'd0)
-                         + (reserve_trailer ? 5'd1 : 5'd0)
-                         - 5'(write_beats);
-  assign count_next    = count + 5'(write_beats) - 5'(pop);
-  assign spare_next    = 6'(DEPTH) - 6'(count_next) - 6'(reserved_next);
+                         + (reserve_record  ? CW'(RECORD_BEATS) : CW'(0))
+                         + (reserve_trailer ? CW'(1) : CW'(0))
+                         - CW'(write_beats);
+  assign count_next    = count + CW'(write_beats) - CW'(pop);
+  assign spare_next    = (CW + 1)'(DEPTH) - (CW + 1)'(count_next) - (CW + 1)'(reserved_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,8 +127,8 @@ module stream_out (
       room_trailer <= 1'b1;
     end else begin
       reserved     <= reserved_next;
-      room_record  <= !spare_next[5] && (spare_next >= 6'(RECORD_BEATS));
-      room_trailer <= !spare_next[5] && (spare_next >= 6'd1);
+      room_record  <= !spare_next[CW] && (spare_next >= (CW + 1)'(RECORD_BEATS));
+      room_trailer <= !spare_next[CW] && (spare_next >= (CW + 1)'(1));
     end
   end
 
@@ -127,7 +145,7 @@ module stream_out (
   logic        accept;
 
   assign head   = entry[read_pointer];
-  assign pop    = (count != 5'd0) && !skid_valid;
+  assign pop    = (count != '0) && !skid_valid;
   assign accept = m_axis_tvalid && m_axis_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,7 +210,7 @@ module stream_out (
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (count_next != 5'd0) || (reserved_next != 5'd0) ||
+      busy <= (count_next != '0) || (reserved_next != '0) ||
               (m_axis_tvalid && !m_axis_tready) || skid_valid || pop;
     end
   end
@@ -202,11 +220,11 @@ module stream_out (
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid -> (count + 5'(write_beats) - 5'(pop) <= 5'(DEPTH)))
+    in_valid -> (count + CW'(write_beats) - CW'(pop) <= CW'(DEPTH)))
     else $error("stream_out: write without space");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid -> (reserved >= 5'(write_beats)))
+    in_valid -> (reserved >= CW'(write_beats)))
     else $error("stream_out: write without reservation");
 
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -22,6 +22,12 @@ module undistort #(
   input  centroider_pkg::cal_magnitude_t magnitude0,
   input  centroider_pkg::cal_magnitude_t magnitude1,
 
+  // Output space
+  output logic         reserve_record,
+  output logic         reserve_trailer,
+  input  logic         room_record,
+  input  logic         room_trailer,
+
   output logic         out_valid,
   output logic         out_trailer,
   output logic [255:0] out_data,
@@ -102,14 +108,18 @@ module undistort #(
       if (!slot_busy[i])
         slot_start = LANES'(1) << i;
     end
-    if (!(und_valid && !und_trailer))
+    if (!reserve_record)
       slot_start = '0;
   end
 
-  // A trailer waits until every record before it has left.
-  assign und_ready      = und_trailer ? (slot_busy == '0) : (slot_busy != '1);
-  assign accept         = und_valid && und_ready;
-  assign accept_trailer = accept && und_trailer;
+  // A trailer waits until every record before it has left. Output space is
+  // reserved as a result is accepted, because a slot cannot stall.
+  assign und_ready       = und_trailer ? (slot_busy == '0) && room_trailer :
+                                         (slot_busy != '1) && room_record;
+  assign accept          = und_valid && und_ready;
+  assign accept_trailer  = accept && und_trailer;
+  assign reserve_record  = accept && !und_trailer;
+  assign reserve_trailer = accept_trailer;
 
   for (genvar i = 0; i < LANES; i++) begin : g_slot
     undistort_slot slot (
