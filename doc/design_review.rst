@@ -71,7 +71,7 @@ The serious findings are listed in the table below.
        slots cannot stall. While the FIFO is full the fit engines keep
        their results.
      - Bench run ``backpressure``: long random stalls during closes.
-     - passes, run 2; stalls of at most 400 cycles do not fill the FIFO, so longer stalls are open
+     - passes; at ``LANES`` = 1 its stalls of at most 400 cycles fill the 8-beat FIFO
    * - R7
      - One calibration copy at frame start is torn.
      - Commit bit, one transfer per set, two banks, bank index per blob.
@@ -132,7 +132,7 @@ The serious findings are listed in the table below.
      - Every trailer reserves its beat when the undistortion unit accepts
        it, so it is part of the room check of every later record.
      - Bench run ``backpressure``.
-     - unit test of the output unit; run 2 does not reach a full FIFO
+     - passes; at ``LANES`` = 1 the run fills the FIFO
    * - S3
      - The front-end clock gate opens too late for a window at row 0, so the
        first pair is lost.
