@@ -67,9 +67,11 @@ The serious findings are listed in the table below.
      - passes, run 2; bar run takes 18 cycles in the unit test
    * - R6
      - Under ``tready`` low, results in flight reach a full output FIFO.
-     - Credit-based issue from the fit queue.
+     - Credits taken as the undistortion unit accepts a result, whose
+       slots cannot stall. While the FIFO is full the fit engines keep
+       their results.
      - Bench run ``backpressure``: long random stalls during closes.
-     - passes, run 2; stalls of at most 400 cycles do not fill the FIFO, so longer stalls are open
+     - passes; at ``LANES`` = 1 its stalls of at most 400 cycles fill the 8-beat FIFO
    * - R7
      - One calibration copy at frame start is torn.
      - Commit bit, one transfer per set, two banks, bank index per blob.
@@ -127,10 +129,10 @@ The serious findings are listed in the table below.
    * - S2
      - The output FIFO room check ignored the trailer of a frame ending
        between two issued blobs, so a beat could be lost.
-     - Every trailer reserves its beat when it passes the issue point, so it
-       is part of the room check of every later record.
+     - Every trailer reserves its beat when the undistortion unit accepts
+       it, so it is part of the room check of every later record.
      - Bench run ``backpressure``.
-     - unit test of the output unit; run 2 does not reach a full FIFO
+     - passes; at ``LANES`` = 1 the run fills the FIFO
    * - S3
      - The front-end clock gate opens too late for a window at row 0, so the
        first pair is lost.

@@ -293,9 +293,11 @@ The stream follows AXI4-Stream with ``m_axis_tdata``, ``m_axis_tvalid``,
 rising edge of ``clk`` with ``m_axis_tvalid`` and ``m_axis_tready`` both
 high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata`` stay unchanged
 until the beat is transferred. The sink may hold ``m_axis_tready`` low for
-any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``. Every
-taken frame gives its trailer however long the stall, because frame starts
-are skipped while seven frames are in flight (section 3).
+any time, and ``m_axis_tvalid`` does not wait for ``m_axis_tready``. Beats
+wait for the sink in an output FIFO of ``4 (LANES + 1)`` beats (Centroider
+specification, section 3.3), and no beat is lost however long the sink
+stalls. Every taken frame gives its trailer, because frame starts are
+skipped while seven frames are in flight (section 3).
 
 Each blob gives four beats and each processed frame one trailer beat, laid
 out as in the Centroider specification, section 3. The four beats of a
