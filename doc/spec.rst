@@ -161,11 +161,11 @@ pair, so a row can give up to 512 runs, and the front end sends at most one
 entry per cycle. A run that is still open at the last column of a 64-pixel
 block (columns 63, 127, and so on) also gives a progress entry at that pair.
 It has a kind of its own and carries the run's span so far, and its sums are
-not used. The labeler takes it only into an empty run FIFO and scans the row
-above with it while the run goes on (section 2.6). After the last window
-row it classifies one internal row of not-above pixels at one pair per cycle
-and sends a frame-end marker. The labeler closes every open blob before it
-passes the frame-end marker on.
+not used. The labeler takes it only into an empty run FIFO or behind a lone
+progress entry, and it scans the row above with it while the run goes on
+(section 2.6). After the last window row it classifies one internal row of
+not-above pixels at one pair per cycle and sends a frame-end marker. The
+labeler closes every open blob before it passes the frame-end marker on.
 Sums marked "mod" are kept modulo the stated power of two. The products
 ``x w`` and ``x l`` of a pair are formed as ``(w0 + w1) x0 + w1``.
 
@@ -297,18 +297,26 @@ past the run is held in a carry register with the run's root, so the next
 run joins it without a lookup, or drops it in the same cycle as its first
 lookup. A bar above a row of runs therefore costs nothing beyond the runs.
 Every other run of the row above is passed at one cycle each: a run that is
-joined after a run's first join, and a run that lies wholly between two runs
-of the row (or before the first) and joins none of them.
+joined after a run's first join and leads to the run's own root, and a run
+that lies wholly between two runs of the row (or before the first) and joins
+none of them. A join that leads to another root is part of that merge's
+cost.
 
 A long run is scanned while it arrives. With each progress entry the labeler
 joins the runs of the row above up to that column, walking the parent table
-as needed. It takes the first root without an accumulator update, which the
-run issues when it arrives, and stops at a second root, whose merge must
-follow that update. The run then walks to that root again. Otherwise the run
-itself scans only the runs above its last 64 columns, and a bar under a row
-of 256 one-pixel runs is done 16 cycles after it reaches the head of the run
-FIFO. A progress entry is taken only when the run FIFO is empty, so it uses
-cycles in which the labeler would otherwise wait.
+and merging roots as it does for a run. The first root it takes gets an
+accumulator update with the span so far and no sums, which puts the root's
+word in the write-data register for the merges that follow. The run issues
+its own update when it arrives. The run itself then scans only the runs
+above its last 64 columns. A bar under a row of 256 one-pixel runs of one
+blob is done 16 cycles after it reaches the head of the run FIFO, and a bar
+that merges 256 such runs of separate blobs is done 34 cycles after it.
+
+A progress entry is taken only into an empty run FIFO or behind a lone
+progress entry, that is while no run waits. The one that waits lets the
+labeler go on as soon as the entry ahead of it is done, so the scan of a
+long run keeps pace with its pixels while its work on the row above takes at
+most one cycle per pair.
 
 The cost of each kind of work is listed below.
 
@@ -339,7 +347,9 @@ The labeler keeps up with a line of period ``L`` cycles when
    2 runs + passed + 2 hops + 2 merges + 10 fit reads + 5 <= L
 
 holds for that row, where ``passed`` counts the runs of the row above that
-are passed. Each of them is passed at most once. In the 586-cycle row, 256
+are passed. Each of them is passed at most once. The passes, hops and merges
+of a row's last run over its last 64 columns come after the row's last
+pixel, so they also count in the next row's sum. In the 586-cycle row, 256
 runs with none passed leave room for about 35 hops or merges, or about 7 fit
 reads. Bursts above this rate are absorbed by the run FIFO.
 

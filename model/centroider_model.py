@@ -298,19 +298,15 @@ def unpack_word(lanes):
 # =============================================================================
 
 
-def passed_runs(previous, runs):
-    """Runs of row y-1 that cost the labeler a cycle each in row y.
+# Columns between the labeler's progress entries of a long run
+PROGRESS_COLUMNS = 64
 
-    The first join of a run is part of its own two cycles. Every further
-    join costs a cycle, and so does a run of row y-1 that lies wholly
-    between two runs of row y, or before the first.
-    """
+
+def between_runs(previous, runs):
+    """Runs of row y-1 that lie wholly between two runs of row y, or before the first."""
     passed = 0
     left = -1
     for run in runs:
-        joins = sum(1 for x_start, x_end, _ in previous
-                    if x_start <= run["x_end"] and run["x_start"] <= x_end)
-        passed += max(joins - 1, 0)
         passed += sum(1 for x_start, x_end, _ in previous
                       if x_start > left and x_end < run["x_start"])
         left = run["x_end"]
@@ -331,7 +327,7 @@ class Labeler:
         self.words = {}
         self.created = 0
         self.merges = 0
-        self.row_stats = []     # (y, runs, merges, passed, open roots, closes)
+        self.row_stats = []     # (y, runs, merges, passed, tail, open roots, closes)
 
     def root(self, label):
         while self.parent[label] != label:
@@ -343,11 +339,23 @@ class Labeler:
         current = []
         touched = set()
         merges = 0
+        passed = between_runs(self.previous, runs)
+        tail = 0
         for run in runs:
+            # the first join is part of the run's two cycles, a further join
+            # merges a new root (2 cycles) or is passed (1 cycle), and the
+            # joins over the last run's last block fall after the row's end
             roots = []
+            block_start = max(run["x_start"], run["x_end"] // PROGRESS_COLUMNS * PROGRESS_COLUMNS)
+            tail = 0
             for x_start, x_end, label in self.previous:
                 if x_start <= run["x_end"] and run["x_start"] <= x_end:
                     top = self.root(label)
+                    cost = 0 if not roots else (1 if top in roots else 2)
+                    if cost == 1:
+                        passed += 1
+                    if x_end >= block_start:
+                        tail += cost
                     if top not in roots:
                         roots.append(top)
             update = expand(run, y)
@@ -376,7 +384,7 @@ class Labeler:
             if top not in touched and top in self.words:
                 closed.append(self.words.pop(top))
         self.merges += merges
-        self.row_stats.append((y, len(runs), merges, passed_runs(self.previous, runs),
+        self.row_stats.append((y, len(runs), merges, passed, tail,
                                len(self.words), len(closed)))
         self.previous = current
         return closed

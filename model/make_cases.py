@@ -163,10 +163,12 @@ def check_rates(case, frame, result):
     starts = []
     finishes = []
     busy_until = 0
-    for y, runs, merges, passed, open_roots, _ in result.labeler.row_stats:
+    tail = 0
+    for y, runs, merges, passed, row_tail, open_roots, _ in result.labeler.row_stats:
         if runs > RUNS_PER_ROW:
             raise ValueError(f"{case.name}: row {y} has {runs} runs")
-        cycles = 2 * runs + passed + 2 * merges
+        cycles = 2 * runs + passed + 2 * merges + tail
+        tail = row_tail
         if cycles > line - 64:
             raise ValueError(f"{case.name}: row {y} needs {cycles} labeler cycles")
 

@@ -90,21 +90,37 @@ module labeler
   logic       fifo_overflow;
   logic       fifo_empty;
   logic       fifo_in_valid;
-  logic       fifo_idle;
+  logic       progress_room;
+  logic [1:0] progress_held;
+  logic [1:0] progress_held_next;
   logic       head_progress;
   logic       head_scan;
 
-  // A progress entry is taken only into an empty FIFO, so it never costs a
-  // run its place, never meets a fold, and its run, the only entry that can
-  // follow it, is never dropped. The FIFO is known empty from a register,
-  // which keeps the test shallow on the FIFO's write enables.
-  assign fifo_in_valid = run_valid && !(run_kind == RK_PROGRESS && !fifo_idle);
+  // A progress entry is taken only into an empty FIFO or behind a lone
+  // progress entry, so it never costs a run its place, never meets a fold,
+  // and its run is never dropped. The room is known from a register, which
+  // keeps the test shallow on the FIFO's write enables.
+  assign fifo_in_valid = run_valid && !(run_kind == RK_PROGRESS && !progress_room);
+
+  // Entries held while the FIFO holds progress entries only
+  always_comb begin
+    progress_held_next = progress_held;
+    if (fifo_in_valid && run_kind != RK_PROGRESS) begin
+      progress_held_next = 2'd0;
+    end else if (fifo_in_valid && !(pop_head && progress_held != 2'd0)) begin
+      progress_held_next = progress_held + 2'd1;
+    end else if (!fifo_in_valid && pop_head && progress_held != 2'd0) begin
+      progress_held_next = progress_held - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_idle <= 1'b1;
+      progress_room <= 1'b1;
+      progress_held <= '0;
     end else begin
-      fifo_idle <= fifo_empty && !fifo_in_valid;
+      progress_room <= (fifo_empty && !fifo_in_valid) || (progress_held_next == 2'd1);
+      progress_held <= progress_held_next;
     end
   end
 
@@ -479,7 +495,7 @@ module labeler
         end
       end
 
-      // Update owed by a progress entry, ahead of any merge of its run
+      // Update of a run whose root a progress entry found
       if (update_owed && !head_progress && command_free) begin
         command_issue    = 1'b1;
         command_kind     = CMD_UPDATE;
@@ -492,13 +508,12 @@ module labeler
       if (carry_join) begin
         if (root_valid) begin
           carry_joined = 1'b1;
-        end else if (head_progress || command_free) begin
-          command_issue    = !head_progress;
+        end else if (command_free) begin
+          command_issue    = 1'b1;
           command_kind     = CMD_UPDATE;
           command_read     = root;
           command_write    = root;
           root_valid_next  = 1'b1;
-          update_owed_next = head_progress;
           touch            = 1'b1;
           touch_label      = root;
           carry_joined     = 1'b1;
@@ -513,21 +528,15 @@ module labeler
         end
       end
 
-      // Join the root of an overlapping run. A progress entry issues no
-      // command: it takes its first root and leaves the update to its run,
-      // and it stops at a second root, whose merge needs that update first.
-      if (root_hit && root_valid && !lookup_is_root && head_progress) begin
-        engine_state_next = ENGINE_SCAN;
-        done_now          = 1'b1;
-      end else if (root_hit && ((command_free && !update_owed) || (root_valid ? lookup_is_root : head_progress))) begin
+      // Join the root of an overlapping run
+      if (root_hit && ((command_free && (head_progress || !update_owed)) || (root_valid && lookup_is_root))) begin
         engine_state_next = ENGINE_SCAN;
         if (!root_valid) begin
-          command_issue    = !head_progress;
-          command_kind     = CMD_UPDATE;
-          root_next        = lookup_label;
-          root_valid_next  = 1'b1;
-          update_owed_next = head_progress;
-          touch            = 1'b1;
+          command_issue   = 1'b1;
+          command_kind    = CMD_UPDATE;
+          root_next       = lookup_label;
+          root_valid_next = 1'b1;
+          touch           = 1'b1;
         end else if (!lookup_is_root) begin
           command_issue   = 1'b1;
           command_kind    = CMD_MERGE;
@@ -548,12 +557,13 @@ module labeler
         end
       end
 
-      // Finish the run. A progress entry leaves its root, and the update
-      // that it owes, to the entries of its run that follow.
+      // Finish the run. A progress entry leaves its root to the entries of
+      // its run that follow, and stays until its command is taken, because
+      // the command takes its span from the head.
       if ((scan_done || done_now) && !drop_row_limit) begin
         scan_done_next = 1'b1;
         if (head_progress) begin
-          progress_done = 1'b1;
+          progress_done = command_free && !command_issue;
         end else if (!root_valid && !root_valid_next) begin
           if (!free_any) begin
             drop_label_short = 1'b1;
@@ -622,7 +632,7 @@ module labeler
       root_valid   <= progress_done && root_valid_next;
       root         <= root_next;
       sums_taken   <= 1'b0;
-      update_owed  <= progress_done && update_owed_next;
+      update_owed  <= progress_done && root_valid;
     end else begin
       engine_state <= engine_state_next;
       scan_done    <= scan_done_next;
@@ -667,8 +677,17 @@ module labeler
     end
   end
 
-  // Sums leave from the FIFO head, which stays until the update is taken
-  assign cmd_run = head_run;
+  // Sums leave from the FIFO head, which stays until the update is taken.
+  // A progress entry's update carries its span without sums, so that the
+  // root's word is held for the merges that follow it.
+  always_comb begin
+    cmd_run = head_run;
+    if (head_progress) begin
+      cmd_run         = '0;
+      cmd_run.x_start = head_run.x_start;
+      cmd_run.x_end   = head_run.x_end;
+    end
+  end
   assign cmd_y   = head_y;
 
   // ==========================================================================
