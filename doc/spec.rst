@@ -700,31 +700,32 @@ percentile of 1.5e-5 px. A wider random set of 3,000 cases has 9 above 1e-4 px, 
 The throughput goals scale with the lanes: a saturated blob every
 ``240 / LANES`` cycles and an unsaturated one every ``160 / LANES``.
 
-There is one fit engine per lane. An engine holds a saturated blob for 210
+There is one fit engine per lane. An engine holds a saturated blob for 189
 cycles from its issue until its result is handed on: 18 to read the
-accumulator word and decide, 57 for the re-reference, 134 for the solve and
-1 to hand the result on. An unsaturated blob takes 46 cycles, 27 of them for
-the solve. Every blob's words load into the registers of the shared
-re-reference unit, so the next blob is issued only when the unit is
-released: 18 cycles after the issue of an unsaturated blob, once its engine
-has decided, and 90 cycles after that of a saturated one, once its engine
-has read the local sums. The undistortion unit has one slot per lane, each
-busy for 154 cycles per blob. The spacing of records is the largest of
-these figures, which are listed below with the measured spacing.
+accumulator word and decide, 50 for the re-reference, 120 for the solve and
+1 to hand the result on. The solve starts with the last re-reference step
+and reads the 14 local sums in its first 14 steps. An unsaturated blob takes
+46 cycles, 27 of them for the solve. Every blob's words load into the
+registers of the shared re-reference unit, so the next blob is issued only
+when the unit is released: 18 cycles after the issue of an unsaturated blob,
+once its engine has decided, and 82 cycles after that of a saturated one,
+as its engine reads the last local sum. The undistortion unit has one slot
+per lane, each busy for 154 cycles per blob. The spacing of records is the
+largest of these figures, which are listed below with the measured spacing.
 
 .. table:: Cycles per record
 
    =====  =============  ===============  ============  ====================  ================
    LANES  Fit saturated  Fit unsaturated  Undistortion  Measured sat / unsat  Goal sat / unsat
    =====  =============  ===============  ============  ====================  ================
-   1      210            46               154           210.0 / 154.0         240 / 160
-   2      105            23               77            104.5 / 75.0          120 / 80
-   3      90             18               51.3          90.0 / 49.0           80 / 53.3
-   4      90             18               38.5          90.0 / 37.8           60 / 40
+   1      189            46               154           189.0 / 154.0         240 / 160
+   2      94.5           23               77            94.1 / 75.0           120 / 80
+   3      82             18               51.3          82.0 / 49.0           80 / 53.3
+   4      82             18               38.5          82.0 / 37.8           60 / 40
    =====  =============  ===============  ============  ====================  ================
 
 With 3 or 4 lanes the saturated goal is missed, because the shared
-re-reference unit limits the fit to 90 cycles per blob.
+re-reference unit limits the fit to 82 cycles per blob.
 
 The measured figures are the mean spacing of 30 records from one row of
 spots. The RTL was built at each ``LANES`` value and given a window of 1024

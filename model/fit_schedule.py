@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import random
 import sys
 
 from model import fit
@@ -11,14 +12,11 @@ from model.undistort import DISTANCE, LATENCY
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Register files as sized in fit_reref and fit_sequencer
-REREF_REGISTERS = 20
+REREF_REGISTERS = 19
 SOLVE_REGISTERS = 17
 
 # Re-reference results are written this many steps after their read
 REREF_DISTANCE = 2
-
-# Look-ahead of the solve scheduler, in steps of program order
-SOLVE_WINDOW = 6
 
 BANNER = "// " + "-" * 76
 RULE   = "  // " + "=" * 74
@@ -45,7 +43,11 @@ def _reads(step):
 
 
 def reref_order():
-    """Step order with idle slots, keeping every dependence of the program."""
+    """Step order with idle slots, keeping every dependence of the program.
+
+    Ready steps go longest path first, so the tail holds the steps that
+    nothing else reads.
+    """
     steps = fit.REREF_STEPS
     before = {i: set() for i in range(len(steps))}
     for i, later in enumerate(steps):
@@ -53,6 +55,15 @@ def reref_order():
             earlier = steps[j]
             if earlier[0] in _reads(later) or later[0] in _reads(earlier) or later[0] == earlier[0]:
                 before[i].add(j)
+
+    # Path length to the end, the read distance counted for each result read
+    height = {}
+    for j in reversed(range(len(steps))):
+        height[j] = 0
+        for i in range(j + 1, len(steps)):
+            if j in before[i]:
+                gap = REREF_DISTANCE + 1 if steps[j][0] in _reads(steps[i]) else 1
+                height[j] = max(height[j], height[i] + gap)
 
     done = set()
     order = []
@@ -62,7 +73,7 @@ def reref_order():
         ready = [i for i in sorted(remaining) if before[i] <= done]
         allowed = [i for i in ready
                    if all(steps[r][0] not in _reads(steps[i]) for r in recent if r is not None)]
-        chosen = allowed[0] if allowed else None
+        chosen = min(allowed, key=lambda i: (-height[i], i)) if allowed else None
         if chosen is not None:
             done.add(chosen)
             remaining.remove(chosen)
@@ -85,9 +96,14 @@ def reref_program():
     for name in REREF_OUTPUTS:
         last_read[name] = len(sequence)
 
+    last_write = {}
+    for slot, step in enumerate(sequence):
+        if step is not None:
+            last_write[step[0]] = slot
+
     register = {name: index for index, name in enumerate(REREF_INPUTS)}
+    occupant = dict(enumerate(REREF_INPUTS))
     count = len(REREF_INPUTS)
-    free = []
     rows = []
     for slot, step in enumerate(sequence):
         if step is None:
@@ -95,18 +111,19 @@ def reref_program():
             continue
         dst, f, f_shift, g, k, g_shift, sign = step
 
-        # A register is free once its last read has issued.
-        for name, index in list(register.items()):
-            if last_read.get(name, -1) < slot and name not in REREF_OUTPUTS and index not in free and name != dst:
-                free.append(index)
-                del register[name]
+        # A result is written three cycles after its step issues, so it may
+        # take the register of a value whose last read issues up to two
+        # steps later.
         if dst not in register:
+            free = [index for index, name in occupant.items()
+                    if name not in REREF_OUTPUTS and last_write.get(name, -1) < slot
+                    and last_read.get(name, -1) <= slot + REREF_DISTANCE]
             if free:
-                free.sort()
-                register[dst] = free.pop(0)
+                register[dst] = min(free)
             else:
                 register[dst] = count
                 count += 1
+            occupant[register[dst]] = dst
 
         rows.append({
             "dst": register[dst],
@@ -123,6 +140,55 @@ def reref_program():
     if count > REREF_REGISTERS:
         raise SystemExit("re-reference needs %d registers, fit_reref has %d" % (count, REREF_REGISTERS))
     return rows, {name: register[name] for name in REREF_OUTPUTS}
+
+
+def check_reref(rows, local_register, gauss, trials=200):
+    """Replays the table with the lane timing of fit_reref against the model.
+
+    A step issued in slot s reads its operands in slot s + 1 and its result
+    can be read from slot s + 4. The solve starts with the last step, so its
+    local sum read in Gaussian step r comes in slot len(rows) + 1 + r.
+    """
+    generator = random.Random(26)
+    mask = (1 << fit.MODULUS_BITS) - 1
+    reads = {row["c"]: len(rows) + 1 + step for step, row in enumerate(gauss)
+             if row is not None and row["c_kind"] == C_SUM}
+    for _ in range(trials):
+        fields = {name: generator.getrandbits(fit.MODULUS_BITS) for name in fit.ABSOLUTE_FIELDS}
+        fields["E"] &= 0x3ff
+        x = sorted(generator.randrange(1024) for _ in range(2))
+        y = sorted(generator.randrange(1024) for _ in range(2))
+        fields.update(XMIN=x[0], XMAX=x[1], YMIN=y[0], YMAX=y[1])
+        xr, yr = fit.box_centre(fields)
+        coefficient = (xr, yr, 1)
+
+        regs = [0] * REREF_REGISTERS
+        for index, name in enumerate(REREF_INPUTS):
+            regs[index] = fields[name] & mask
+        pending = []
+        seen = {}
+        for slot in range(len(rows) + 1 + len(gauss)):
+            for visible, index, value in [entry for entry in pending if entry[0] == slot]:
+                regs[index] = value
+            pending = [entry for entry in pending if entry[0] != slot]
+            for index, when in reads.items():
+                if when == slot:
+                    seen[index] = regs[index]
+            if 1 <= slot <= len(rows) and rows[slot - 1] is not None:
+                row = rows[slot - 1]
+                f = 0 if row["f_zero"] else (regs[row["f"]] << row["f_shift"]) & mask
+                product = coefficient[row["k"]] * regs[row["g"]] << row["g_shift"]
+                value = (f - product if row["negate"] else f + product) & mask
+                width = {1: 35, 2: 34}.get(row["extend"])
+                if width:
+                    value = fit.sign_extend(value, width) & mask
+                pending.append((slot + 3, row["dst"], value))
+
+        local = fit.rereference(fields)
+        for name, index in local_register.items():
+            expected = local["L" if name == "SL" else name] & mask
+            if seen.get(index) != expected:
+                raise SystemExit("re-reference table gives a wrong %s to the solve" % name)
 
 
 def reref_module(rows):
@@ -186,30 +252,38 @@ CHECK_CODE = {None: 0, "POSITIVE": 1, "NEGATIVE": 2}
 
 
 def solve_order(steps):
-    """Issue slot of every step, DISTANCE apart from its producers."""
+    """Issue slot of every step, DISTANCE apart from its producers.
+
+    The local sums are read first, so the re-reference unit is soon free.
+    The other ready steps go longest path first.
+    """
     producer = {step[0] for step in steps}
+
+    def gap(step, port):
+        # A halved operand b cannot take the forward path.
+        return DISTANCE + 1 if port == 1 and step[7] else DISTANCE
+
+    height = {}
+    for index in reversed(range(len(steps))):
+        height[index] = 0
+        for later in range(index + 1, len(steps)):
+            for port, source in enumerate(steps[later][2:5]):
+                if source == steps[index][0]:
+                    height[index] = max(height[index], height[later] + gap(steps[later], port))
+
+    def priority(index):
+        return (not steps[index][4].startswith("INT."), -height[index], index)
+
     issue = {}
     slots = []
     pending = list(range(len(steps)))
     cycle = 0
     while pending:
-        chosen = None
-        for index in pending[:SOLVE_WINDOW]:
-            dst, op, a, b, c, neg_product, neg_addend, halve_b, check = steps[index]
-            ready = True
-            for port, source in enumerate((a, b, c)):
-                if source in producer:
-                    if source not in issue:
-                        ready = False
-                        break
-                    distance = cycle - issue[source]
-                    # A halved operand b cannot take the forward path.
-                    if distance < DISTANCE or (distance == DISTANCE and port == 1 and halve_b):
-                        ready = False
-                        break
-            if ready:
-                chosen = index
-                break
+        ready = [index for index in pending
+                 if all(source not in producer or
+                        (source in issue and cycle - issue[source] >= gap(steps[index], port))
+                        for port, source in enumerate(steps[index][2:5]))]
+        chosen = min(ready, key=priority) if ready else None
         slots.append(chosen)
         if chosen is not None:
             issue[steps[chosen][0]] = cycle
@@ -229,7 +303,7 @@ def solve_rows(steps, local_register):
                 last_read[source] = max(last_read.get(source, -1), issue[step[0]])
 
     register = {}
-    free = list(range(A_PIVOT_SCALE))
+    occupant = {}
     rows = []
     count = 0
     for cycle, index in enumerate(slots):
@@ -237,11 +311,6 @@ def solve_rows(steps, local_register):
             rows.append(None)
             continue
         dst, op, a, b, c, neg_product, neg_addend, halve_b, check = steps[index]
-
-        for name in list(register):
-            if last_read.get(name, -1) < cycle:
-                free.append(register.pop(name))
-                free.sort()
 
         def source_code(name):
             """Operand code and forward flag of a lane value or constant."""
@@ -286,9 +355,13 @@ def solve_rows(steps, local_register):
         if op == "FIX":
             fix_to = 1 if dst == "XC" else 2
         elif dst in last_read:
+            # The result is written LATENCY steps on, so it may take the
+            # register of a value read up to then.
             write = 1
-            destination = free.pop(0)
+            destination = min(number for number in range(A_PIVOT_SCALE)
+                              if number not in occupant or last_read[occupant[number]] <= cycle + LATENCY)
             register[dst] = destination
+            occupant[destination] = dst
         count = max(count, destination + 1)
 
         rows.append({
@@ -303,11 +376,49 @@ def solve_rows(steps, local_register):
     return rows
 
 
+def check_solve(steps, rows):
+    """Replays the table with the lane timing of fit_sequencer.
+
+    Every operand must come from its producer: forwarded at DISTANCE, from
+    the lane result at LATENCY, or from a register written LATENCY + 1
+    steps after its producer issued and not written again since.
+    """
+    slots, issue = solve_order(steps)
+    holds = {}
+    pending = []
+    for cycle, (index, row) in enumerate(zip(slots, rows)):
+        for entry in [entry for entry in pending if entry[0] == cycle]:
+            holds[entry[1]] = entry[2]
+        pending = [entry for entry in pending if entry[0] != cycle]
+        if index is None:
+            continue
+        dst, op, a, b, c, neg_product, neg_addend, halve_b, check = steps[index]
+        operands = ((a, row["a"], row["a"] == A_RESULT, row["a_forward"]),
+                    (b, row["b"], row["b"] == A_RESULT, row["b_forward"]),
+                    (c, row["c"], row["c_kind"] == C_RESULT, row["c_forward"]))
+        for name, code, from_result, forward in operands:
+            if name not in issue:
+                continue
+            distance = cycle - issue[name]
+            if forward:
+                right = distance == DISTANCE
+            elif from_result:
+                right = distance == LATENCY
+            else:
+                right = holds.get(code) == name
+            if not right:
+                raise SystemExit("solve step %s reads a wrong %s" % (dst, name))
+        if row["write"]:
+            pending.append((cycle + LATENCY + 1, row["dst"], dst))
+
+
 def solve_program(local_register):
     """Intensity program from step 0, then the Gaussian program."""
     local = {("L" if name == "SL" else name): index for name, index in local_register.items()}
     intensity = solve_rows(fit.INTENSITY_STEPS, local)
     gauss = solve_rows(fit.GAUSS_STEPS, local)
+    check_solve(fit.INTENSITY_STEPS, intensity)
+    check_solve(fit.GAUSS_STEPS, gauss)
     return intensity, gauss
 
 
@@ -333,7 +444,7 @@ def solve_module(intensity, gauss):
         "  // after %d." % DISTANCE,
         "  assign gauss_first = 8'd%d;" % len(intensity),
         "  assign last        = (step == 8'd%d) || (step == 8'd%d);" % lasts,
-        "  assign sums_done   = (step == 8'd%d);" % (last_sum + 1),
+        "  assign sums_done   = (step == 8'd%d);" % last_sum,
         "",
         "  // entry: valid, op, negate product, negate addend, a, forward a, b,",
         "  // forward b, halve b, c kind, c, forward c, write, dst, fix to, check",
@@ -373,6 +484,7 @@ def write(name, text):
 def main():
     reref_rows, local_register = reref_program()
     intensity, gauss = solve_program(local_register)
+    check_reref(reref_rows, local_register, gauss)
     write("fit_reref_program.sv", reref_module(reref_rows))
     write("fit_solve_program.sv", solve_module(intensity, gauss))
     sys.stdout.write("re-reference %d steps, intensity %d steps, Gaussian %d steps\n"

@@ -21,7 +21,7 @@ module fit_reref (
 
   import centroider_pkg::*;
 
-  localparam int REGISTERS = 20;
+  localparam int REGISTERS = 19;
 
   // ==========================================================================
   // Step table
@@ -56,7 +56,6 @@ module fit_reref (
 
   logic [5:0] pc;
   logic       running;
-  logic [2:0] drain;
   step_t      program_entry;
   logic       program_last;
 
@@ -70,23 +69,23 @@ module fit_reref (
     if (!rst_n) begin
       pc      <= '0;
       running <= 1'b0;
-      drain   <= '0;
     end else if (start) begin
       pc      <= '0;
       running <= 1'b1;
-      drain   <= 3'd4;
     end else if (running) begin
       if (!program_last) begin
         pc <= pc + 1'b1;
       end else begin
         running <= 1'b0;
       end
-    end else if (drain != '0) begin
-      drain <= drain - 1'b1;
     end
   end
 
-  assign busy = running || (drain != '0);
+  // The solve starts with the last step while the last results are still
+  // in the pipeline. Its first read of a local sum comes two cycles after
+  // the last fetch, and the generator checks that every sum it reads is
+  // already written.
+  assign busy = running && !program_last;
 
   // ==========================================================================
   // Register file
@@ -252,6 +251,7 @@ module fit_reref (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(load_enable && write_enable));
+      assert (!(start && (running || fetched.valid || read_valid || product_valid)));
     end
   end
 

@@ -183,7 +183,8 @@ module fit_sequencer (
 
   logic [42:0] b_value;
 
-  // The last local sum is read in this cycle, so the re-reference can take the next word
+  // The last local sum is read in the next cycle, when the next blob can be
+  // issued, because its first word reaches the re-reference registers later
   assign sums_read = running && in_gauss && sums_done;
 
   assign sum_index = step.c;

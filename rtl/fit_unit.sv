@@ -172,7 +172,7 @@ module fit_unit #(
   // ==========================================================================
 
   // Every word is loaded into the re-reference registers, so a blob is issued
-  // only when the previous owner has read its local sums or has no fit.
+  // only when the previous owner reads its last local sum or has no fit.
   logic [LANES-1:0]        reref_start;
   logic [LANES-1:0]        reref_release;
   logic [LANES-1:0][4:0]   sum_index;

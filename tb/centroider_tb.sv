@@ -472,7 +472,7 @@ module centroider_tb;
       fail($sformatf("no burst of records closed in one row for %s", figure));
     else begin
       $display("%s: %0d records closed in one row", figure, size);
-      $display("FIGURE %s %0d", figure, int'(spacing + 0.5));
+      $display("FIGURE %s %0d", figure, int'(spacing));
     end
   endtask
 

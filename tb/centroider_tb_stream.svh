@@ -325,7 +325,7 @@
   // 3 and 4 lanes, where the undistortion figure is a fraction of a cycle
   // below it.
   function automatic real spacing_limit(input int lanes, input bit saturated);
-    real saturated_limit [4]   = '{207.0, 104.0, 86.0, 86.0};
+    real saturated_limit [4]   = '{189.0, 94.5, 82.0, 82.0};
     real unsaturated_limit [4] = '{154.0, 77.0, 53.3, 40.0};
     return saturated ? saturated_limit[lanes - 1] : unsaturated_limit[lanes - 1];
   endfunction
