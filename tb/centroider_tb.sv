@@ -1085,11 +1085,13 @@ module centroider_tb;
     if (int'(u_records.last_run_drops) != dropped)
       fail($sformatf("trailer shows %0d runs dropped, counters rose by %0d", u_records.last_run_drops, dropped));
 
-    // a few dozen runs dropped in a row behind a long merge, so that the
-    // trailer's count is below saturation, then a merge of 200 teeth that
-    // stalls the labeler into the striped row after the bar
+    // A few dozen runs dropped in a row behind a long merge, so that the
+    // trailer's count is below saturation. Then a merge of 200 teeth with
+    // two striped rows after the bar. A striped row of the 960-pixel window
+    // holds 480 runs, and the row limit alone drops 224 of them, so the
+    // count passes 255 at any labeler rate.
     check_burst_drops(int'(top), COMB_TEETH, BURST_RUNS, 0, 1'b0);
-    check_burst_drops(int'(top), LONG_COMB_TEETH, BURST_RUNS, 1, 1'b1);
+    check_burst_drops(int'(top), LONG_COMB_TEETH, BURST_RUNS, 2, 1'b1);
 
     // the comb and burst on the last two window rows, so the frame end
     // meets a full run FIFO with the row end waiting at its tail
@@ -1149,7 +1151,7 @@ module centroider_tb;
     for (int i = 0; i < 3; i++)
       dropped += int'(counts[i] - start_counts[i]);
     $display("overflow: %0d runs dropped behind the comb, trailer shows %0d", dropped, u_records.last_run_drops);
-    if (counts[2] == start_counts[2] || (dropped > 254) != saturated)
+    if (counts[2] == start_counts[2] || (saturated ? dropped < 256 : dropped > 254))
       fail($sformatf("the comb and burst dropped %0d runs, FIFO_OVERFLOW unchanged or saturation not as planned",
                      dropped));
     if (int'(u_records.last_run_drops) != (dropped > 255 ? 255 : dropped))

@@ -48,6 +48,7 @@
     int     xmax;
     int     ymin;
     int     ymax;
+    bit     merged;
     int     pixel_x     [$];
     int     pixel_y     [$];
     int     pixel_value [$];
@@ -101,15 +102,16 @@
 
   function automatic blob_t blob_new();
     blob_t blob;
-    blob.n    = 0;
-    blob.sw   = 0;
-    blob.swx  = 0;
-    blob.swy  = 0;
-    blob.sat  = 0;
-    blob.xmin = 1 << 20;
-    blob.xmax = -1;
-    blob.ymin = 1 << 20;
-    blob.ymax = -1;
+    blob.n      = 0;
+    blob.sw     = 0;
+    blob.swx    = 0;
+    blob.swy    = 0;
+    blob.sat    = 0;
+    blob.xmin   = 1 << 20;
+    blob.xmax   = -1;
+    blob.ymin   = 1 << 20;
+    blob.ymax   = -1;
+    blob.merged = 1'b0;
     return blob;
   endfunction
 
@@ -195,6 +197,7 @@
   localparam int FLAG_FALLBACK   = 1;
   localparam int FLAG_OVERSIZE   = 2;
   localparam int FLAG_EOVF       = 3;
+  localparam int FLAG_MERGED     = 5;
   localparam int FLAG_BORDER     = 6;
 
   function automatic int record_field(input logic [255:0] record, input int low, input int bits);
@@ -247,6 +250,7 @@
     want[FLAG_FALLBACK] = (blob.sat != 0);
     want[FLAG_OVERSIZE] = (blob.xmax - blob.xmin >= 64) || (blob.ymax - blob.ymin >= 64);
     want[FLAG_EOVF]     = (fit > 1023);
+    want[FLAG_MERGED]   = blob.merged;
     want[FLAG_BORDER]   = (blob.xmin == built_x0) || (blob.xmax == built_x1) ||
                           (blob.ymin == built_y0) || (blob.ymax == built_y1);
     flags = record[RECORD_FLAGS +: 11];
@@ -379,16 +383,22 @@
 
   task automatic run_ladder(input string name, input int rows, input int line, input int first_bar,
                             input int last_bar, input int first_runs, input int last_runs);
-    blob_t blob;
-    int    number;
+    blob_t       blob;
+    int          number;
+    logic [31:0] start_count;
+    logic [31:0] count;
 
     commit_window(0, 0, 1024, rows, 100, 1023, 0);
+    read_ok(FIFO_OVERFLOW, start_count);
     frame_clear();
     blob = blob_new();
     for (int y = first_bar; y <= last_bar; y += 2)
       build_bar(blob, y);
     for (int y = first_runs; y <= last_runs; y += 2)
       build_runs(blob, y);
+
+    // runs above the first bar are separate roots until the bar merges them
+    blob.merged = (first_runs < first_bar);
 
     number = u_records.last_number + 1;
     expect_built_frame(number);
@@ -399,21 +409,21 @@
     check_blob(name, blob, number);
     if (port_records.size() != 1)
       fail($sformatf("%s: %0d records, expected 1", name, port_records.size()));
-  endtask
 
-  // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
-  // odd rows 3 to 11, in 586-cycle rows. Then bars on rows 1 and 3 and runs
-  // on rows 2 and 4, in 612-cycle rows.
-  task automatic test_bar_over_runs();
-    logic [31:0] start_count;
-    logic [31:0] count;
-    read_ok(FIFO_OVERFLOW, start_count);
-    run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
-    run_ladder("labeler, two bars and two rows of runs", STEP_ROWS, STEP_LINE, 1, 3, 2, 4);
     repeat (20) @(posedge hclk);
     read_ok(FIFO_OVERFLOW, count);
     if (count != start_count)
-      fail($sformatf("labeler: FIFO_OVERFLOW rose from %0d to %0d", start_count, count));
+      fail($sformatf("%s: FIFO_OVERFLOW rose from %0d to %0d", name, start_count, count));
+  endtask
+
+  // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
+  // odd rows 3 to 11, in 586-cycle rows. Then, in 612-cycle rows, bars on
+  // rows 1 and 3 with runs on rows 2 and 4, and a bar on row 2 that merges
+  // the 256 separate runs of row 1, with runs again on row 3.
+  task automatic test_bar_over_runs();
+    run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
+    run_ladder("labeler, two bars and two rows of runs", STEP_ROWS, STEP_LINE, 1, 3, 2, 4);
+    run_ladder("labeler, bar merging a row of runs", STEP_ROWS, STEP_LINE, 2, 2, 1, 3);
   endtask
 
   // ==========================================================================
