@@ -367,8 +367,9 @@ and left in the steps below.
    0, so that no frame is running.
 2. ``mbist_en`` is raised. The macros are held idle for 2 guard cycles
    around the change of their BIST enable.
-3. ``mbist_start`` is raised. Each high phase starts one run of 5,127
-   ``clk`` cycles.
+3. ``mbist_start`` is raised. Each high phase starts one run, and
+   ``mbist_done`` rises on the 5,126th ``clk`` edge after the edge that
+   first samples ``mbist_start`` high, the synchronizer included.
 4. When ``mbist_done`` is high, ``mbist_fail`` and the ``MBIST`` register
    give the result.
 5. ``mbist_start`` and ``mbist_en`` are lowered. Every functional macro

@@ -253,8 +253,9 @@ zero, and write data above a field's width is ignored.
 The registers from 0x100 are the live set. The core uses them only after a
 commit, as described in the Centroider specification, section 5.3. The
 ``clk`` registers return to 0 at a core reset, and the counters also at a
-counter clear. Their copy on ``hclk`` is refreshed about every 4 ``hclk`` plus 4 ``clk`` cycles,
-so a read can lag the core by one refresh.
+counter clear. Their copy on ``hclk`` is refreshed every 4 to 6 ``hclk``
+plus 4 to 6 ``clk`` cycles, so a read returns a value at most 10 ``hclk``
+plus 6 ``clk`` cycles (250 ns) old.
 
 The ``MBIST`` fail bits map to the macros as listed below. A bit is 1 when
 its macro failed the last run. Done and fail are cleared when a run starts.
@@ -354,7 +355,8 @@ zero data. A transfer is refused in the cases listed below.
        refresh has arrived
    * - write to ``COMMIT``, whatever its data
      - ``THRESHOLD < BLACK_LEVEL``, counting a write to either register that
-       is in its data phase, or a transfer is crossing to the core
+       is in its data phase, or a transfer is crossing to the core, also
+       while it waits for a free bank
 
 5.3 Resets
 ----------
@@ -364,7 +366,8 @@ While ``hresetn`` is low the port takes no transfer and drives
 synchronously to ``hclk``, and a transfer in the first cycle after it rises
 is accepted. The ``hclk`` registers then hold their reset values. The status
 copy survives a fabric reset alone, so ``clk`` registers also answer OKAY in
-that first cycle unless the core is in reset. During and after a core reset
+that first cycle unless the core is in reset or no status refresh has arrived
+since its release. During and after a core reset
 alone the ``hclk`` registers answer OKAY throughout.
 
 6 Requests that meet
@@ -406,7 +409,9 @@ accept every order.
      - The read returns the new value.
    * - Counter clear against a counter event
      - An event in the cycle of the clear is not counted. A read just after
-       the clear may show old values for about one refresh period.
+       the clear may show values up to 10 ``hclk`` plus 6 ``clk`` cycles
+       (250 ns) old. A ``CLEAR`` is lost when ``hresetn`` falls within 3
+       ``clk`` cycles after its data phase.
    * - Commit during a frame
      - The set is loaded into the free bank at once and becomes active at
        the next frame start. The running frame keeps its set.
@@ -426,10 +431,11 @@ accept every order.
        ``COMMIT[0]`` until it reads 0 before committing again.
    * - Commit with no free bank
      - The other bank still has frames without a trailer, so the transfer
-       waits and ``COMMIT`` reads 1 until the bank is released. The release
-       is the edge T on which the bank's last trailer is transferred, and a
-       frame start taken by the core on edge T + 2 keeps the old bank while
-       one taken on T + 3 uses the waiting set (bench run frames).
+       waits and ``COMMIT`` reads 1 until the bank is released. The edges
+       are counted at the ports. The release is the edge T that transfers
+       the bank's last trailer beat. A frame start whose
+       ``pix_frame_start`` is sampled on edge T + 2 keeps the old bank, and
+       one sampled on T + 3 uses the waiting set (bench run frames).
    * - Frame start during the two-cycle check of a loaded set
      - The frame takes the set that was eligible before the copy (a set
        waiting for its first frame start, else the active bank), and the
@@ -456,7 +462,9 @@ accept every order.
    * - Core reset during a commit transfer
      - Both halves of the handshake are cleared and no set is loaded. After
        the release the committed copy crosses again without a new commit,
-       and ``COMMIT`` reads 1 until it has been taken.
+       and ``COMMIT`` reads 1 until it has been taken. A commit written while
+       the core is in reset is accepted and replaces the copy that crosses
+       after the release.
    * - Fabric reset during a commit transfer
      - Both halves of the handshake are cleared, the core's half on the
        second or third ``clk`` edge after ``hresetn`` falls. A copy that was

@@ -71,7 +71,8 @@ The units are listed in data-flow order.
 a pair. A pair is taken on a rising edge of ``clk`` with ``pix_valid`` high.
 ``pix_line_start`` is high with the first pair of each line, and
 ``pix_frame_start`` is high with the first pair of each frame (together with
-``pix_line_start``). Each line carries exactly 512 pairs, and ``pix_valid``
+``pix_line_start``). ``pix_frame_start`` and ``pix_line_start`` are ignored
+while ``pix_valid`` is low. Each line carries exactly 512 pairs, and ``pix_valid``
 may be low between pairs. The pair at index ``p`` of line ``y`` holds pixels
 ``x = 2p`` and ``x = 2p + 1`` of row ``y``. Lines are counted from 0 at the
 frame start.
@@ -430,7 +431,8 @@ dropped.
 
 The row limit counts the runs of a row that the labeler enters in the run
 table, so a run already dropped for another reason does not count towards
-it. A blob dropped at the fit queue gives no record and is not counted in the
+it. A run beyond the 256th of its row counts under ``ROW_LIMIT``, also when
+no label is free. A blob dropped at the fit queue gives no record and is not counted in the
 trailer's record count. Under a long ``m_axis_tready`` stall the output FIFO
 fills, the undistortion unit stops accepting, the fit engines keep their
 results and stop taking blobs, and closes back up into the fit queue.
@@ -485,13 +487,15 @@ Unlisted bits are zero. The flags are defined below.
    56    ``EOVF``        more than 1,023 fit pixels
    57    ``SOVF``        the saturated count saturated
    58    ``MERGED``      two distinct roots of the blob were merged
-   59    ``BORDER``      the box touches the window edge (window clipped at 1024)
+   59    ``BORDER``      the box touches the edge of the committed window (clipped at
+                         1024), also when a frame start ends the window early
    60    ``LOST``        runs of this frame were dropped before the blob closed
    61    ``CLIP``        an undistorted coordinate was clipped to the Q16.16 range
    ====  ==============  ================================================================
 
 A ring that splits and joins again through runs of one root has
-``MERGED`` clear.
+``MERGED`` clear. A ``LOST`` record holds pixels of its own blob only, with
+runs missing.
 
 3.2 Frame trailer
 -----------------
@@ -764,8 +768,9 @@ register.
 Calibration sets cross from
 ``hclk`` to ``clk`` as held data under a request and acknowledge handshake.
 Status and counters cross back into a copy on ``hclk``, refreshed by a
-four-phase handshake about every 4 ``hclk`` plus 4 ``clk`` cycles. Every
-crossing is bounded to one core period.
+four-phase handshake every 4 to 6 ``hclk`` plus 4 to 6 ``clk`` cycles, so a
+read returns a value at most 10 ``hclk`` plus 6 ``clk`` cycles (250 ns) old.
+Every crossing is bounded to one core period.
 
 5.2 Resets
 ----------
@@ -805,7 +810,8 @@ are answered from the status copy and the committed copy, as before the
 reset (interface, section 5.2). A BIST run stops, and the macro
 contents are undefined afterwards. After the release the committed set is
 sent to the core again without a new commit. No bank is active until the
-first frame start after the release (``STATUS[0]`` reads 0).
+first frame start after the release (``STATUS[1]`` reads 0; ``STATUS[0]``
+reads 1 once the set has been loaded).
 
 A fabric reset alone returns every ``hclk`` register to its reset value,
 including ``CONTROL.ENABLE``, and marks the committed copy empty. The
@@ -950,8 +956,11 @@ compares read data at its macro, so only address, control and one pass/fail
 bit cross the die. ``mbist_en`` and ``mbist_start`` are synchronized, and each high phase of
 ``mbist_start`` starts one run. Entry
 and exit keep every macro idle for 2 guard cycles on each side of a change of
-``A_BIST_EN``, checked by an assertion. A run takes 5,127 cycles (about
-43 us), and after a full March every word reads 0. From entry until 2 cycles
+``A_BIST_EN``, checked by an assertion. A run covers the whole March C-
+(5,120 operations) and 4 drain cycles. ``mbist_done`` rises on the 5,126th
+``clk`` edge after the edge that first samples ``mbist_start`` high, the
+synchronizer included (about 43 us), and after a full March every word
+reads 0. From entry until 2 cycles
 after exit every functional macro enable is forced low and functional
 accesses are dropped, so ``mbist_en`` must be raised only while no frame is
 running. The results are given by ``mbist_done``, ``mbist_fail`` and the
