@@ -410,8 +410,9 @@ accept every order.
    * - Counter clear against a counter event
      - An event in the cycle of the clear is not counted. A read just after
        the clear may show values up to 10 ``hclk`` plus 6 ``clk`` cycles
-       (250 ns) old. A ``CLEAR`` is lost when ``hresetn`` falls within 3
-       ``clk`` cycles after its data phase.
+       (250 ns) old. A ``CLEAR`` is lost when ``hresetn`` falls before the
+       first ``clk`` edge after its data phase, and takes effect when
+       ``hresetn`` falls one ``clk`` cycle or more after it.
    * - Commit during a frame
      - The set is loaded into the free bank at once and becomes active at
        the next frame start. The running frame keeps its set.
