@@ -146,12 +146,12 @@ reason = "load_lane is the lane of the word read, 0 to 8, and every lane has its
 [[coverage.exclude]]
 module = "fit_reref_program"
 text   = ["default : entry = '0;"]
-reason = "the program counter stops at the last step, 51, so steps 52 to 63 are never read"
+reason = "the program counter stops at the last step, 49, so steps 50 to 63 are never read"
 
 [[coverage.exclude]]
 module = "fit_solve_program"
 text   = ["default : entry = '0;"]
-reason = "the program counter stops at the last step, 146, so steps 147 to 255 are never read"
+reason = "the program counter stops at the last step, 132, so steps 133 to 255 are never read"
 
 [[coverage.exclude]]
 module = "fit_sequencer"
