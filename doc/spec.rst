@@ -741,13 +741,15 @@ largest of these figures, which are listed below with the measured spacing.
 With 3 or 4 lanes the saturated goal is missed, because the shared
 re-reference unit limits the fit to 82 cycles per blob.
 
-The measured figures are the mean spacing of 30 records from one row of
-spots. The RTL was built at each ``LANES`` value and given a window of 1024
-x 24 pixels from (0, 0) with ``THRESHOLD`` 64, ``SAT_LEVEL`` 1000 and
-``BLACK_LEVEL`` 16, lines of 512 pairs with 2 idle cycles between them, and
-``m_axis_tready`` held high. Spot ``i`` (0 to 29) is a Gaussian of sigma 1.2
-px centred at y = 10.5 and x = 20 + 33 i plus up to 0.9 px, with a peak of
-700 for the unsaturated figure and 2,500 clipped to 1,023 for the saturated
+The measured figures are the mean spacing of the records from one row of
+spots, made by the testbench's ``backpressure`` run: 10 spots at 1 lane,
+and 30 spots at 2 to 4 lanes (``make throughput``, which builds the
+testbench at each ``LANES`` value). The window is 1024 x 10 pixels from
+(0, 0) with ``THRESHOLD`` 64, ``SAT_LEVEL`` 1000 and ``BLACK_LEVEL`` 16,
+lines of 512 pairs follow each other with 2 idle cycles, and
+``m_axis_tready`` is held high. Spot ``i`` is a Gaussian of sigma 1.2 px
+centred at y = 4.5 and x = 20 + 33 i plus up to 0.9 px, with a peak of 700
+for the unsaturated figure and 2,500 clipped to 1,023 for the saturated
 one, so that all of them close in one row. The mean includes the first
 records, which leave before the slots and engines are all busy, so it can
 lie slightly below the steady figure.
