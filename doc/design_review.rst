@@ -353,3 +353,77 @@ with the same inputs, the first with a sign-off verdict on them (``runs/route_9.
      - Run 21: 54.0% placed, 61.7% final, so the check fails. Run 23:
        53.1% placed, 62.0% final. Run 24: 62.0% final. Run 25: 62.4%
        final. Run 27: 62.9% final. Open.
+
+3 Review of the port repairs
+============================
+
+The changes of run 32r (``runs/rtl_ports.rst``) alter the architecture in
+six places: frame admission, the set-loading rule, the fit acceptance rule,
+the labeler's progress entries, the reservation of output space and the
+reset crossings. They were reviewed against the requirements and the
+specification by working cases through the RTL and a behavioural model of
+the labeler, the run FIFO and the label pool. The findings are listed
+below.
+
+.. list-table:: Findings of the review of the port repairs
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, status
+   * - P1
+     - Seven frames in flight under a stall, the labeler waiting at a full
+       token store. A row end of frame 7 folds into frame 6's frame-end
+       marker at the run FIFO's tail and adds frame 7's dropped runs to
+       frame 6. Frame 7's trailer then shows 0 runs dropped with bit 50
+       and ``LOST`` clear, and a blob of frame 7 whose first row was
+       dropped closes without ``LOST``.
+     - serious
+     - P1_FIX
+     - P1_TEST
+   * - P2
+     - One-pixel runs at a 2-pixel pitch arrive one per cycle and are
+       labeled at 2 cycles each. A row of 256 of them meets the cost
+       formula (517 <= 586) and still loses 112 runs at the full run FIFO;
+       the largest burst held without a drop is 33 runs.
+     - serious
+     - The specification (section 2.6) states the burst condition: the
+       runs that arrive in any interval may exceed the runs labeled in it
+       by at most 18. A FIFO for a whole row (about 130 entries) is not
+       worth its flops.
+     - Documented. No bench test of a 256-tooth row. Open.
+   * - P3
+     - The headroom of a 586-cycle row with 256 runs is 69 cycles, that is
+       34 hops or merges or 6 fit reads, not about 35 and about 7.
+     - minor
+     - Figures corrected in section 2.6.
+     - Closed.
+   * - P4
+     - A saturated blob whose fit is rejected holds its engine for the
+       whole Gaussian program and then the intensity solve, about 216
+       cycles instead of 189.
+     - minor
+     - Stated in section 4.5. The goals (240 and 120 cycles at 1 and 2
+       lanes) are still met.
+     - No spacing test with rejected fits. Open.
+   * - P5
+     - ``clear_request`` rises after its ``hclk`` edge, so a ``clk`` edge
+       just after the data phase can still see the old value; a
+       ``hresetn`` that falls one ``clk`` period later can then clear the
+       request before the second ``clk`` edge samples it.
+     - minor
+     - Interface section 6 now promises the clear only when ``hresetn``
+       falls two ``clk`` periods or more after the data phase.
+     - Documented. The bench's ``resets`` run checks only that the
+       counters are cleared whole or not at all. Open.
+   * - P6
+     - A commit whose address phase lands on the first or second ``hclk``
+       edge after ``rst_n`` falls, while a set is still crossing, is
+       refused, although interface section 6 said that a commit during a
+       core reset is accepted.
+     - minor
+     - Interface section 6 states from which edge the commit is accepted.
+     - Closed by the documents. No bench test of that edge.

@@ -410,9 +410,9 @@ accept every order.
    * - Counter clear against a counter event
      - An event in the cycle of the clear is not counted. A read just after
        the clear may show values up to 10 ``hclk`` plus 6 ``clk`` cycles
-       (250 ns) old. A ``CLEAR`` is lost when ``hresetn`` falls before the
-       first ``clk`` edge after its data phase, and takes effect when
-       ``hresetn`` falls one ``clk`` cycle or more after it.
+       (250 ns) old. A ``CLEAR`` takes effect when ``hresetn`` falls two
+       ``clk`` periods or more after the end of its data phase, and may be
+       lost when it falls earlier.
    * - Commit during a frame
      - The set is loaded into the free bank at once and becomes active at
        the next frame start. The running frame keeps its set.
@@ -464,8 +464,10 @@ accept every order.
      - Both halves of the handshake are cleared and no set is loaded. After
        the release the committed copy crosses again without a new commit,
        and ``COMMIT`` reads 1 until it has been taken. A commit written while
-       the core is in reset is accepted and replaces the copy that crosses
-       after the release.
+       the core is in reset, with its address phase on the fourth ``hclk``
+       edge after ``rst_n`` falls or later (possibly from the third), is
+       accepted and replaces the copy that crosses after the release. One on
+       an earlier edge is refused while a transfer is still crossing.
    * - Fabric reset during a commit transfer
      - Both halves of the handshake are cleared, the core's half on the
        second or third ``clk`` edge after ``hresetn`` falls. A copy that was

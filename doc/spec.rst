@@ -352,14 +352,19 @@ holds for that row, where ``passed`` counts the runs of the row above that
 are passed. Each of them is passed at most once. The passes, hops and merges
 of a row's last run over its last 64 columns come after the row's last
 pixel, so they also count in the next row's sum. In the 586-cycle row, 256
-runs with none passed leave room for about 35 hops or merges, or about 7 fit
-reads. Bursts above this rate are absorbed by the run FIFO.
+runs with none passed leave room for 34 hops or merges, or 6 fit reads.
+
+Within a row the run FIFO absorbs bursts, which holds only while the runs
+that arrive in any interval exceed the runs labeled in it by no more than
+18. One-pixel runs at a 2-pixel pitch arrive one per cycle and are labeled
+at 2 cycles each, so a burst of more than 33 of them overflows the FIFO even
+when the row meets the formula above: a row of 256 such runs loses 112 of
+them, which are dropped and counted (section 2.8).
 
 The run FIFO has 20 entries, 18 for runs and 2 kept for markers. Its head is
-a register loaded one cycle ahead, so the labeler sees register outputs only. The worst
-burst is a row of 32 one-pixel teeth at a 2-pixel pitch, which arrive one
-per cycle and are labeled at 2 cycles each, and its measured peak is 18
-entries. When the FIFO is nearly full, a row-end marker folds into a marker
+a register loaded one cycle ahead, so the labeler sees register outputs
+only. The largest burst of one-pixel teeth at a 2-pixel pitch that it holds
+without a drop is 33 teeth, with a peak of 18 entries. When the FIFO is nearly full, a row-end marker folds into a marker
 waiting at the tail, and a frame-end marker replaces a waiting row-end
 marker. Closes may then come one row later than usual.
 
@@ -719,7 +724,10 @@ cycles from its issue until its result is handed on: 18 to read the
 accumulator word and decide, 50 for the re-reference, 120 for the solve and
 1 to hand the result on. The solve starts with the last re-reference step
 and reads the 14 local sums in its first 14 steps. An unsaturated blob takes
-46 cycles, 27 of them for the solve. Every blob's words load into the
+46 cycles, 27 of them for the solve. A saturated blob whose fit is
+rejected holds its engine 27 cycles longer (216 in all), because the
+intensity solve of 20 steps and its drain follow the whole Gaussian program.
+Every blob's words load into the
 registers of the shared re-reference unit, so the next blob is issued only
 when the unit is released: 18 cycles after the issue of an unsaturated blob,
 once its engine has decided, and 82 cycles after that of a saturated one,

@@ -25,6 +25,19 @@ passed (antenna, electrical, slack and clocks open, and record on run 23's
 figures), and the sign-off step, repeated alone, SIGNOFF OPEN
 (`runs/release_1.rst`, `doc/release.rst`).
 
+Run 32r (`runs/rtl_ports.rst`) changed the RTL for eight defects at the
+ports, each first shown by a new bench test: frames lost under a long
+output stall, Gaussian fits accepted for singular or nearly flat systems,
+a loaded set lost around a frame start, runs dropped by the labeler within
+its stated rate, the output FIFO capping the record rate at four lanes, a
+BIST assertion under a core reset, and the resets of each side reaching
+the other side's registers as data. The fit schedule was shortened on the
+way (a saturated record every 189 cycles at one lane, 82 at four). No
+layout has been made of this RTL yet, so every layout figure below is
+still run 27's, on older RTL, and the function figures are run 32r's.
+Scripts of the route-stage trials stay in `scripts/flow/` and ran at the
+commits that their run records name.
+
 Run 27 (745534d) is the latest closure run. It redid the flow from global
 routing on run 25's tree, with data edges held to 0.8 ns in the
 global-route repair and three rounds of antenna repair, and then ran `make
@@ -118,10 +131,10 @@ netlist, before the label pool change.
 | Idle power / full load | at most 15% | 11.0% |
 | Partial load / full load | at most 35% | 23.4% |
 | Static IR drop per rail | at most 2% at 1.25 x full load | 0.650% at full load, 0.81% at 1.25 x (sign-off limit 1.6% at full load) |
-| Saturated blob spacing x LANES / 2 | at most 120 cycles | 106 (212 cycles at LANES = 1) |
-| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.5 (155 cycles at LANES = 1) |
+| Saturated blob spacing x LANES / 2 | at most 120 cycles | 95.5 (191 cycles at LANES = 1 in the bench's full_load run, run 32r); 189.0, 94.1 and 82.0 cycles at 1, 2 and 4 lanes from one row of spots (specification, section 4.5) |
+| Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.0 (154 cycles at LANES = 1 in partial_load, run 32r); 154.0, 75.0 and 37.8 cycles at 1, 2 and 4 lanes from one row of spots |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
-| Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 128,220 after synthesis, buffers and ties aside (size check passes) |
+| Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.47% of branches |
 | Mutants | at least 85% of all, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20) |
 | Memory BIST, scan shift, four-state on the final netlist | pass | pass: 13 macros, 8 chains, every control output known |
@@ -158,6 +171,10 @@ stores the labeler's previous row number already incremented, for the
 clock-gate enable path of run 19's tree stage, on which the increment took
 1.5 ns of 6.6 ns (`runs/route_5.rst`, section 2).
 Coverage after the first two is 99.84% of lines and 99.47% of branches.
+The label pool's states are written a cycle after the decision since
+9bd1756 (`runs/rtl_labeler_pool.rst`), and run 32r changed the RTL for
+eight defects at the ports, each shown first by a failing bench test
+(`runs/rtl_ports.rst`).
 
 ## Layout of the repository
 
