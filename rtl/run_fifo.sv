@@ -111,11 +111,14 @@ module run_fifo
   // tail must be at least two entries behind the head to be folded.
   // Frame ends never fold into each other. The frame admission limit keeps
   // at most three of them here while the labeler waits at a full token store.
+  // A row end that folds into a frame end belongs to the next frame, so its
+  // dropped runs stay pending for the next entry written.
   logic       near_full;
   logic       is_marker;
   logic       tail_marker;
   logic       fold;
   logic       fold_frame;
+  logic       fold_drops;
   logic       write_entry;
   logic       drop_run;
   logic       taken;
@@ -126,6 +129,7 @@ module run_fifo
   assign fold        = in_valid && is_marker && near_full && tail_marker &&
                        !(in_kind == RK_FRAME_END && tail_kind == RK_FRAME_END);
   assign fold_frame  = fold && (in_kind == RK_FRAME_END);
+  assign fold_drops  = fold && (tail_kind == RK_ROW_END);
   assign drop_run    = in_valid && !is_marker && near_full;
   assign write_entry = in_valid && !fold && !drop_run && (count < COUNT_BITS'(DEPTH));
   assign taken       = pop && (count != 0);
@@ -166,7 +170,7 @@ module run_fifo
   logic [7:0]       drops_written;
 
   assign drops_sum     = {1'b0, drops[tail_ptr]} + {1'b0, pending_drops};
-  assign drops_written = !fold ? pending_drops :
+  assign drops_written = !fold_drops ? pending_drops :
                          drops_sum[8] ? 8'hFF : drops_sum[7:0];
 
   for (genvar i = 0; i < DEPTH; i++) begin : slot
@@ -177,7 +181,7 @@ module run_fifo
     assign entry_write = (write_entry && write_ptr == PTR_BITS'(i)) ||
                          (fold_frame && tail_ptr == PTR_BITS'(i));
     assign drops_write = (write_entry && write_ptr == PTR_BITS'(i)) ||
-                         (fold && tail_ptr == PTR_BITS'(i));
+                         (fold_drops && tail_ptr == PTR_BITS'(i));
 
     assign entry_writes[i] = entry_write;
     assign drops_writes[i] = drops_write;
@@ -212,7 +216,7 @@ module run_fifo
       overflow <= drop_run;
       if (drop_run) begin
         pending_drops <= (pending_drops == 8'hFF) ? 8'hFF : pending_drops + 1'b1;
-      end else if (write_entry || fold) begin
+      end else if (write_entry || fold_drops) begin
         pending_drops <= '0;
       end
     end
