@@ -1026,6 +1026,7 @@ module centroider_tb;
     spot_row_spacing(1'b1);
     spot_row_spacing(1'b0);
     long_stall_frames();
+    fold_across_frames();
   endtask
 
   // The overload frame has the size of the case's first frame, with stripes
@@ -1240,6 +1241,8 @@ module centroider_tb;
   endtask
 
   `include "centroider_tb_ports.svh"
+
+  `include "centroider_tb_fold.svh"
 
   initial begin
     string test;
