@@ -382,8 +382,12 @@ below.
        and ``LOST`` clear, and a blob of frame 7 whose first row was
        dropped closes without ``LOST``.
      - serious
-     - P1_FIX
-     - P1_TEST
+     - A row end that folds into a frame-end marker leaves the dropped
+       runs pending for the next entry, which belongs to the new frame
+       (``rtl/run_fifo.sv``).
+     - Bench run ``backpressure``: seven short frames under a stall, with
+       frame 6's row 0 dropped and folded into frame 5's frame end. Failed
+       before the fix, passes after it (run 32r). Closed.
    * - P2
      - One-pixel runs at a 2-pixel pitch arrive one per cycle and are
        labeled at 2 cycles each. A row of 256 of them meets the cost

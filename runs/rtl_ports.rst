@@ -10,7 +10,8 @@ Run 32r: defects at the ports in the RTL
 ==============
 
 Eight defects at the block's ports were found on the RTL of ec296fb by
-stimulus that the bench did not have. Each one got a bench test first,
+stimulus that the bench did not have, and a review of the changes found a
+ninth (``doc/design_review.rst``, section 3). Each one got a bench test first,
 written from the specification and seen to fail on that RTL, and then a
 change to the RTL. The tests went into the existing twelve bench runs, since
 the bench may have no more. The figures below are from the merged RTL, run
@@ -63,6 +64,13 @@ the first lines that the test printed on the RTL of ec296fb.
      - resets (behaviour at the ports only)
      - none in a zero-delay simulation; the crossings check reported the
        paths once configured for them (section 3)
+   * - A row end folded into the frame-end marker of the frame before
+       charged its frame's dropped runs to that frame (design review,
+       finding P1)
+     - backpressure
+     - ``frame 19 dropped its 24 row 0 runs, trailer shows 0 and FIFO
+       overflow 0`` and ``frame 19: 3 records of its 3 row 1 blocks, 0 of
+       them LOST``
 
 The changes are listed below, one per defect.
 
@@ -99,6 +107,9 @@ The changes are listed below, one per defect.
    response runs from two registers, and the committed set has no reset
    (a flag marks it absent). The other side now sees a reset on the second
    or third edge of its own clock.
+8. A row end that folds into a frame-end marker leaves the dropped runs
+   pending, so that they reach the next entry, which belongs to the new
+   frame.
 
 3 Crossings
 ===========
@@ -153,3 +164,9 @@ RESULTS
 - The new reset synchronizers, the output-space path from ``u_stream`` to
   the undistortion enables and the labeler's progress entries are timed
   only after a new layout.
+- A blob of a frame whose dropped runs ride on a later entry of that frame
+  closes without ``LOST`` when it closes before that entry reaches the
+  labeler, which is looser than the rule of specification section 2.8.
+- The run FIFO overflows on a legal row of more than 33 one-pixel runs at
+  a 2-pixel pitch (design review, finding P2), which the specification now
+  states; no bench test holds such a row.

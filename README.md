@@ -31,7 +31,9 @@ output stall, Gaussian fits accepted for singular or nearly flat systems,
 a loaded set lost around a frame start, runs dropped by the labeler within
 its stated rate, the output FIFO capping the record rate at four lanes, a
 BIST assertion under a core reset, and the resets of each side reaching
-the other side's registers as data. The fit schedule was shortened on the
+the other side's registers as data. A review of those changes
+(`doc/design_review.rst`, section 3) found a ninth, dropped runs charged
+to the frame before, which was mended in the same way. The fit schedule was shortened on the
 way (a saturated record every 189 cycles at one lane, 82 at four). No
 layout has been made of this RTL yet, so every layout figure below is
 still run 27's, on older RTL, and the function figures are run 32r's.
