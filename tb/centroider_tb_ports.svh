@@ -346,9 +346,151 @@
       fail($sformatf("fit: %0d records, expected 3", port_records.size()));
   endtask
 
+  // ==========================================================================
+  // Pixel classes at the levels
+  // ==========================================================================
+
+  // Each set places pixels at and next to THRESHOLD, SAT_LEVEL and
+  // BLACK_LEVEL, with levels of both parities, one set with THRESHOLD equal
+  // to BLACK_LEVEL and one with SAT_LEVEL below THRESHOLD. The blobs are
+  // found from the placed pixels by the class rules alone.
+  localparam int CLASS_SETS  = 4;
+  localparam int CLASS_X0    = 20;
+  localparam int CLASS_Y0    = 2;
+  localparam int CLASS_W     = 80;
+  localparam int CLASS_H     = 8;
+  localparam int CLASS_ROWS  = 12;
+
+  localparam int CLASS_LEVELS [CLASS_SETS][3] = '{
+    '{100, 901,  99},
+    '{101, 900, 101},
+    '{511, 512, 511},
+    '{600, 300,  10}
+  };
+
+  function automatic int pixel_value(input int x, input int y);
+    bit [18:0]   key;
+    logic [19:0] pair;
+    key = {10'(y), 9'(x / 2)};
+    if (!built_pairs.exists(key))
+      return 0;
+    pair = built_pairs[key];
+    return (x % 2 == 1) ? int'(pair[19:10]) : int'(pair[9:0]);
+  endfunction
+
+  // 4-connected components of the above pixels
+  task automatic find_blobs(ref blob_t blobs [$]);
+    bit    seen [bit [19:0]];
+    int    queue_x [$];
+    int    queue_y [$];
+    int    x;
+    int    y;
+    int    dx [4] = '{1, -1, 0, 0};
+    int    dy [4] = '{0, 0, 1, -1};
+    blob_t blob;
+
+    blobs.delete();
+    foreach (built_above[key]) begin
+      if (seen.exists(key))
+        continue;
+      blob = blob_new();
+      seen[key] = 1'b1;
+      queue_x.push_back(int'(key[9:0]));
+      queue_y.push_back(int'(key[19:10]));
+      while (queue_x.size() != 0) begin
+        x = queue_x.pop_front();
+        y = queue_y.pop_front();
+        blob_put(blob, x, y, pixel_value(x, y));
+        for (int k = 0; k < 4; k++)
+          if (is_above(x + dx[k], y + dy[k]) && !seen.exists({10'(y + dy[k]), 10'(x + dx[k])})) begin
+            seen[{10'(y + dy[k]), 10'(x + dx[k])}] = 1'b1;
+            queue_x.push_back(x + dx[k]);
+            queue_y.push_back(y + dy[k]);
+          end
+      end
+      blobs.push_back(blob);
+    end
+  endtask
+
+  task automatic class_frame(input int threshold, input int saturation, input int black);
+    blob_t       blobs [$];
+    int          number;
+    int          fit;
+    int          outside_x [4] = '{CLASS_X0 - 1, 40, CLASS_X0 + CLASS_W, 40};
+    int          outside_y [4] = '{6, CLASS_Y0 - 1, 6, CLASS_Y0 + CLASS_H};
+    int          levels [5];
+    logic [63:0] trailer;
+    string       name;
+
+    commit_window(CLASS_X0, CLASS_Y0, CLASS_W, CLASS_H, threshold, saturation, black);
+    frame_clear();
+
+    // single pixels, then a run across the saturation level
+    pixel_put(24, 3, saturation);
+    pixel_put(28, 3, saturation - 1);
+    pixel_put(32, 3, threshold + 1);
+    pixel_put(36, 3, saturation - 1);
+    pixel_put(37, 3, saturation);
+    pixel_put(38, 3, saturation + 1);
+    pixel_put(39, 3, threshold + 1);
+
+    // a run and a column split by a pixel at and one below the threshold
+    pixel_put(44, 3, saturation - 1);
+    pixel_put(45, 3, threshold);
+    pixel_put(46, 3, saturation - 1);
+    pixel_put(70, 5, saturation - 1);
+    pixel_put(70, 6, threshold - 1);
+    pixel_put(70, 7, saturation - 1);
+
+    // lone pixels around both levels
+    levels = '{threshold, threshold - 1, black, black - 1, black + 1};
+    foreach (levels[i])
+      pixel_put(50 + 4 * i, 3, levels[i]);
+    pixel_put(74, 5, saturation);
+    pixel_put(74, 6, threshold + 1);
+    pixel_put(30, 7, 1023);
+    pixel_put(40, 8, saturation + 1);
+    pixel_put(44, 8, threshold + 2);
+
+    // full-scale pixels just outside the window
+    for (int i = 0; i < 4; i++)
+      pixel_put(outside_x[i], outside_y[i], 1023);
+
+    find_blobs(blobs);
+    foreach (blobs[i]) begin
+      fit = fit_pixels(blobs[i]);
+      if (blobs[i].sat != 0 && fit >= 4)
+        $fatal(1, "classes: blob %0d would get a Gaussian fit", i);
+    end
+
+    number = u_records.last_number + 1;
+    expect_built_frame(number);
+    frame_send(CLASS_ROWS, LINE_MIN);
+    wait_trailers(DRAIN_CYCLES);
+
+    foreach (blobs[i]) begin
+      name = $sformatf("classes, T %0d S %0d B %0d, blob at %0d %0d", threshold, saturation, black, blobs[i].xmin,
+                       blobs[i].ymin);
+      check_blob(name, blobs[i], number);
+    end
+    if (port_records.size() != blobs.size())
+      fail($sformatf("classes, T %0d S %0d B %0d: %0d records, expected %0d", threshold, saturation, black,
+                     port_records.size(), blobs.size()));
+    trailer = last_trailer();
+    if (port_trailers.size() != 1 || int'(trailer[31:16]) != blobs.size() || trailer[50:32] != 0)
+      fail($sformatf("classes, T %0d S %0d B %0d: %0d trailers, last %016h", threshold, saturation, black,
+                     port_trailers.size(), trailer));
+  endtask
+
+  task automatic test_pixel_classes();
+    for (int i = 0; i < CLASS_SETS; i++)
+      class_frame(CLASS_LEVELS[i][0], CLASS_LEVELS[i][1], CLASS_LEVELS[i][2]);
+  endtask
+
   task automatic test_shapes();
     run_case("shapes", 1 << 30);
     test_fit_rejects();
+    test_pixel_classes();
   endtask
 
   // ==========================================================================
