@@ -1026,6 +1026,7 @@ module centroider_tb;
     spot_row_spacing(1'b1);
     spot_row_spacing(1'b0);
     long_stall_frames();
+    marker_folding_frames();
   endtask
 
   // The overload frame has the size of the case's first frame, with stripes

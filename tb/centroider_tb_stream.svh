@@ -219,6 +219,117 @@
   endtask
 
   // ==========================================================================
+  // Marker folding in a full run FIFO
+  // ==========================================================================
+
+  // Behind a held output, the blobs of the first frame and the frame ends
+  // of the dark frames after it fill the token places, so the labeler
+  // waits at a frame end. The seventh frame is striped on rows 1 and 2 and
+  // fills the run FIFO, so its later row ends and its frame end fold into
+  // the marker at the tail. The eighth frame start is skipped. Every run of
+  // row 1 that found room gives a one-pixel record.
+  localparam int FOLD_BLOBS       = 8;
+  localparam int FOLD_DARK_FRAMES = 5;
+  localparam int FOLD_STRIPED     = 2;
+  localparam int FOLD_TAKEN       = 7;
+  localparam int FOLD_RUN_ROOM    = 18;
+
+  task automatic marker_folding_frames();
+    logic [11:0] counter [4] = '{LABEL_SHORT, ROW_LIMIT, FIFO_OVERFLOW, FIT_DROP};
+    logic [31:0] start_counts [4];
+    logic [31:0] counts [4];
+    logic [31:0] data;
+    logic [63:0] trailer;
+    int          offset;
+    int          skips_before;
+    int          starts;
+    int          taken;
+    int          entered;
+    int          striped_frame;
+    int          striped_records;
+
+    write_ok(CONTROL, 32'h1);
+    write_set(0, STALL_ROWS, 100, 1023, 0);
+    write_ok(COMMIT, 32'h1);
+    wait_commit_done();
+    wait_bank_loaded();
+    frame_offset(offset);
+    read_ok(FRAME_SKIP, data);
+    skips_before = int'(data[15:0]);
+    for (int i = 0; i < 4; i++)
+      read_ok(counter[i], start_counts[i]);
+
+    scene_clear();
+    for (int b = 0; b < FOLD_BLOBS; b++)
+      scene_block(0, 20 + 100 * b, 1, 3, 2, 400);
+    scene_load(1 + FOLD_DARK_FRAMES, STALL_ROWS, LINE_MIN);
+
+    // frames back to back behind the held output
+    starts = 1 + FOLD_DARK_FRAMES + FOLD_STRIPED;
+    allow_cycles(longint'(starts) * STALL_ROWS * LINE_MIN + STALL_AFTER_CYCLES + DRAIN_CYCLES * 2);
+    @(negedge clk);
+    hold = 1'b1;
+    for (int f = 0; f <= FOLD_DARK_FRAMES; f++)
+      u_pixels.send_rows(f, 1 << 30);
+    for (int f = 0; f < FOLD_STRIPED; f++)
+      u_pixels.send_stripes(STALL_ROWS, 1, 3, LINE_MIN);
+    repeat (STALL_AFTER_CYCLES) @(posedge clk);
+
+    read_ok(FRAME_SKIP, data);
+    taken = starts - (int'(data[15:0]) - skips_before);
+    if (taken != FOLD_TAKEN)
+      fail($sformatf("folding: %0d of %0d frame starts taken behind the held output, expected %0d", taken, starts,
+                     FOLD_TAKEN));
+
+    for (int i = 0; i < taken; i++)
+      expect_any_records(offset + i);
+    allow_cycles(DRAIN_CYCLES * 2);
+    capture_start();
+    @(negedge clk);
+    hold = 1'b0;
+    wait_trailers(DRAIN_CYCLES);
+    capture_on = 1'b0;
+    repeat (20) @(posedge hclk);
+    for (int i = 0; i < 4; i++)
+      read_ok(counter[i], counts[i]);
+
+    // runs of the striped frame that found room, against the drops counted
+    entered = 1024 - int'(counts[2] - start_counts[2]);
+    striped_frame = offset + FOLD_DARK_FRAMES + 1;
+    striped_records = 0;
+    foreach (captured_records[i])
+      if (int'(captured_records[i][255:248]) == (striped_frame & 8'hFF)) begin
+        striped_records++;
+        if (record_pixels(captured_records[i]) != 1 || record_saturated(captured_records[i]) != 1 ||
+            captured_records[i][212 +: 10] != 1 || record_ymax(captured_records[i]) != 1 ||
+            !captured_records[i][128 + 60])
+          fail($sformatf("folding: record %064h of the striped frame", captured_records[i]));
+      end
+    $display("folding: %0d frames taken, %0d runs of the striped frame entered, %0d records, FIFO_OVERFLOW %0d",
+             taken, entered, striped_records, counts[2]);
+    if (entered < 1 || entered > FOLD_RUN_ROOM || striped_records != entered)
+      fail($sformatf("folding: %0d runs dropped at the run FIFO, %0d records of the striped frame",
+                     1024 - entered, striped_records));
+    if (counts[0] != start_counts[0] || counts[1] != start_counts[1] || counts[3] != start_counts[3])
+      fail("folding: LABEL_SHORT, ROW_LIMIT or FIT_DROP rose");
+
+    // trailers in frame order, only the striped one with losses
+    if (captured_trailers.size() != taken)
+      fail($sformatf("folding: %0d trailers after %0d taken frame starts", captured_trailers.size(), taken));
+    foreach (captured_trailers[i]) begin
+      trailer = captured_trailers[i];
+      if (int'(trailer[15:0]) != offset + i)
+        fail($sformatf("folding: trailer %0d of frame %0d", i, trailer[15:0]));
+      else if (offset + i == striped_frame) begin
+        if (trailer[50:40] != 11'h4FF || trailer[39:32] != 0 || int'(trailer[31:16]) != striped_records)
+          fail($sformatf("folding: trailer %016h of the striped frame", trailer));
+      end else if (trailer[50:32] != 0 || int'(trailer[31:16]) != (i == 0 ? FOLD_BLOBS : 0))
+        fail($sformatf("folding: trailer %016h", trailer));
+    end
+    expect_read(FRAME_COUNT, 32'(offset + taken), '1);
+  endtask
+
+  // ==========================================================================
   // A loaded set against the next set and a frame start
   // ==========================================================================
 
