@@ -78,6 +78,7 @@ the stage each run reached and its main figures, at the slow corner with the
    30e  cbe4c82  ECO route                                                                 route_15.rst, section 3 (trial: ECO stage keeping untouched wires, on run 27's routed database; setup -1.28 ns, hold -0.95 -> -0.21 ns by its own figures, first pass of its route 1,850,301 violations; not adopted)
    31   618c29a  detailed route    -2.39    -388     -1.28  592       161                  route_15.rst, sections 4 and 5 (route stage with the scan hold step on SPEF-read estimates, only its cells legalized; hook's own figures at its end, overflow of its last congestion report; detailed route stalled near 90 violations and stopped after 18 passes)
    31e  7db0feb  ECO route                                                                 route_15.rst, section 6 (trial: hold repairs inside the detailed router's session on run 27's global route; hold -0.96 -> -0.21 ns by its own figures; the second route started over on every net, 22,455 violations after its first pass; stopped)
+   32r  035d31a  RTL ports                                                                 rtl_ports.rst (nine defects at the ports mended, each shown first by a bench test; coverage 99.85% / 99.43%, mutants 26 of 30 and 17 of 20)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

@@ -143,7 +143,33 @@ row at ``LANES`` = 2 and 4) and with the backpressure run (10 spots at
    4      92.2 / 50.1     82.0 / 37.8     60 / 40
    =====  ==============  ==============  ============
 
-RESULTS
+The bench's own figures at ``LANES`` = 1 moved from 211 to 191 cycles
+(``sat_blob_cycles``, ``full_load``) and from 155 to 154
+(``unsat_blob_cycles``, ``partial_load``). Part of the first change is the
+testbench's rounding, which printed a spacing of 210.0 as 211. The
+function checks on the merged RTL gave::
+
+   PASS  bench        16 of 16 items passed, 194 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   figures: bench_sat_blob_cycles=191 bench_lanes=1 bench_cycles=83573 bench_unsat_blob_cycles=154
+   PASS  coverage     14 of 14 items passed
+   lines 99.849 %, branches 99.426 %
+   PASS  mutants      2 of 2 items passed, 806 s
+   all: 86.667 % (at least 85), 26 of 30 caught; control: 85 % (at least 70), 17 of 20 caught
+
+The 43 s of simulation were read with the flow running beside the bench;
+on a quiet machine the same bench took 35.7 s. Coverage was 99.846% of
+lines and 99.473% of branches before. The labeler's carry joins that wait
+for a busy accumulator (``labeler.sv`` lines 511, 521, 570 and 609) and
+the lane arithmetic's exponent limits are not reached. Of the mutants,
+survivor 23 of a first draw (bit 0 of the committed ``SAT_LEVEL``
+inverted) was caught by a new test of pixels at the class boundaries in
+``shapes``; the survivors left are an overflow mask bit of the lane
+arithmetic, three clock-gate enables, a frame-number load in the fit queue,
+the BIST clock of one macro and the ``test_mode`` select of the host reset
+synchronizer. The synthesized
+netlist has 130,740 cells, buffers and ties aside, against 132,070 for the
+RTL of ec296fb in the same synthesis (size check).
 
 5 Open
 ======

@@ -95,8 +95,8 @@ violations, so the stage stays off; inside the router's session (trial
 31e) the second route started over on every net and was stopped
 unfinished.
 
-Closed: function (bench, coverage, mutants, gate-level simulation,
-equivalence), structure, crossings, placement, the power grid and IR drop,
+Closed in run 27, on its older RTL: function (bench, coverage, mutants,
+gate-level simulation, equivalence), structure, crossings, placement, the power grid and IR drop,
 DRC on the kit's main rules, LVS, routing, macros, the constraint checks,
 recovery, shift setup and the clock port skew in every mode,
 the port buffers, the SRAM clock lead, and the own checks of scan shift,
@@ -109,7 +109,10 @@ and the own clock tree targets. The ECO stage on the routed database (`flow/eco.
 off, because its own route stalled near 400 violations
 (`runs/route_10.rst`) and, with the untouched wires kept, ended its first
 pass at 1,850,301 (trial 30e, `runs/route_15.rst`), and the kit's extra DRC rules were not run
-(`signoff/centroider.toml`, `[decks]`). The design is about four times the
+(`signoff/centroider.toml`, `[decks]`). On run 32r's RTL the bench,
+coverage and mutant checks pass, and the crossings check passed on its
+synthesized netlist; gate-level simulation, equivalence and every layout
+check have not run on it. The design is about four times the
 32,000-cell estimate.
 
 The table gives every target against its measured figure in run 27 (the
@@ -137,8 +140,8 @@ netlist, before the label pool change.
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.0 (154 cycles at LANES = 1 in partial_load, run 32r); 154.0, 75.0 and 37.8 cycles at 1, 2 and 4 lanes from one row of spots |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.47% of branches |
-| Mutants | at least 85% of all, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20) |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.43% of branches (run 32r) |
+| Mutants | at least 85% of all, 70% in control | 86.7% (26 of 30), 85.0% (17 of 20) (run 32r) |
 | Memory BIST, scan shift, four-state on the final netlist | pass | pass: 13 macros, 8 chains, every control output known |
 | Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
 
