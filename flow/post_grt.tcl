@@ -181,4 +181,30 @@ estimate_parasitics -global_routing
 file delete {*}[glob -nocomplain [file rootname $scan_spef]_*.spef]
 ::route_report post_grt "after scan hold cells"
 
+# ============================================================================
+# Full global route
+# ============================================================================
+
+# Every incremental route above allows congestion, and each leaves some
+# more: on run 31 the first route had no overflow and the last congestion
+# report of the hook 592, over strips 5 to 7 and their channels, where the
+# detailed route then stalled at 89 to 161 violations, with signal wires
+# finding no track beside the Metal4 straps (runs/route_15.rst). The
+# repaired netlist is therefore routed once more from scratch, with the
+# stage's settings, and slew and load are repaired on that route. The
+# database before it is kept, so that the step can be tried again alone.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_reroute.odb
+set reroute_start [clock seconds]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_reroute.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+puts "post_grt: full global route in [expr {[clock seconds] - $reroute_start}] s"
+estimate_parasitics -global_routing
+::route_report post_grt "after the full global route"
+puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design_helper
+::post_grt_size_weak_drivers
+::route_legalize post_grt rerouted
+::route_report post_grt "after design repair on the full route"
+puts "post_grt: slow corner [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
 check_placement -verbose
