@@ -201,7 +201,11 @@ printed them:
 
 The antenna group failed on its pending row alone: check_antennas found no
 violation, and nothing failed under the row ``centroider:antenna`` that
-run 27 had left. The figures against run 27:
+run 27 had left. With the pending rows brought to run 32 (the antenna and
+overflow rows taken out), ``signoff run signoff/centroider.toml --only
+antenna --out build/signoff/antenna32`` printed ``PASS  antenna  1 of 1
+items passed`` (SIGNOFF PARTIAL, every other group not run); the other
+groups have not run again on the new rows. The figures against run 27:
 
 .. table:: Run 32 against run 27, sign-off
 
@@ -261,6 +265,21 @@ at ``u_accum.lane[6].u_lane.capture[35]/CLK``; run 27 had 174, worst
 ======================
 
 ``make signoff`` runs the views and the own checks after the sign-off
-step. They had not run when this record was first written, so the own
-checks' figures (utilization, clock tree, SRAM clock lead, gating, power
-ratios, scan, BIST, four-state) are not yet taken for run 32.
+step, from 14:01. Results as far as they had come when this record was
+written:
+
+- scan shift passes: 8 chains, 21,421 flops (lengths 2,920 to 2,921 on
+  ``clk``, 976 on ``hclk``), 12 excluded; 968 s in Icarus;
+- four-state fails: ``scan_out[6]`` is unknown at 6 of 567 samples after
+  the resets are released (75 to 103 ns), in functional mode. Chain 6
+  ends on ``u_config.u_status.snapshot[156]``, whose value is unknown
+  until then. This is a miss of run 32r's RTL, found only on the final
+  netlist (run 27's netlist passed); the cause in the RTL was not read.
+  It stays as a pending row (``four_state``).
+
+The views were written (each timing view in a session of its own) and
+read back: 13 views, 13 passed. The other own checks (idle enables,
+memory BIST, utilization, gating, power ratios, clock tree) and the
+power and drop reports had not ended when the session's run was
+stopped; their figures for run 32 are not taken, and the README gives
+run 27's for them, marked so.

@@ -106,13 +106,13 @@ RTL.
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.43% of branches (run 32r) |
 | Mutants | at least 85% of all, 70% in control | 86.7% (26 of 30), 85.0% (17 of 20) (run 32r, and run 32's sign-off step) |
-| Memory BIST, scan shift, four-state on the final netlist | pass | run 27, not yet taken for run 32: pass: 13 macros, 8 chains, every control output known |
+| Memory BIST, scan shift, four-state on the final netlist | pass | scan shift passes (8 chains, 21,421 flops); four-state fails: scan_out[6] unknown at 6 of 567 samples after reset, chain 6 ending on u_config.u_status.snapshot[156]; memory BIST not yet taken for run 32 (run 27: 13 macros pass) |
 | Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
 
 ## Views
 
 `make signoff` writes the hand-off views into `build/views` and reads
-each back (`make views-check`, 13 of 13 in runs 24 and 25). `doc/integration.rst`
+each back (`make views-check`, 13 of 13 in runs 24, 25 and 32). `doc/integration.rst`
 describes them, and section 10 there gives the target that rebuilds each
 one from the final database.
 
