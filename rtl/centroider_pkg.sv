@@ -24,7 +24,11 @@ package centroider_pkg;
     RK_FRAME_END = 2'd2
   } run_kind_t;
 
+  // above_first and above_end bound the runs of the row above that a run
+  // can overlap, as indices into that row's runs
   typedef struct packed {
+    logic [8:0]  above_first;
+    logic [8:0]  above_end;
     logic [9:0]  x_start;
     logic [9:0]  x_end;
     logic [10:0] n;

@@ -98,6 +98,8 @@ module labeler
   logic       next_valid;
   run_kind_t  next_kind;
   logic [9:0] next_x_start;
+  logic [8:0] next_above_first;
+  logic [8:0] next_above_end;
 
   // A progress entry is taken only into an empty FIFO or behind a lone
   // progress entry, so it never costs a run its place, never meets a fold,
@@ -148,6 +150,8 @@ module labeler
     .next_valid   (next_valid),
     .next_kind    (next_kind),
     .next_x_start (next_x_start),
+    .next_above_first (next_above_first),
+    .next_above_end   (next_above_end),
     .overflow     (fifo_overflow),
     .empty        (fifo_empty)
   );
@@ -197,6 +201,17 @@ module labeler
   logic                prefetch_pop;
   logic                prefetch_clear;
   logic                previous_drained;
+  logic                head_drained;
+  logic                previous_exact;
+  logic                row_exact;
+  logic                row_exact_next;
+  logic                next_scan;
+  logic                head_reads;
+  logic [8:0]          skip_target;
+  logic [8:0]          read_index;
+  logic [8:0]          issued_index;
+  logic [8:0]          captured_index;
+  logic                head_outstanding;
   logic                marker_at_head;
   table_entry_t        first;
   table_entry_t        second;
@@ -217,27 +232,62 @@ module labeler
 
   assign marker_at_head   = head_valid && !head_scan;
   assign previous_drained = (read_pointer == previous_count) && !read_issued && !read_captured;
-  assign prefetch_issue   = !marker_at_head && (read_pointer < previous_count) &&
+  assign prefetch_issue   = !marker_at_head && (read_index < previous_count) &&
                             (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
   assign first            = prefetch[0];
   assign second           = prefetch[1];
 
+  // Skips over the row above. The front end tags every run with the index
+  // range of the runs above that it can overlap, counted from the row
+  // above's pixels. Runs above outside every range are never read: the read
+  // pointer skips to the head's range, and once the head's range is issued,
+  // to the range of the entry after it. The indices match the table only
+  // when every run of the row above was written, so a row that lost runs
+  // is read in order.
+  assign next_scan  = next_valid && (next_kind == RK_RUN || next_kind == RK_PROGRESS);
+  assign head_reads = head_valid && head_scan && !scan_done && (read_pointer < head_run.above_end);
+
+  always_comb begin
+    skip_target = read_pointer;
+    if (previous_exact && !marker_at_head) begin
+      if (head_reads && read_pointer < head_run.above_first) begin
+        skip_target = head_run.above_first;
+      end else if (!head_reads && next_scan && read_pointer < next_above_first) begin
+        skip_target = next_above_first;
+      end
+    end
+    read_index = (skip_target > previous_count) ? previous_count : skip_target;
+  end
+
+  // With exact ranges the head has its last run above once nothing of its
+  // range is still to come
+  assign head_outstanding = (read_pointer < head_run.above_end) ||
+                            (read_issued && issued_index < head_run.above_end) ||
+                            (read_captured && captured_index < head_run.above_end);
+  assign head_drained     = previous_drained || (previous_exact && !head_outstanding);
+
   assign rt_a_en    = prefetch_issue;
   assign rt_a_write = 1'b0;
-  assign rt_a_addr  = {!current_bank, read_pointer[7:0]};
+  assign rt_a_addr  = {!current_bank, read_index[7:0]};
   assign rt_a_wdata = '0;
 
   // Read data goes straight into the capture register at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued   <= 1'b0;
-      read_captured <= 1'b0;
-      table_capture <= '0;
+      read_issued    <= 1'b0;
+      read_captured  <= 1'b0;
+      table_capture  <= '0;
+      issued_index   <= '0;
+      captured_index <= '0;
     end else begin
       read_issued   <= prefetch_issue;
       read_captured <= read_issued;
+      if (prefetch_issue) begin
+        issued_index <= read_index;
+      end
       if (read_issued) begin
-        table_capture <= rt_a_rdata;
+        table_capture  <= rt_a_rdata;
+        captured_index <= issued_index;
       end
     end
   end
@@ -253,9 +303,7 @@ module labeler
       prefetch_count <= '0;
       read_pointer   <= '0;
     end else begin
-      if (prefetch_issue) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_pointer <= read_index + 9'(prefetch_issue);
 
       for (int i = 0; i < PREFETCH; i++) begin
         if (pass_now) begin
@@ -431,9 +479,9 @@ module labeler
   assign command_free   = !cmd_valid || cmd_ready;
   assign sums_taken_now = sums_taken || (cmd_valid && cmd_ready && cmd_kind != CMD_MERGE);
   assign lookahead_done = (prefetch_count >= 3'd2) ? (second.x_start > x_end)
-                                                   : previous_drained;
+                                                   : head_drained;
   assign first_done     = (prefetch_count != 3'd0) ? (first.x_start > x_end)
-                                                   : previous_drained;
+                                                   : head_drained;
 
   // The previous-row run that a run's scan ends on, when it reaches past the
   // run, leaves the prefetch into the carry register. Its root is then the
@@ -517,7 +565,7 @@ module labeler
             carry_join = 1'b1;
           end else if (prefetch_count == 0) begin
             carry_valid_next = 1'b0;
-            done_now         = previous_drained;
+            done_now         = head_drained;
           end else if (scan_pass) begin
             carry_valid_next = 1'b0;
           end else if (first.x_start > x_end) begin
@@ -895,6 +943,24 @@ module labeler
       if (drop_seen || (account_drops && head_drops != 0)) begin
         frame_lost <= 1'b1;
       end
+    end
+  end
+
+  // A row is exact while every one of its runs goes into the table
+  assign row_exact_next = row_exact && !drop_label_short && !(account_drops && head_drops != 0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_exact      <= 1'b1;
+      previous_exact <= 1'b0;
+    end else if (token_done) begin
+      row_exact      <= 1'b1;
+      previous_exact <= 1'b0;
+    end else if (row_end) begin
+      row_exact      <= 1'b1;
+      previous_exact <= row_exact_next;
+    end else begin
+      row_exact      <= row_exact_next;
     end
   end
 

@@ -23,7 +23,7 @@ module pixel_classify (
   output logic        out_valid,
   output centroider_pkg::run_kind_t out_kind,
   output logic [9:0]  out_row,
-  output logic [19:0] out_tag,
+  output logic [37:0] out_tag,
   output logic [8:0]  out_col,
   output logic [1:0]  out_above,
   output logic [1:0]  out_sat,
@@ -157,6 +157,61 @@ module pixel_classify (
   assign x_end     = {current_col, current_above[1]};
 
   // ==========================================================================
+  // Runs of the row above
+  // ==========================================================================
+
+  // The row above is counted from its above bits in the line buffer, which
+  // are the bits its runs were built from. A run is tagged with the number
+  // of runs above that end before its start and the number that start at or
+  // before its end, so the labeler reads only the runs above in between.
+  logic       up_left;
+  logic       up_before;
+  logic [9:0] up_ends;
+  logic [9:0] up_starts;
+  logic [9:0] ends_base;
+  logic [9:0] starts_base;
+  logic       end_before;
+  logic       end_even;
+  logic       start_even;
+  logic       start_odd;
+  logic [9:0] ends_to_even;
+  logic [9:0] ends_to_odd;
+  logic [9:0] starts_to_even;
+  logic [9:0] starts_to_odd;
+  logic [8:0] above_first;
+  logic [8:0] above_end;
+
+  function automatic logic [8:0] run_index(input logic [9:0] count);
+    run_index = (count > 10'd256) ? 9'd256 : count[8:0];
+  endfunction
+
+  assign up_before      = (current_col != 9'd0) & up_left;
+  assign ends_base      = (current_col == 9'd0) ? 10'd0 : up_ends;
+  assign starts_base    = (current_col == 9'd0) ? 10'd0 : up_starts;
+  assign end_before     = up_before & !current_up[0];
+  assign end_even       = current_up[0] & !current_up[1];
+  assign start_even     = current_up[0] & !up_before;
+  assign start_odd      = current_up[1] & !current_up[0];
+  assign ends_to_even   = ends_base + 10'(end_before);
+  assign ends_to_odd    = ends_to_even + 10'(end_even);
+  assign starts_to_even = starts_base + 10'(start_even);
+  assign starts_to_odd  = starts_to_even + 10'(start_odd);
+  assign above_first    = run_index(current_above[0] ? ends_to_even : ends_to_odd);
+  assign above_end      = run_index(current_above[1] ? starts_to_odd : starts_to_even);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_left   <= 1'b0;
+      up_ends   <= '0;
+      up_starts <= '0;
+    end else if (classify) begin
+      up_left   <= current_up[1];
+      up_ends   <= ends_to_odd;
+      up_starts <= starts_to_odd;
+    end
+  end
+
+  // ==========================================================================
   // Markers
   // ==========================================================================
 
@@ -227,7 +282,7 @@ module pixel_classify (
       if (emit_row_end) begin
         out_kind <= RK_ROW_END;
         out_row  <= row_end_row;
-        out_tag  <= {3'd0, row_end_frame};
+        out_tag  <= 38'(row_end_frame);
       end else if (emit_pair) begin
         out_kind  <= RK_RUN;
         out_above <= current_above;
@@ -236,7 +291,7 @@ module pixel_classify (
           out_row <= current_row;
         // the run builder reads the other fields of a pair only with an above pixel
         if (|current_above) begin
-          out_tag   <= {x_start, x_end};
+          out_tag   <= {above_first, above_end, x_start, x_end};
           out_col   <= current_col;
           out_sat   <= current_sat & current_above;
           out_fit   <= fit;
@@ -245,7 +300,7 @@ module pixel_classify (
         end
       end else if (emit_frame_end) begin
         out_kind <= RK_FRAME_END;
-        out_tag  <= {3'd0, frame_end_waiting ? frame_end_tag : in_frame};
+        out_tag  <= 38'(frame_end_waiting ? frame_end_tag : in_frame);
       end
 
       // operand isolation: values load only for pixels that use them

@@ -702,7 +702,7 @@ module pixel_front (
   logic        class_valid;
   run_kind_t   class_kind;
   logic [9:0]  class_row;
-  logic [19:0] class_tag;
+  logic [37:0] class_tag;
   logic [8:0]  class_col;
   logic [1:0]  class_above;
   logic [1:0]  class_sat;

@@ -9,7 +9,7 @@ module run_builder (
   input  logic        in_valid,
   input  centroider_pkg::run_kind_t in_kind,
   input  logic [9:0]  in_row,
-  input  logic [19:0] in_tag,
+  input  logic [37:0] in_tag,
   input  logic [8:0]  in_col,
   input  logic [1:0]  in_above,
   input  logic [1:0]  in_sat,
@@ -35,12 +35,13 @@ module run_builder (
   // Progress entries use the kind code that the package leaves free
   localparam run_kind_t RK_PROGRESS = run_kind_t'(2'd3);
 
-  // The tag holds {x_start, x_end} with a pair and the frame with a marker
+  // The tag holds {above_first, above_end, x_start, x_end} with a pair and
+  // the frame with a marker
   typedef struct packed {
     logic        valid;
     run_kind_t   kind;
     logic [9:0]  row;
-    logic [19:0] tag;
+    logic [37:0] tag;
     logic [8:0]  col;
     logic        any;
     logic        lit;
@@ -412,8 +413,10 @@ module run_builder (
   // pair sums as a run
   always_comb begin
     product         = '0;
-    product.x_start = product_control.tag[19:10];
-    product.x_end   = product_control.tag[9:0];
+    product.above_first = product_control.tag[37:29];
+    product.above_end   = product_control.tag[28:20];
+    product.x_start     = product_control.tag[19:10];
+    product.x_end       = product_control.tag[9:0];
     product.n       = 11'(product_n);
     product.sw      = 20'(product_sw);
     product.swx     = 30'(product_swx);
@@ -429,20 +432,21 @@ module run_builder (
   end
 
   always_comb begin
-    sum         = open_run;
-    sum.x_end   = product.x_end;
-    sum.n       = open_run.n + product.n;
-    sum.sw      = open_run.sw + product.sw;
-    sum.swx     = open_run.swx + product.swx;
-    sum.sat     = open_run.sat + product.sat;
-    sum.e       = open_run.e + product.e;
-    sum.sx      = open_run.sx + product.sx;
-    sum.sxx     = open_run.sxx + product.sxx;
-    sum.sxxx    = open_run.sxxx + product.sxxx;
-    sum.sxxxx   = open_run.sxxxx + product.sxxxx;
-    sum.sl      = open_run.sl + product.sl;
-    sum.sxl     = open_run.sxl + product.sxl;
-    sum.sxxl    = open_run.sxxl + product.sxxl;
+    sum           = open_run;
+    sum.x_end     = product.x_end;
+    sum.above_end = product.above_end;
+    sum.n         = open_run.n + product.n;
+    sum.sw        = open_run.sw + product.sw;
+    sum.swx       = open_run.swx + product.swx;
+    sum.sat       = open_run.sat + product.sat;
+    sum.e         = open_run.e + product.e;
+    sum.sx        = open_run.sx + product.sx;
+    sum.sxx       = open_run.sxx + product.sxx;
+    sum.sxxx      = open_run.sxxx + product.sxxx;
+    sum.sxxxx     = open_run.sxxxx + product.sxxxx;
+    sum.sl        = open_run.sl + product.sl;
+    sum.sxl       = open_run.sxl + product.sxl;
+    sum.sxxl      = open_run.sxxl + product.sxxl;
   end
 
   // The run start selects after the adders, so its wide fanout runs beside

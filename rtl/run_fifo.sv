@@ -29,6 +29,8 @@ module run_fifo
   output logic        next_valid,
   output run_kind_t   next_kind,
   output logic [9:0]  next_x_start,
+  output logic [8:0]  next_above_first,
+  output logic [8:0]  next_above_end,
 
   output logic        overflow,
   output logic        empty
@@ -44,6 +46,8 @@ module run_fifo
 
   // The pixel count of a run equals its length, so it is not stored
   typedef struct packed {
+    logic [8:0]  above_first;
+    logic [8:0]  above_end;
     logic [9:0]  x_start;
     logic [9:0]  x_end;
     logic [19:0] sw;
@@ -72,19 +76,21 @@ module run_fifo
   always_comb begin
     incoming.kind            = in_kind;
     incoming.y               = in_y;
-    incoming.payload.x_start = in_run.x_start;
-    incoming.payload.x_end   = in_run.x_end;
-    incoming.payload.sw      = in_run.sw;
-    incoming.payload.swx     = in_run.swx;
-    incoming.payload.sat     = in_run.sat;
-    incoming.payload.e       = in_run.e;
-    incoming.payload.sx      = in_run.sx;
-    incoming.payload.sxx     = in_run.sxx;
-    incoming.payload.sxxx    = in_run.sxxx;
-    incoming.payload.sxxxx   = in_run.sxxxx;
-    incoming.payload.sl      = in_run.sl;
-    incoming.payload.sxl     = in_run.sxl;
-    incoming.payload.sxxl    = in_run.sxxl;
+    incoming.payload.above_first = in_run.above_first;
+    incoming.payload.above_end   = in_run.above_end;
+    incoming.payload.x_start     = in_run.x_start;
+    incoming.payload.x_end       = in_run.x_end;
+    incoming.payload.sw          = in_run.sw;
+    incoming.payload.swx         = in_run.swx;
+    incoming.payload.sat         = in_run.sat;
+    incoming.payload.e           = in_run.e;
+    incoming.payload.sx          = in_run.sx;
+    incoming.payload.sxx         = in_run.sxx;
+    incoming.payload.sxxx        = in_run.sxxx;
+    incoming.payload.sxxxx       = in_run.sxxxx;
+    incoming.payload.sl          = in_run.sl;
+    incoming.payload.sxl         = in_run.sxl;
+    incoming.payload.sxxl        = in_run.sxxl;
     if (in_kind != RK_RUN) begin
       incoming.payload.sxxl[FRAME_BITS-1:0] = in_frame;
     end
@@ -313,76 +319,90 @@ module run_fifo
   // Entry after the head
   // ==========================================================================
 
-  // The kind and start of the entry after the head are kept in a register
-  // beside the head, loaded the same way, so that the labeler compares them
-  // without the store's select in its path. With no such entry the input
-  // stands in for it.
+  // The kind, start and row-above bounds of the entry after the head are
+  // kept in a register beside the head, loaded the same way, so that the
+  // labeler compares them without the store's select in its path. With no
+  // such entry the input stands in for it.
+  typedef struct packed {
+    logic [8:0] above_first;
+    logic [8:0] above_end;
+    logic [9:0] x_start;
+  } bounds_t;
+
+  function automatic bounds_t bounds_of(input payload_t payload);
+    bounds_of.above_first = payload.above_first;
+    bounds_of.above_end   = payload.above_end;
+    bounds_of.x_start     = payload.x_start;
+  endfunction
+
   logic [DEPTH-1:0] far_select;
   logic [1:0]       far_kind;
-  logic [9:0]       far_x_start;
+  bounds_t          far_bounds;
   logic             after_valid;
   run_kind_t        after_kind;
-  logic [9:0]       after_x_start;
+  bounds_t          after_bounds;
   logic             hold_valid;
   run_kind_t        hold_kind;
-  logic [9:0]       hold_x_start;
+  bounds_t          hold_bounds;
   logic             shift_valid;
   run_kind_t        shift_kind;
-  logic [9:0]       shift_x_start;
+  bounds_t          shift_bounds;
 
   always_comb begin
-    far_kind    = '0;
-    far_x_start = '0;
+    far_kind   = '0;
+    far_bounds = '0;
     for (int i = 0; i < DEPTH; i++) begin
       far_select[i] = read_ptr == PTR_BITS'((i + DEPTH - 2) % DEPTH);
       far_kind      = far_kind | (store[i].kind & {2{far_select[i]}});
-      far_x_start   = far_x_start | (store[i].payload.x_start & {10{far_select[i]}});
+      far_bounds    = far_bounds | (bounds_of(store[i].payload) & {$bits(bounds_t){far_select[i]}});
     end
   end
 
   // Without a pop the entry after the head stays, and with one it moves up
   always_comb begin
-    hold_valid    = 1'b0;
-    hold_kind     = incoming.kind;
-    hold_x_start  = incoming.payload.x_start;
-    shift_valid   = 1'b0;
-    shift_kind    = incoming.kind;
-    shift_x_start = incoming.payload.x_start;
+    hold_valid   = 1'b0;
+    hold_kind    = incoming.kind;
+    hold_bounds  = bounds_of(incoming.payload);
+    shift_valid  = 1'b0;
+    shift_kind   = incoming.kind;
+    shift_bounds = bounds_of(incoming.payload);
     if (count >= COUNT_BITS'(2)) begin
-      hold_valid   = 1'b1;
-      hold_kind    = next_entry.kind;
-      hold_x_start = next_entry.payload.x_start;
+      hold_valid  = 1'b1;
+      hold_kind   = next_entry.kind;
+      hold_bounds = bounds_of(next_entry.payload);
     end else if (count == COUNT_BITS'(1)) begin
-      hold_valid   = in_valid;
+      hold_valid  = in_valid;
     end
     if (count >= COUNT_BITS'(3)) begin
-      shift_valid   = 1'b1;
-      shift_kind    = run_kind_t'(far_kind);
-      shift_x_start = far_x_start;
+      shift_valid  = 1'b1;
+      shift_kind   = run_kind_t'(far_kind);
+      shift_bounds = far_bounds;
     end else if (count == COUNT_BITS'(2)) begin
-      shift_valid   = in_valid;
+      shift_valid  = in_valid;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      after_valid   <= 1'b0;
-      after_kind    <= RK_RUN;
-      after_x_start <= '0;
+      after_valid  <= 1'b0;
+      after_kind   <= RK_RUN;
+      after_bounds <= '0;
     end else if (taken) begin
-      after_valid   <= shift_valid;
-      after_kind    <= shift_kind;
-      after_x_start <= shift_x_start;
+      after_valid  <= shift_valid;
+      after_kind   <= shift_kind;
+      after_bounds <= shift_bounds;
     end else begin
-      after_valid   <= hold_valid;
-      after_kind    <= hold_kind;
-      after_x_start <= hold_x_start;
+      after_valid  <= hold_valid;
+      after_kind   <= hold_kind;
+      after_bounds <= hold_bounds;
     end
   end
 
-  assign next_valid   = after_valid || in_valid;
-  assign next_kind    = after_valid ? after_kind : in_kind;
-  assign next_x_start = after_valid ? after_x_start : in_run.x_start;
+  assign next_valid       = after_valid || in_valid;
+  assign next_kind        = after_valid ? after_kind : in_kind;
+  assign next_x_start     = after_valid ? after_bounds.x_start : in_run.x_start;
+  assign next_above_first = after_valid ? after_bounds.above_first : in_run.above_first;
+  assign next_above_end   = after_valid ? after_bounds.above_end : in_run.above_end;
 
   // ==========================================================================
   // Head outputs
@@ -393,21 +413,23 @@ module run_fifo
   assign head_frame = head.payload.sxxl[FRAME_BITS-1:0];
 
   always_comb begin
-    head_run         = '0;
-    head_run.x_start = head.payload.x_start;
-    head_run.x_end   = head.payload.x_end;
-    head_run.n       = head_length;
-    head_run.sw      = head.payload.sw;
-    head_run.swx     = head.payload.swx;
-    head_run.sat     = head.payload.sat;
-    head_run.e       = head.payload.e;
-    head_run.sx      = head.payload.sx;
-    head_run.sxx     = head.payload.sxx;
-    head_run.sxxx    = head.payload.sxxx;
-    head_run.sxxxx   = head.payload.sxxxx;
-    head_run.sl      = head.payload.sl;
-    head_run.sxl     = head.payload.sxl;
-    head_run.sxxl    = head.payload.sxxl;
+    head_run             = '0;
+    head_run.above_first = head.payload.above_first;
+    head_run.above_end   = head.payload.above_end;
+    head_run.x_start     = head.payload.x_start;
+    head_run.x_end       = head.payload.x_end;
+    head_run.n           = head_length;
+    head_run.sw          = head.payload.sw;
+    head_run.swx         = head.payload.swx;
+    head_run.sat         = head.payload.sat;
+    head_run.e           = head.payload.e;
+    head_run.sx          = head.payload.sx;
+    head_run.sxx         = head.payload.sxx;
+    head_run.sxxx        = head.payload.sxxx;
+    head_run.sxxxx       = head.payload.sxxxx;
+    head_run.sl          = head.payload.sl;
+    head_run.sxl         = head.payload.sxl;
+    head_run.sxxl        = head.payload.sxxl;
   end
 
   // ==========================================================================
@@ -425,7 +447,7 @@ module run_fifo
       assert (!(in_valid && !is_marker) ||
               in_run.n == {1'b0, in_run.x_end} - {1'b0, in_run.x_start} + 11'd1);
       assert (after_valid == (count >= COUNT_BITS'(2)));
-      assert (!after_valid || (after_kind == next_entry.kind && after_x_start == next_entry.payload.x_start));
+      assert (!after_valid || (after_kind == next_entry.kind && after_bounds == bounds_of(next_entry.payload)));
     end
   end
 
