@@ -169,13 +169,18 @@ progress entry, and it scans the row above with it while the run goes on
 not-above pixels at one pair per cycle and sends a frame-end marker. The
 labeler closes every open blob before it passes the frame-end marker on.
 Sums marked "mod" are kept modulo the stated power of two. The products
-``x w`` and ``x l`` of a pair are formed as ``(w0 + w1) x0 + w1``.
+``x w`` and ``x l`` of a pair are formed as ``(w0 + w1) x0 + w1``. The two
+counts of runs of row ``y - 1`` are taken from that row's above bits in the
+line buffer and saturate at 256. The runs of row ``y - 1`` that a run can
+overlap are those from index ``above_first`` to ``above_end - 1``.
 
 .. table:: Run record (front end to labeler)
 
    ================  =====  ==============================================
    Field             Bits   Sum over
    ================  =====  ==============================================
+   ``above_first``   9      runs of row ``y - 1`` that end before ``x_start``
+   ``above_end``     9      runs of row ``y - 1`` that start at or before ``x_end``
    ``x_start``       10     first column
    ``x_end``         10     last column
    ``n``             11     above pixels
@@ -293,11 +298,13 @@ each row every root that was present in row y-1 and not touched in row y is
 closed and queued for the fit unit.
 
 The previous row is read through a prefetch of four entries, one per cycle,
-and each of its runs is read once. The runs of the row above that end
-before a run starts are dropped from the prefetch together, in the cycle in
-which the run before it is written or in which it enters an empty run FIFO.
-A run of the row above that lies wholly between two runs of the row (or
-before the first) therefore costs nothing. The first run of the row above
+in table order and only within the index ranges that the runs carry
+(section 2.3). The read pointer moves to the first index of the run at the
+FIFO head, and once the head's range has been read, to the first index of
+the entry after the head. A run of the row above that lies wholly between
+two runs of the row (or before the first) is therefore never read and
+costs nothing, and a run is done as soon as its range has been read. The
+first run of the row above
 that a run joins is part of the run's own cost. A run of the row above that
 reaches past the run is held in a carry register with the run's root, so the
 next run joins it without a lookup, or drops it in the same cycle as its
@@ -307,12 +314,14 @@ the run's own root takes one cycle. The label of the last of them that was
 walked to the root is kept, so the others of that label need no walk. A join
 that leads to another root is part of that merge's cost.
 
-A run that passes more runs of the row above than the prefetch holds at that
-time waits for the run table, which gives one entry per cycle and two cycles
-after its read. A run that passes ``k >= 2`` runs of the row above therefore
-takes up to ``k`` cycles more. A run that passes a single one costs nothing
-more, except after a run that joined two or more runs of the row above, and
-the formula below already counts that further join.
+The indices match the table only while every run of the row above has
+been written into it. A row that follows one that lost runs to the run
+FIFO or to the label supply is read in order from its first entry instead.
+The runs of the row above that end before a run starts are then dropped
+from the prefetch together, in the cycle in which the run before it is
+written or in which it enters an empty run FIFO, and a run that passes
+``k >= 2`` of them can wait up to ``k`` cycles for the table. The rate below
+is stated for rows that follow a row without losses.
 
 A long run is scanned while it arrives. With each progress entry the labeler
 joins the runs of the row above up to that column, walking the parent table
@@ -340,8 +349,8 @@ The cost of each kind of work is listed below.
    Work                                Cost
    ==================================  ============================================
    run                                 2 cycles
+   run above passed                    none
    further run above joined            1 cycle more
-   k >= 2 runs above passed by a run   up to k cycles more
    parent-table hop                    2 cycles more
    each further root merged            2 cycles more
    fit read                            5 slots (10 cycles)
@@ -359,16 +368,15 @@ the bar run.
 
 The labeler keeps up with a line of period ``L`` cycles when
 
-   2 runs + joins + waits + 2 hops + 2 merges + 10 fit reads + 5 <= L
+   2 runs + joins + 2 hops + 2 merges + 10 fit reads + 5 <= L
 
 holds for that row, where ``joins`` counts the further runs of the row above
-that are joined to a run's own root, and ``waits`` adds ``k`` for each run
-that passes ``k >= 2`` runs of the row above. The joins, hops and merges of a
+that are joined to a run's own root. The joins, hops and merges of a
 row's last run over its last 64 columns come after the row's last pixel, so
 they also count in the next row's sum. In the 586-cycle row, 256 runs with no
 further join leave room for 34 hops or merges, or 6 fit reads. A row of runs
-at the rate of one every 2 cycles, each between two teeth of a comb above,
-therefore keeps that rate.
+at the rate of one every 2 cycles therefore keeps that rate whatever runs
+of the row above lie between them.
 
 Within a row the run FIFO absorbs bursts, which holds only while the runs
 that arrive in any interval exceed the runs labeled in it by no more than
@@ -378,8 +386,8 @@ when the row meets the formula above: a row of 256 such runs loses 112 of
 them, which are dropped and counted (section 2.8).
 
 The run FIFO has 20 entries, 18 for runs and 2 kept for markers. Its head is
-a register loaded one cycle ahead, and the kind and start of the entry after
-the head are held in a second register beside it, so the labeler sees
+a register loaded one cycle ahead, and the kind, start and index range of
+the entry after the head are held in a second register beside it, so the labeler sees
 register outputs only. The largest burst of one-pixel teeth at a 2-pixel pitch that it holds
 without a drop is 33 teeth, with a peak of 18 entries. When the FIFO is nearly full, a row-end marker folds into a marker
 waiting at the tail, and a frame-end marker replaces a waiting row-end
