@@ -207,7 +207,6 @@ module labeler
   logic                row_exact_next;
   logic                next_scan;
   logic                head_reads;
-  logic [8:0]          skip_target;
   logic [8:0]          read_index;
   logic [8:0]          issued_index;
   logic [8:0]          captured_index;
@@ -231,7 +230,7 @@ module labeler
   logic                capture_kept;
 
   assign marker_at_head   = head_valid && !head_scan;
-  assign previous_drained = (read_pointer == previous_count) && !read_issued && !read_captured;
+  assign previous_drained = (read_pointer >= previous_count) && !read_issued && !read_captured;
   assign prefetch_issue   = !marker_at_head && (read_index < previous_count) &&
                             (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
   assign first            = prefetch[0];
@@ -248,15 +247,14 @@ module labeler
   assign head_reads = head_valid && head_scan && !scan_done && (read_pointer < head_run.above_end);
 
   always_comb begin
-    skip_target = read_pointer;
+    read_index = read_pointer;
     if (previous_exact && !marker_at_head) begin
       if (head_reads && read_pointer < head_run.above_first) begin
-        skip_target = head_run.above_first;
+        read_index = head_run.above_first;
       end else if (!head_reads && next_scan && read_pointer < next_above_first) begin
-        skip_target = next_above_first;
+        read_index = next_above_first;
       end
     end
-    read_index = (skip_target > previous_count) ? previous_count : skip_target;
   end
 
   // With exact ranges the head has its last run above once nothing of its
