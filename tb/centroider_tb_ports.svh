@@ -49,6 +49,7 @@
     int     ymin;
     int     ymax;
     bit     merged;
+    bit     lost;
     int     pixel_x     [$];
     int     pixel_y     [$];
     int     pixel_value [$];
@@ -112,6 +113,7 @@
     blob.ymin   = 1 << 20;
     blob.ymax   = -1;
     blob.merged = 1'b0;
+    blob.lost   = 1'b0;
     return blob;
   endfunction
 
@@ -199,6 +201,7 @@
   localparam int FLAG_EOVF       = 3;
   localparam int FLAG_MERGED     = 5;
   localparam int FLAG_BORDER     = 6;
+  localparam int FLAG_LOST       = 7;
 
   function automatic int record_field(input logic [255:0] record, input int low, input int bits);
     return int'((record >> low) & ((256'b1 << bits) - 1));
@@ -211,18 +214,24 @@
     return (moment * 131072 + weight) / (2 * weight);
   endfunction
 
-  task automatic check_blob(input string name, input blob_t blob, input int frame);
-    logic [255:0] record;
-    logic [10:0]  flags;
-    logic [10:0]  want;
-    int           hits;
-    longint       xc;
-    longint       yc;
-    longint       x_want;
-    longint       y_want;
-    int           fit;
+  function automatic logic [10:0] blob_flags(input blob_t blob);
+    logic [10:0] want;
+    want = '0;
+    want[FLAG_FALLBACK] = (blob.sat != 0);
+    want[FLAG_OVERSIZE] = (blob.xmax - blob.xmin >= 64) || (blob.ymax - blob.ymin >= 64);
+    want[FLAG_EOVF]     = (fit_pixels(blob) > 1023);
+    want[FLAG_MERGED]   = blob.merged;
+    want[FLAG_BORDER]   = (blob.xmin == built_x0) || (blob.xmax == built_x1) ||
+                          (blob.ymin == built_y0) || (blob.ymax == built_y1);
+    want[FLAG_LOST]     = blob.lost;
+    return want;
+  endfunction
 
-    hits = 0;
+  // The record of a blob is the one of its frame with its box
+  task automatic find_record(input string name, input blob_t blob, input int frame, output logic [255:0] record,
+                             output int hits);
+    hits   = 0;
+    record = '0;
     foreach (port_records[i])
       if (record_field(port_records[i], 248, 8) == (frame & 8'hFF) &&
           record_field(port_records[i], RECORD_XMIN, 10) == blob.xmin &&
@@ -232,11 +241,24 @@
         record = port_records[i];
         hits++;
       end
-    if (hits != 1) begin
+    if (hits != 1)
       fail($sformatf("%s: %0d records with box %0d..%0d x %0d..%0d", name, hits, blob.xmin, blob.xmax,
                      blob.ymin, blob.ymax));
+  endtask
+
+  task automatic check_blob(input string name, input blob_t blob, input int frame);
+    logic [255:0] record;
+    logic [10:0]  flags;
+    logic [10:0]  want;
+    int           hits;
+    longint       xc;
+    longint       yc;
+    longint       x_want;
+    longint       y_want;
+
+    find_record(name, blob, frame, record, hits);
+    if (hits != 1)
       return;
-    end
 
     if (record_field(record, RECORD_N, 21) != blob.n || longint'(record_field(record, RECORD_SW, 30)) != blob.sw ||
         record_field(record, RECORD_SAT, 14) != blob.sat)
@@ -245,14 +267,7 @@
                      blob.sat));
 
     // the intensity centroid for every blob that these tests build
-    fit  = fit_pixels(blob);
-    want = '0;
-    want[FLAG_FALLBACK] = (blob.sat != 0);
-    want[FLAG_OVERSIZE] = (blob.xmax - blob.xmin >= 64) || (blob.ymax - blob.ymin >= 64);
-    want[FLAG_EOVF]     = (fit > 1023);
-    want[FLAG_MERGED]   = blob.merged;
-    want[FLAG_BORDER]   = (blob.xmin == built_x0) || (blob.xmax == built_x1) ||
-                          (blob.ymin == built_y0) || (blob.ymax == built_y1);
+    want  = blob_flags(blob);
     flags = record[RECORD_FLAGS +: 11];
     if (flags != want)
       fail($sformatf("%s: flags %03h, expected %03h (GAUSS is bit 0, FALLBACK bit 1, LOST bit 7)", name, flags,
@@ -602,18 +617,333 @@
     check_blob({name, ", merged runs"}, runs, number);
   endtask
 
+  // ==========================================================================
+  // Labeler rate: passed runs, bursts and a lossy row
+  // ==========================================================================
+
+  localparam int GROUP_COLUMNS = 128;
+  localparam int GROUP_TEETH   = 31;
+  localparam int GROUPS        = 1024 / GROUP_COLUMNS;
+  localparam int MERGE_STEPS   = 4;
+  localparam int JOIN_PITCH    = 28;
+  localparam int JOIN_BURST    = 31;
+  localparam int LOSSY_TEETH   = 40;
+  localparam int BURST_HELD    = 33;
+
+  task automatic build_span(ref blob_t blob, input int y, input int first, input int last);
+    for (int x = first; x <= last; x++)
+      blob_put(blob, x, y, BAR_VALUE);
+  endtask
+
+  task automatic build_teeth(ref blob_t blob, input int y, input int first, input int last, input int pitch);
+    for (int x = first; x <= last; x += pitch)
+      blob_put(blob, x, y, BAR_VALUE);
+  endtask
+
+  task automatic send_rate_frame(input string name, input int records, ref blob_t blobs [$]);
+    int          number;
+    logic [31:0] start_count;
+
+    read_ok(FIFO_OVERFLOW, start_count);
+    number = u_records.last_number + 1;
+    expect_built_frame(number);
+    frame_send(LADDER_ROWS, LADDER_LINE);
+    wait_trailers(DRAIN_CYCLES);
+
+    check_rate_frame(name, number, records, start_count);
+    foreach (blobs[i])
+      check_blob($sformatf("%s, blob %0d", name, i), blobs[i], number);
+  endtask
+
+  // Each 128-column group of row 2 holds 31 teeth at a 2-pixel pitch and
+  // then a bar, so that the row keeps within the run FIFO's burst limit.
+  // Row 3 has a run every 4 columns. Over the teeth each run passes two of
+  // them and joins nothing, and over the bar each joins it. A bar on row 4
+  // under the runs over the teeth merges them group by group.
+  task automatic run_two_passed();
+    blob_t blobs [$];
+    blob_t comb;
+    blob_t runs;
+    int    base;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    comb = blob_new();
+    build_bar(comb, 1);
+    for (int g = 0; g < GROUPS; g++) begin
+      base = g * GROUP_COLUMNS;
+      build_teeth(comb, 2, base, base + 2 * GROUP_TEETH - 2, 2);
+      build_span(comb, 2, base + 64, base + GROUP_COLUMNS - 3);
+      build_teeth(comb, 3, base + 65, base + GROUP_COLUMNS - 3, RUN_PITCH);
+
+      runs = blob_new();
+      build_teeth(runs, 3, base + 1, base + 61, RUN_PITCH);
+      build_span(runs, 4, base + 1, base + 61);
+      runs.merged = 1'b1;
+      blobs.push_back(runs);
+    end
+    blobs.push_back(comb);
+    send_rate_frame("labeler, runs that pass two runs each", GROUPS + 1, blobs);
+  endtask
+
+  // A comb on the left half, and on row 3 runs every 4 columns of the
+  // right half. The first of them passes every run of row 2.
+  task automatic run_gap_row();
+    blob_t blobs [$];
+    blob_t comb;
+    blob_t runs;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    comb = blob_new();
+    build_span(comb, 1, 0, 510);
+    build_teeth(comb, 2, 0, 508, RUN_PITCH);
+    runs = blob_new();
+    build_teeth(runs, 3, 512, 1020, RUN_PITCH);
+    build_span(runs, 4, 512, 1023);
+    runs.merged = 1'b1;
+    blobs.push_back(comb);
+    blobs.push_back(runs);
+    send_rate_frame("labeler, first run past the whole row above", 2, blobs);
+  endtask
+
+  // A pixel at column 1022 is merged four times over with a bar of columns
+  // 0 to 1018 by a run on the row below the bar, which also holds a run
+  // every 4 columns. Every bar after the first lies under runs of the
+  // merged label.
+  task automatic run_merged_label();
+    blob_t blobs [$];
+    blob_t blob;
+    int    y;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    blob = blob_new();
+    blob_put(blob, 1022, 1, BAR_VALUE);
+    for (int step = 0; step < MERGE_STEPS; step++) begin
+      y = 2 + 2 * step;
+      build_span(blob, y, 0, 1018);
+      blob_put(blob, 1022, y, BAR_VALUE);
+      build_teeth(blob, y + 1, 0, 1016, RUN_PITCH);
+      build_span(blob, y + 1, 1018, 1022);
+    end
+    build_bar(blob, 2 + 2 * MERGE_STEPS);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+    send_rate_frame("labeler, bars under runs of a merged label", 1, blobs);
+  endtask
+
+  // A comb of 256 teeth. Each run of row 3 passes six or seven teeth and
+  // joins the next. The first is followed by a burst of 31 one-pixel runs
+  // on odd columns, 32 runs in consecutive pairs, which a bar on row 4
+  // merges.
+  task automatic run_pass_and_join();
+    blob_t blobs [$];
+    blob_t comb;
+    blob_t burst;
+    int    burst_end;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    burst_end = 27 + 2 * (JOIN_BURST - 1);
+    comb = blob_new();
+    build_bar(comb, 1);
+    build_runs(comb, 2);
+    build_span(comb, 3, 21, 24);
+    for (int x = 113; x + 3 < 1024; x += JOIN_PITCH)
+      build_span(comb, 3, x, x + 3);
+    burst = blob_new();
+    build_teeth(burst, 3, 27, burst_end, 2);
+    build_span(burst, 4, 27, burst_end);
+    burst.merged = 1'b1;
+    blobs.push_back(comb);
+    blobs.push_back(burst);
+    send_rate_frame("labeler, runs that pass several runs and join one", 2, blobs);
+  endtask
+
+  // Bursts of 33 one-pixel teeth at a 2-pixel pitch, the most that the run
+  // FIFO holds: under a bar, with nothing above, and between the teeth of
+  // a comb at a 4-pixel pitch. Bars on the row below merge the last two.
+  task automatic run_teeth_bursts();
+    blob_t blobs [$];
+    blob_t blob;
+    int    burst_end;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    burst_end = 2 * (BURST_HELD - 1);
+
+    blob = blob_new();
+    build_span(blob, 1, 0, burst_end + 1);
+    build_teeth(blob, 2, 0, burst_end, 2);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_teeth(blob, 4, 0, burst_end, 2);
+    build_span(blob, 5, 0, burst_end);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_span(blob, 7, 0, 2 * burst_end);
+    build_teeth(blob, 8, 0, 2 * burst_end, RUN_PITCH);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_teeth(blob, 9, 1, burst_end + 1, 2);
+    build_span(blob, 10, 1, burst_end + 1);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+
+    send_rate_frame("labeler, bursts of 33 one-pixel teeth", 4, blobs);
+  endtask
+
+  // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
+  // x_first to x_last on row y. Its record must hold the rest, and its
+  // centroid lies between those without the lowest and without the
+  // highest of them.
+  task automatic check_lossy_blob(input string name, input blob_t blob, input int frame, input int missing,
+                                  input int x_first, input int x_last, input int y);
+    logic [255:0] record;
+    logic [10:0]  flags;
+    int           hits;
+    int           weight;
+    longint       low_sum;
+    longint       high_sum;
+    longint       sw;
+    longint       xc;
+    longint       yc;
+    longint       x_low;
+    longint       x_high;
+    longint       y_want;
+
+    find_record(name, blob, frame, record, hits);
+    if (hits != 1)
+      return;
+
+    weight   = BAR_VALUE - built_threshold;
+    sw       = blob.sw - longint'(weight) * missing;
+    low_sum  = 0;
+    high_sum = 0;
+    for (int i = 0; i < missing; i++) begin
+      low_sum  += x_first + 2 * i;
+      high_sum += x_last - 2 * i;
+    end
+    x_low  = intensity_q16(blob.swx - weight * high_sum, sw);
+    x_high = intensity_q16(blob.swx - weight * low_sum, sw);
+    y_want = intensity_q16(blob.swy - longint'(weight) * missing * y, sw);
+
+    if (record_field(record, RECORD_N, 21) != blob.n - missing || longint'(record_field(record, RECORD_SW, 30)) != sw)
+      fail($sformatf("%s: N %0d, SW %0d, expected %0d, %0d with %0d runs lost", name,
+                     record_field(record, RECORD_N, 21), record_field(record, RECORD_SW, 30), blob.n - missing, sw,
+                     missing));
+    flags = record[RECORD_FLAGS +: 11];
+    if (flags != blob_flags(blob))
+      fail($sformatf("%s: flags %03h, expected %03h (LOST is bit 7)", name, flags, blob_flags(blob)));
+
+    xc = longint'($signed(record[RECORD_XC +: 32]));
+    yc = longint'($signed(record[RECORD_YC +: 32]));
+    $display("%s: N %0d, XC %0.4f YC %0.4f flags %03h", name, record_field(record, RECORD_N, 21),
+             real'(xc) / 65536.0, real'(yc) / 65536.0, flags);
+    if (xc < x_low - 1 || xc > x_high + 1 || yc - y_want > 1 || y_want - yc > 1)
+      fail($sformatf("%s: centroid %08h %08h, expected x from %08h to %08h and y %08h", name, xc[31:0], yc[31:0],
+                     x_low[31:0], x_high[31:0], y_want[31:0]));
+  endtask
+
+  // Row 2 opens with a burst of 40 teeth under a bar, so the run FIFO drops
+  // some of the teeth after the 33rd. Row 3 joins and passes what is left
+  // of them, and on the right half it passes and joins the teeth of a
+  // second comb, whose row-3 runs a bar on row 4 merges. Every blob closes
+  // after the drops.
+  task automatic run_after_lossy_row();
+    blob_t       lossy;
+    blob_t       single;
+    blob_t       comb;
+    logic [11:0] counter [3] = '{LABEL_SHORT, ROW_LIMIT, FIFO_OVERFLOW};
+    logic [31:0] start_counts [3];
+    logic [31:0] counts [3];
+    logic [63:0] trailer;
+    int          number;
+    int          dropped;
+    string       name;
+
+    name = "labeler, rows after a row with FIFO drops";
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    for (int i = 0; i < 3; i++)
+      read_ok(counter[i], start_counts[i]);
+    frame_clear();
+
+    lossy = blob_new();
+    build_span(lossy, 1, 0, 2 * LOSSY_TEETH - 1);
+    build_teeth(lossy, 2, 0, 2 * LOSSY_TEETH - 2, 2);
+    build_span(lossy, 3, 20, 24);
+    build_span(lossy, 3, 30, 64);
+    lossy.lost = 1'b1;
+
+    single = blob_new();
+    blob_put(single, 2 * LOSSY_TEETH + 1, 3, BAR_VALUE);
+    single.lost = 1'b1;
+
+    comb = blob_new();
+    build_span(comb, 1, 512, 1023);
+    build_teeth(comb, 2, 512, 1020, RUN_PITCH);
+    for (int x = 512; x < 1024; x += 4 * RUN_PITCH) begin
+      blob_put(comb, x + 6, 3, BAR_VALUE);
+      build_span(comb, 3, x + 11, x + 12);
+    end
+    build_span(comb, 4, 512, 1023);
+    comb.merged = 1'b1;
+    comb.lost   = 1'b1;
+
+    number = u_records.last_number + 1;
+    expect_built_frame(number);
+    frame_send(LADDER_ROWS, LADDER_LINE);
+    wait_trailers(DRAIN_CYCLES);
+
+    // drops of the burst alone, each counted once
+    trailer = last_trailer();
+    dropped = int'(trailer[47:40]);
+    if (port_trailers.size() != 1 || int'(trailer[15:0]) != number)
+      fail($sformatf("%s: %0d trailers, last for frame %0d", name, port_trailers.size(), trailer[15:0]));
+    if (trailer[50:48] != 3'b100 || dropped < 1 || dropped > LOSSY_TEETH - BURST_HELD)
+      fail($sformatf("%s: trailer shows %0d runs dropped and loss flags %03b, expected 1 to %0d and a FIFO overflow",
+                     name, dropped, trailer[50:48], LOSSY_TEETH - BURST_HELD));
+    if (int'(trailer[31:16]) != 3 || port_records.size() != 3)
+      fail($sformatf("%s: trailer counts %0d records, %0d seen, expected 3", name, trailer[31:16],
+                     port_records.size()));
+    repeat (20) @(posedge hclk);
+    for (int i = 0; i < 3; i++)
+      read_ok(counter[i], counts[i]);
+    $display("%s: %0d runs dropped, counters rose by %0d label, %0d row, %0d fifo", name, dropped,
+             counts[0] - start_counts[0], counts[1] - start_counts[1], counts[2] - start_counts[2]);
+    if (counts[0] != start_counts[0] || counts[1] != start_counts[1] || int'(counts[2] - start_counts[2]) != dropped)
+      fail($sformatf("%s: counters do not match %0d runs dropped at a full FIFO", name, dropped));
+
+    check_lossy_blob({name, ", comb with lost teeth"}, lossy, number, dropped, 2 * BURST_HELD,
+                     2 * LOSSY_TEETH - 2, 2);
+    check_blob({name, ", run past the lost teeth"}, single, number);
+    check_blob({name, ", comb passed and joined"}, comb, number);
+  endtask
+
   // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
   // odd rows 3 to 11, in 586-cycle rows. Then, in 612-cycle rows, bars on
   // rows 1 and 3 with runs on rows 2 and 4, and a bar on row 2 that merges
   // the 256 separate runs of row 1, with runs again on row 3. The same bar
-  // with a second bar on row 4 over the runs of the merged label, and the
-  // runs between the teeth of a comb, come in 586-cycle rows.
+  // with a second bar on row 4 over the runs of the merged label, the runs
+  // between the teeth of a comb and the frames of runs that pass runs of
+  // the row above come in 586-cycle rows.
   task automatic test_bar_over_runs();
     run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
     run_ladder("labeler, two bars and two rows of runs", STEP_ROWS, STEP_LINE, 1, 3, 2, 4);
     run_ladder("labeler, bar merging a row of runs", STEP_ROWS, STEP_LINE, 2, 2, 1, 3);
     run_ladder("labeler, bar over the runs of a merged label", STEP_ROWS, LADDER_LINE, 2, 4, 1, 3);
     run_gap_runs();
+    run_two_passed();
+    run_gap_row();
+    run_merged_label();
+    run_pass_and_join();
+    run_teeth_bursts();
+    run_after_lossy_row();
   endtask
 
   // ==========================================================================
