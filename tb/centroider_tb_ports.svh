@@ -1275,10 +1275,59 @@
                      RELEASE_EDGE + offset));
   endtask
 
+  // Commits written while the hclk side sees the core in reset are taken,
+  // and the last of them crosses after the release. The writes begin after
+  // the fourth hclk edge after rst_n falls and end before it rises. Two
+  // probe pixels show which threshold the frame took.
+  localparam int RESET_SEEN_EDGES = 4;
+  localparam int LOW_PROBE        = 250;
+
+  task automatic commit_in_reset(input int commits);
+    int   thresholds [2] = '{300, 500};
+    logic error;
+    int   last;
+    int   want;
+
+    write_ok(CONTROL, 32'h1);
+    commit_window(0, 0, 1024, 1, 100, 1023, 0);
+    wait_bank_loaded();
+
+    core_reset_assert();
+    @(negedge clk);
+    u_records.abandon();
+    repeat (RESET_SEEN_EDGES) @(posedge hclk);
+    for (int i = 0; i < commits; i++) begin
+      write_ok(THRESHOLD, 32'(thresholds[i]));
+      u_ahb.write(COMMIT, 32'h1, error);
+      if (error)
+        fail($sformatf("resets: COMMIT %0d of %0d during a core reset answered ERROR", i + 1, commits));
+      expect_read(COMMIT, 32'h1, 32'h1);
+    end
+    core_reset_release();
+    wait_commit_done();
+    wait_bank_loaded();
+
+    frame_clear();
+    pixel_put(PROBE_X, 0, PROBE_VALUE);
+    pixel_put(PROBE_X + 10, 0, LOW_PROBE);
+    expect_built_frame(0);
+    frame_send(1, LINE_MIN);
+    wait_trailers(DRAIN_CYCLES);
+    last = thresholds[commits - 1];
+    want = int'(PROBE_VALUE > last) + int'(LOW_PROBE > last);
+    $display("resets: %0d COMMIT writes during a core reset, %0d records, THRESHOLD %0d gives %0d", commits,
+             port_records.size(), last, want);
+    if (port_records.size() != want)
+      fail($sformatf("resets: frame after %0d COMMIT writes during a core reset gave %0d records, expected %0d",
+                     commits, port_records.size(), want));
+  endtask
+
   task automatic test_reset_crossings();
     core_reset_sweep();
     fabric_reset_sweep();
     allow_cycles(40_000);
     for (int offset = -1; offset <= 1; offset++)
       commit_at_release(offset);
+    commit_in_reset(1);
+    commit_in_reset(2);
   endtask
