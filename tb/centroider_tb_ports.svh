@@ -643,6 +643,7 @@
   task automatic send_rate_frame(input string name, input int records, ref blob_t blobs [$]);
     int          number;
     logic [31:0] start_count;
+    logic [63:0] trailer;
 
     read_ok(FIFO_OVERFLOW, start_count);
     number = u_records.last_number + 1;
@@ -650,6 +651,10 @@
     frame_send(LADDER_ROWS, LADDER_LINE);
     wait_trailers(DRAIN_CYCLES);
 
+    // printed also once the bench stops printing errors
+    trailer = last_trailer();
+    $display("%s: trailer shows %0d runs dropped and loss flags %03b, %0d records", name, trailer[47:40],
+             trailer[50:48], port_records.size());
     check_rate_frame(name, number, records, start_count);
     foreach (blobs[i])
       check_blob($sformatf("%s, blob %0d", name, i), blobs[i], number);
