@@ -92,6 +92,7 @@ module centroider #(
   logic rd_valid;
 
   logic label_enable;
+  logic label_wake;
   logic accum_enable;
   logic fit_enable;
   logic undist_enable;
@@ -105,7 +106,7 @@ module centroider #(
 
   assign in_reset = ~core_rst_n;
 
-  assign label_enable = run_valid | release_valid | label_busy | in_reset
+  assign label_enable = run_valid | release_valid | label_busy | label_wake | in_reset
                       | cmd_valid | close_valid
                       | ev_label_short | ev_row_limit | ev_fifo_overflow | ev_fit_drop;
 
@@ -307,6 +308,7 @@ module centroider #(
   run_t        run;
   logic [9:0]  run_y;
   frame_t      run_frame;
+  frontier_t   frontier;
 
   pixel_front u_front (
     .clk_free        (clk),
@@ -346,7 +348,8 @@ module centroider #(
     .run_kind        (run_kind),
     .run             (run),
     .run_y           (run_y),
-    .run_frame       (run_frame)
+    .run_frame       (run_frame),
+    .frontier        (frontier)
   );
 
   sram_2p_512x32 u_lb0 (
@@ -428,6 +431,7 @@ module centroider #(
     .run              (run),
     .run_y            (run_y),
     .run_frame        (run_frame),
+    .frontier         (frontier),
     .rt_a_en          (rt_a_en),
     .rt_a_write       (rt_a_write),
     .rt_a_addr        (rt_a_addr),
@@ -463,6 +467,7 @@ module centroider #(
     .ev_row_limit     (ev_row_limit),
     .ev_fifo_overflow (ev_fifo_overflow),
     .ev_fit_drop      (ev_fit_drop),
+    .wake             (label_wake),
     .busy             (label_busy)
   );
 

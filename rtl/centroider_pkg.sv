@@ -45,6 +45,15 @@ package centroider_pkg;
     logic [34:0] sxxl;
   } run_t;
 
+  // Front end's progress through a row: no run still to come from row
+  // starts before column x, nor overlaps a run of the row above below
+  // index first
+  typedef struct packed {
+    logic [9:0] row;
+    logic [8:0] first;
+    logic [9:0] x;
+  } frontier_t;
+
   // Frame-end marker contents, carried from the front end to the output
   typedef struct packed {
     logic [15:0] number;

@@ -16,6 +16,7 @@ module labeler
   input  run_t        run,
   input  logic [9:0]  run_y,
   input  frame_t      run_frame,
+  input  frontier_t   frontier,
 
   // Run table, port A reads the previous row, port B writes the current row
   output logic        rt_a_en,
@@ -62,6 +63,7 @@ module labeler
   output logic        ev_fifo_overflow,
   output logic        ev_fit_drop,
 
+  output logic        wake,
   output logic        busy
 );
 
@@ -211,6 +213,9 @@ module labeler
   logic [8:0]          issued_index;
   logic [8:0]          captured_index;
   logic                head_outstanding;
+  logic                frontier_ready;
+  logic                frontier_work;
+  logic [9:0]          look_x_start;
   logic                marker_at_head;
   table_entry_t        first;
   table_entry_t        second;
@@ -246,6 +251,12 @@ module labeler
   assign next_scan  = next_valid && (next_kind == RK_RUN || next_kind == RK_PROGRESS);
   assign head_reads = head_valid && head_scan && !scan_done && (read_pointer < head_run.above_end);
 
+  // With no entry waiting, the front end's frontier of the same row stands
+  // in for the next entry, so the prefetch keeps up with the pixels and
+  // holds the first runs above of a run before it arrives
+  assign frontier_ready = previous_exact && !next_valid && (frontier.row == next_y) &&
+                          (!head_valid || (head_scan && scan_done));
+
   always_comb begin
     read_index = read_pointer;
     if (previous_exact && !marker_at_head) begin
@@ -253,6 +264,8 @@ module labeler
         read_index = head_run.above_first;
       end else if (!head_reads && next_scan && read_pointer < next_above_first) begin
         read_index = next_above_first;
+      end else if (frontier_ready && read_pointer < frontier.first) begin
+        read_index = frontier.first;
       end
     end
   end
@@ -730,8 +743,8 @@ module labeler
   assign scan_pass      = head_valid && head_scan && !scan_done && !engine_state.walk && !engine_state.eval &&
                           !row_full && adjacent && !carry_hit &&
                           ((prefetch_count == 0) || (first.x_end < x_start));
-  assign lookahead_pass = (!head_valid || (head_scan && scan_done)) && next_valid &&
-                          (next_kind == RK_RUN || next_kind == RK_PROGRESS);
+  assign lookahead_pass = (!head_valid || (head_scan && scan_done)) && (next_scan || frontier_ready);
+  assign look_x_start   = next_valid ? next_x_start : frontier.x;
   assign pass_now       = scan_pass || lookahead_pass;
   assign head_scanning  = head_valid && head_scan && !scan_done;
 
@@ -740,7 +753,7 @@ module labeler
   always_comb begin
     for (int i = 0; i < PREFETCH; i++) begin
       passed_head[i] = (3'(i) < prefetch_count) && (prefetch[i].x_end < x_start);
-      passed_next[i] = (3'(i) < prefetch_count) && (prefetch[i].x_end < next_x_start);
+      passed_next[i] = (3'(i) < prefetch_count) && (prefetch[i].x_end < look_x_start);
     end
     count_head = '0;
     count_next = '0;
@@ -755,11 +768,16 @@ module labeler
   end
 
   assign capture_head   = (count_head == prefetch_count) && (table_capture[19:10] < x_start);
-  assign capture_next   = (count_next == prefetch_count) && (table_capture[19:10] < next_x_start);
+  assign capture_next   = (count_next == prefetch_count) && (table_capture[19:10] < look_x_start);
   assign pass_count     = head_scanning ? count_head : count_next;
   assign capture_passed = pass_now && (head_scanning ? capture_head : capture_next);
   assign capture_kept   = read_captured && !capture_passed;
   assign pops           = pass_now ? pass_count : 3'(prefetch_pop);
+
+  // The clock gate opens for work on the row above while no entry waits,
+  // which the registered busy cannot announce
+  assign frontier_work = frontier_ready && ((read_pointer < frontier.first) || (count_next != 3'd0));
+  assign wake          = prefetch_issue || frontier_work;
 
   // ==========================================================================
   // Engine registers
@@ -1015,7 +1033,7 @@ module labeler
       ev_row_limit     <= drop_row_limit;
       ev_fifo_overflow <= fifo_overflow;
       ev_fit_drop      <= offer_drop;
-      busy             <= run_valid || !fifo_empty || cmd_valid || read_issued ||
+      busy             <= run_valid || !fifo_empty || cmd_valid || prefetch_issue || read_issued ||
                           read_captured || closing_any || queued_any || offer_valid ||
                           token_valid || fifo_overflow || release_valid;
     end

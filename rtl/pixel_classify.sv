@@ -35,6 +35,7 @@ module pixel_classify (
   output logic [9:0]  out_weight_odd,
   output logic [9:0]  out_signal_even,
   output logic [9:0]  out_signal_odd,
+  output centroider_pkg::frontier_t frontier,
   output logic        busy
 );
 
@@ -208,6 +209,42 @@ module pixel_classify (
       up_left   <= current_up[1];
       up_ends   <= ends_to_odd;
       up_starts <= starts_to_odd;
+    end
+  end
+
+  // ==========================================================================
+  // Frontier
+  // ==========================================================================
+
+  // A run still open after this pair holds the frontier at its own start.
+  // Otherwise the next run starts two columns on at the earliest, and the
+  // runs above that end at this pair's odd pixel are not yet counted.
+  logic       run_open;
+  logic [8:0] open_first;
+  logic [9:0] open_start;
+  logic [9:0] next_column;
+
+  assign run_open    = current_above[1] & right;
+  assign next_column = (current_col == 9'd511) ? 10'd1023 : {current_col + 9'd1, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_first <= '0;
+      open_start <= '0;
+      frontier   <= '0;
+    end else if (classify) begin
+      if (run_start) begin
+        open_first <= above_first;
+        open_start <= x_start;
+      end
+      frontier.row <= current_row;
+      if (run_open) begin
+        frontier.first <= run_start ? above_first : open_first;
+        frontier.x     <= run_start ? x_start : open_start;
+      end else begin
+        frontier.first <= run_index(ends_to_odd);
+        frontier.x     <= next_column;
+      end
     end
   end
 

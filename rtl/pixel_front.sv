@@ -44,7 +44,8 @@ module pixel_front (
   output centroider_pkg::run_kind_t run_kind,
   output centroider_pkg::run_t run,
   output logic [9:0]  run_y,
-  output centroider_pkg::frame_t run_frame
+  output centroider_pkg::frame_t run_frame,
+  output centroider_pkg::frontier_t frontier
 );
 
   import centroider_pkg::*;
@@ -703,6 +704,7 @@ module pixel_front (
   run_kind_t   class_kind;
   logic [9:0]  class_row;
   logic [37:0] class_tag;
+  frontier_t   class_frontier;
   logic [8:0]  class_col;
   logic [1:0]  class_above;
   logic [1:0]  class_sat;
@@ -748,8 +750,28 @@ module pixel_front (
     .out_weight_odd   (class_weight_odd),
     .out_signal_even  (class_signal_even),
     .out_signal_odd   (class_signal_odd),
+    .frontier         (class_frontier),
     .busy             (classify_busy)
   );
+
+  // The frontier follows the run builder's five stages, so that every run
+  // classified before it has reached the run FIFO when the labeler reads it
+  frontier_t frontier_delay [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 5; i++) begin
+        frontier_delay[i] <= '0;
+      end
+    end else begin
+      frontier_delay[0] <= class_frontier;
+      for (int i = 1; i < 5; i++) begin
+        frontier_delay[i] <= frontier_delay[i - 1];
+      end
+    end
+  end
+
+  assign frontier = frontier_delay[4];
 
   run_builder u_builder (
     .clk              (clk),
