@@ -301,9 +301,16 @@ The previous row is read through a prefetch of four entries, one per cycle,
 in table order and only within the index ranges that the runs carry
 (section 2.3). The read pointer moves to the first index of the run at the
 FIFO head, and once the head's range has been read, to the first index of
-the entry after the head. A run of the row above that lies wholly between
-two runs of the row (or before the first) is therefore never read and
-costs nothing, and a run is done as soon as its range has been read. The
+the entry after the head. While no entry waits, the front end's frontier
+stands in for that entry: the row it classifies, the first column that a
+run still to come can start at and the first index that such a run can
+overlap, delayed by the run builder's five stages so that every run
+classified before it is already in the run FIFO. The prefetch then drops
+the runs above behind the frontier and reads from its index, so it holds
+the first runs above of a run before the run arrives. A run of the row
+above that lies wholly between two runs of the row (or before the first)
+is therefore never read and costs nothing, and a run is done as soon as
+its range has been read. The
 first run of the row above
 that a run joins is part of the run's own cost. A run of the row above that
 reaches past the run is held in a carry register with the run's root, so the
@@ -955,7 +962,7 @@ while they share their unit's enable. The enables are listed below.
    Gate                    Open while
    ======================  ==========================================================
    ``u_gate_front``        wake: from the taken frame start until two cycles after the flush empties
-   ``u_gate_label``        runs, row-end work, closes, releases or loss events remain
+   ``u_gate_label``        runs, row-end work, closes, releases or loss events remain, or the prefetch has a read or a frontier drop to make
    ``u_gate_accum``        an update, merge, fit read or release is in flight
    ``u_gate_fit``          the fit queue, an engine or the output register holds work
    ``u_gate_undist``       a slot is busy or a result is handed on
@@ -966,7 +973,9 @@ while they share their unit's enable. The enables are listed below.
    ======================  ==========================================================
 
 The enables are built from registered busy signals and the valid signals
-that hand a unit its work. A unit's own event pulses keep its gate open for
+that hand a unit its work. The labeler's also takes its prefetch read and
+its frontier work (section 2.6) straight from its registers, because both
+arise while its clock is stopped. A unit's own event pulses keep its gate open for
 one more edge, which ends the pulse before free-running logic could count
 it twice. Every gate is open during the core reset, so that gated registers
 leave reset together. The test enable of these gates is ``test_mode``.
