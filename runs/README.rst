@@ -82,6 +82,7 @@ the stage each run reached and its main figures, at the slow corner with the
    32   d5201b7  GDS, sign-off     -0.48    -4.39    -0.43  0         0                    route_16.rst (run 32r's RTL from synthesis; full global route at the end of the hook; detailed route and antenna rounds clean; sign-off step's figures, its antenna group failed on a stale pending row)
    33r  1c833b9  RTL rate                                                                  rtl_rate.rst (labeler passes beside other work, commit refused on the request edge, each shown first by a bench test; coverage 99.56% / 99.21%, mutants 26 of 30 and 17 of 20)
    33   e048d5e  GDS, timing       -0.76    -8.52    -0.08            0                    route_17.rst (trial: repair and a second route in the detailed router's session, on run 32's global route; sign-off groups of timing on its routed database; clock slew at 4 pins, no slew or load pin over)
+   34r  2e343ea  RTL rate                                                                  rtl_rate_2.rst (labeler reads only the runs above that a run can overlap, and follows the frontier; bench frames that dropped up to 48 runs drop none; coverage 99.71% / 99.28%)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

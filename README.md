@@ -63,10 +63,16 @@ run passes a run of the row above, and a commit accepted on the edge that
 raises the previous set's request, so that the committed copy could change
 while it crossed. The scan stitching now ends every chain on a register
 with a reset, for the own four-state check that failed at `scan_out[6]` on
-run 32. The flow has not run on this RTL, so the figures below stay run
-32's. A run that passes two or more runs of the row above still waits up
-to a cycle for each, which the specification states (section 2.6), so the
-labeler's rate is held only where each run passes at most one.
+run 32.
+
+Run 34r (`runs/rtl_rate_2.rst`) changed the labeler so that it reads only
+the runs of the row above that a run can overlap: each run carries their
+index range from the front end, the prefetch skips to it, and while no run
+waits it follows the front end's frontier. Runs of the row above that a
+run passes now cost no cycle, and the bench's new labeler frames, which
+dropped up to 48 runs on a93ce24, drop none. A further run above that a
+run joins still costs a cycle (specification, section 2.6). The flow has
+not finished on this RTL, so the figures below stay run 32's.
 
 Run 32r (`runs/rtl_ports.rst`) changed the RTL for eight defects at the
 ports, each first shown by a new bench test: frames lost under a long
