@@ -943,6 +943,7 @@ module centroider_tb;
     replay_frame(1'b1);
 
     test_reset_crossings();
+    clear_before_fabric_reset();
   endtask
 
   // ==========================================================================
@@ -1234,9 +1235,13 @@ module centroider_tb;
     bank_switch(2, 1'b0);
     bank_switch(3, 1'b1);
     set_around_frame_start();
+    lone_spot_latency(1'b0);
+    lone_spot_latency(1'b1);
   endtask
 
   `include "centroider_tb_stream.svh"
+
+  `include "centroider_tb_timing.svh"
 
   task automatic test_random();
     gap_percent = 5;
