@@ -1030,6 +1030,8 @@ module centroider_tb;
     join
     spot_row_spacing(1'b1);
     spot_row_spacing(1'b0);
+    lone_spot_latency(1'b0);
+    lone_spot_latency(1'b1);
     long_stall_frames();
     fold_across_frames();
     marker_folding_frames();
@@ -1235,8 +1237,6 @@ module centroider_tb;
     bank_switch(2, 1'b0);
     bank_switch(3, 1'b1);
     set_around_frame_start();
-    lone_spot_latency(1'b0);
-    lone_spot_latency(1'b1);
   endtask
 
   `include "centroider_tb_stream.svh"
