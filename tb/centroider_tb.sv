@@ -943,6 +943,7 @@ module centroider_tb;
     replay_frame(1'b1);
 
     test_reset_crossings();
+    clear_before_fabric_reset();
   endtask
 
   // ==========================================================================
@@ -1029,6 +1030,8 @@ module centroider_tb;
     join
     spot_row_spacing(1'b1);
     spot_row_spacing(1'b0);
+    lone_spot_latency(1'b0);
+    lone_spot_latency(1'b1);
     long_stall_frames();
     fold_across_frames();
     marker_folding_frames();
@@ -1237,6 +1240,8 @@ module centroider_tb;
   endtask
 
   `include "centroider_tb_stream.svh"
+
+  `include "centroider_tb_timing.svh"
 
   task automatic test_random();
     gap_percent = 5;
