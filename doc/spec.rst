@@ -795,10 +795,10 @@ records, which leave before the slots and engines are all busy, so it can
 lie slightly below the steady figure.
 
 A single such spot, with the block otherwise idle, gives beat 0 of its
-record 223 cycles (unsaturated) or 366 cycles (saturated) after pair 511 of
+record 222 cycles (unsaturated) or 365 cycles (saturated) after pair 511 of
 the second row below the blob, at 1 and at 4 lanes alike. The first row
 below is classified only when the next row arrives, so with 514-cycle lines
-this is 737 and 880 cycles after the last pair of that first row.
+this is 736 and 879 cycles after the last pair of that first row.
 
 The testbench measures ``sat_blob_cycles`` in ``full_load`` and
 ``unsat_blob_cycles`` in ``partial_load`` in the same way, from a band of

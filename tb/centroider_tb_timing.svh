@@ -9,8 +9,8 @@
   // A spot of the spacing row, with the block otherwise idle, gives beat 0
   // of its record a fixed number of edges after the edge that takes pair
   // 511 of the second row below the blob, at one lane and at four alike
-  localparam int LONE_SPOT_UNSATURATED = 223;
-  localparam int LONE_SPOT_SATURATED   = 366;
+  localparam int LONE_SPOT_UNSATURATED = 222;
+  localparam int LONE_SPOT_SATURATED   = 365;
   localparam int LONE_SPOT_ROWS        = 10;
 
   longint last_pair_cycle [int];
