@@ -803,6 +803,34 @@
     send_rate_frame("labeler, bursts of 33 one-pixel teeth", 4, blobs);
   endtask
 
+  // A comb of 33 teeth at a 2-pixel pitch under a bar. Row 3 has a run on
+  // every other tooth, so that each run joins one tooth and the next run's
+  // range starts past the tooth between them, and then a burst of 30
+  // one-pixel runs with nothing above, which a bar on row 4 merges. A run
+  // is done once its own range has come, without waiting for the read of
+  // the next range.
+  task automatic run_join_and_skip();
+    blob_t blobs [$];
+    blob_t comb;
+    blob_t burst;
+    int    comb_end;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    comb_end = 2 * (BURST_HELD - 1);
+    comb = blob_new();
+    build_span(comb, 1, 0, comb_end + 1);
+    build_teeth(comb, 2, 0, comb_end, 2);
+    build_teeth(comb, 3, 0, comb_end, RUN_PITCH);
+    burst = blob_new();
+    build_teeth(burst, 3, comb_end + 6, comb_end + 64, 2);
+    build_span(burst, 4, comb_end + 6, comb_end + 64);
+    burst.merged = 1'b1;
+    blobs.push_back(comb);
+    blobs.push_back(burst);
+    send_rate_frame("labeler, runs that join a tooth and skip the next", 2, blobs);
+  endtask
+
   // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
   // x_first to x_last on row y. Its record must hold the rest, and its
   // centroid lies between those without the lowest and without the
@@ -948,6 +976,7 @@
     run_merged_label();
     run_pass_and_join();
     run_teeth_bursts();
+    run_join_and_skip();
     run_after_lossy_row();
   endtask
 
