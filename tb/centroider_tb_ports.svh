@@ -640,7 +640,8 @@
       blob_put(blob, x, y, BAR_VALUE);
   endtask
 
-  task automatic send_rate_frame(input string name, input int records, ref blob_t blobs [$]);
+  task automatic send_rate_frame(input string name, input int records, ref blob_t blobs [$],
+                                 input int line = LADDER_LINE);
     int          number;
     logic [31:0] start_count;
     logic [63:0] trailer;
@@ -648,7 +649,7 @@
     read_ok(FIFO_OVERFLOW, start_count);
     number = u_records.last_number + 1;
     expect_built_frame(number);
-    frame_send(LADDER_ROWS, LADDER_LINE);
+    frame_send(LADDER_ROWS, line);
     wait_trailers(DRAIN_CYCLES);
 
     // printed also once the bench stops printing errors
@@ -930,17 +931,137 @@
     check_blob({name, ", comb passed and joined"}, comb, number);
   endtask
 
+  // ==========================================================================
+  // Labeler rate: runs behind a row end, merged labels and a folded frame end
+  // ==========================================================================
+
+  // Shortest line in which a row of 256 runs keeps one run every 2 cycles
+  localparam int RUN_ROW_LINE = 2 * 256 + 5;
+
+  localparam int HEAD_TEETH  = 32;
+  localparam int HEAD_COMB   = 40;
+  localparam int HEAD_RUN    = 46;
+  localparam int FOLD_MERGES = 24;
+  localparam int FOLD_TEETH  = 16;
+  localparam int FOLD_BEYOND = 8;
+
+  // Row 2 holds teeth every 4 columns up to column 40 under a bar, a run
+  // from 44 to 52, and ends with a burst of 32 teeth at a 2-pixel pitch
+  // under a bar. In 517-cycle rows the burst keeps the row-2 marker in the
+  // run FIFO until the first run of row 3 (46 to 48) is queued behind it,
+  // so that run reaches the head with the read pointer back at the start of
+  // row 2. It passes the 11 teeth and joins the run after them. A bar on
+  // row 3 joins the burst.
+  task automatic run_behind_row_end();
+    blob_t blobs [$];
+    blob_t blob;
+    int    burst_start;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    burst_start = 1022 - 2 * (HEAD_TEETH - 1);
+
+    blob = blob_new();
+    build_span(blob, 1, 0, HEAD_COMB);
+    build_teeth(blob, 2, 0, HEAD_COMB, RUN_PITCH);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_span(blob, 2, HEAD_RUN - 2, HEAD_RUN + 6);
+    build_span(blob, 3, HEAD_RUN, HEAD_RUN + 2);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_span(blob, 1, burst_start, 1022);
+    build_teeth(blob, 2, burst_start, 1022, 2);
+    build_span(blob, 3, burst_start, 1022);
+    blobs.push_back(blob);
+
+    send_rate_frame("labeler, first run of a row queued behind its row end", 3, blobs, RUN_ROW_LINE);
+  endtask
+
+  // A bar on row 2 and a run at 500 to 510 on rows 1 and 2 are separate
+  // blobs until the run from 45 to 505 on row 3 merges them, after the runs
+  // at 10 to 12 and 20 to 40 under the bar were written with the bar's
+  // label. The run from 11 to 25 on row 4 walks that label to the root at
+  // its first run above and joins the second, which reaches past it, by
+  // the label alone. The run from 30 to 35 then joins that second run.
+  task automatic run_known_label_past();
+    blob_t blobs [$];
+    blob_t blob;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    blob = blob_new();
+    build_span(blob, 1, 500, 510);
+    build_span(blob, 2, 10, 50);
+    build_span(blob, 2, 500, 510);
+    build_span(blob, 3, 10, 12);
+    build_span(blob, 3, 20, 40);
+    build_span(blob, 3, 45, 505);
+    build_span(blob, 4, 11, 25);
+    build_span(blob, 4, 30, 35);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+    send_rate_frame("labeler, run past a second run above of a walked label", 1, blobs);
+  endtask
+
+  // The last window row ends with a run that merges 24 one-pixel blobs of
+  // the row above, 16 teeth under a bar and a one-pixel run under one
+  // pixel. The merges hold the run FIFO at 18 runs and the row-end marker
+  // when the frame-end marker arrives, which then takes the row end's place.
+  // The row above goes on past the last run with 8 pixels under a bar, so
+  // it is still being read when the frame end reaches the head.
+  task automatic run_frame_end_folded();
+    blob_t blobs [$];
+    blob_t blob;
+    int    y;
+    int    merge_start;
+    int    last_x;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    y           = LADDER_ROWS - 1;
+    merge_start = 958 - 2 * (FOLD_MERGES - 1);
+    last_x      = 960 + 2 * FOLD_TEETH;
+
+    blob = blob_new();
+    build_teeth(blob, y - 1, merge_start, 958, 2);
+    build_span(blob, y, merge_start, 958);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_span(blob, y - 1, 960, last_x - 2);
+    build_teeth(blob, y, 960, last_x - 2, 2);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    blob_put(blob, last_x, y - 1, BAR_VALUE);
+    blob_put(blob, last_x, y, BAR_VALUE);
+    blobs.push_back(blob);
+
+    blob = blob_new();
+    build_span(blob, y - 2, last_x + 2, last_x + 2 * FOLD_BEYOND);
+    build_teeth(blob, y - 1, last_x + 2, last_x + 2 * FOLD_BEYOND, 2);
+    blobs.push_back(blob);
+
+    send_rate_frame("labeler, frame end folded behind the last run", 4, blobs);
+  endtask
+
   // Full-width bars on the even rows 2 to 10 and 256 one-pixel runs on the
   // odd rows 3 to 11, in 586-cycle rows. Then, in 612-cycle rows, bars on
   // rows 1 and 3 with runs on rows 2 and 4, and a bar on row 2 that merges
-  // the 256 separate runs of row 1, with runs again on row 3. The same bar
-  // with a second bar on row 4 over the runs of the merged label, the runs
-  // between the teeth of a comb and the frames of runs that pass runs of
-  // the row above come in 586-cycle rows.
+  // the 256 separate runs of row 1, with runs again on row 3, which is
+  // repeated in 517-cycle rows. The same bar with a second bar on row 4
+  // over the runs of the merged label, the runs between the teeth of a comb
+  // and the frames of runs that pass runs of the row above come in
+  // 586-cycle rows, all but the first run queued behind its row end.
   task automatic test_bar_over_runs();
     run_ladder("labeler, ladder of bars and runs", LADDER_ROWS, LADDER_LINE, 2, 10, 3, 11);
     run_ladder("labeler, two bars and two rows of runs", STEP_ROWS, STEP_LINE, 1, 3, 2, 4);
     run_ladder("labeler, bar merging a row of runs", STEP_ROWS, STEP_LINE, 2, 2, 1, 3);
+    run_ladder("labeler, bar merging a row of runs in 517-cycle rows", STEP_ROWS, RUN_ROW_LINE, 2, 2, 1, 3);
     run_ladder("labeler, bar over the runs of a merged label", STEP_ROWS, LADDER_LINE, 2, 4, 1, 3);
     run_gap_runs();
     run_two_passed();
@@ -949,6 +1070,9 @@
     run_pass_and_join();
     run_teeth_bursts();
     run_after_lossy_row();
+    run_behind_row_end();
+    run_known_label_past();
+    run_frame_end_folded();
   endtask
 
   // ==========================================================================
