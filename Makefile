@@ -12,7 +12,7 @@ SIGNOFF := signoff run $(CONFIG)
 # so the run now has the machine to itself.
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases programs model-check bench mutants coverage throughput early ci signoff own-all clean
+.PHONY: all cases programs model-check bench mutants coverage mutant-ports mutant-ports-bad throughput early ci signoff own-all clean
 
 all: bench
 
@@ -42,6 +42,23 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# Stands in for the mutants group where its proofs are cut off: each listed
+# survivor must leave every output port as the design's on every edge of
+# every bench run (scripts/owncheck/mutant_ports.py). The second list holds
+# a mutant that changes the ports, so that the check is seen to fail.
+mutant-ports:
+	$(PYTHON) scripts/owncheck/mutant_ports.py tests/own/mutants_port_equal.json --work build/own_mutants
+
+mutant-ports-bad:
+	@if $(PYTHON) scripts/owncheck/mutant_ports.py tests/own/mutants_port_visible.json \
+	      --work build/own_mutants_bad --jobs 2 > build/own_mutants_bad.log 2>&1; then \
+	  echo "mutant-ports-bad: a mutant that changes the ports passed"; exit 1; \
+	elif grep -q "ports differ" build/own_mutants_bad.log; then \
+	  grep "ports differ" build/own_mutants_bad.log; \
+	else \
+	  echo "mutant-ports-bad: the check did not run, see build/own_mutants_bad.log"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Record spacing at other widths
@@ -134,7 +151,7 @@ clean:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench coverage ci-place test-floorplan
+CI_STEPS := model-check cases-check bench coverage mutant-ports ci-place test-floorplan
 
 cases-check:
 	$(PYTHON) -m model.centroider_model --check tests/cases/full_load tests/cases/partial_load \
