@@ -2,17 +2,6 @@
 # ----------------------------------------------------------------------------
 # mutant_ports.py    output ports of mutants against the design
 # ----------------------------------------------------------------------------
-"""Runs the bench on the design and on copies of the RTL with one mutation
-each, records every output port on every clk and hclk edge, and compares.
-
-Usage: mutant_ports.py MUTANTS.json [--work DIR] [--jobs N]
-
-PASS when every mutant gives the design's port record in every bench run,
-and every run of the design ends in BENCH PASS. A mutant whose edit does not
-match the RTL exactly once, a build or run that fails, or a record that
-differs gives FAIL.
-"""
-
 import argparse
 import concurrent.futures
 import json
