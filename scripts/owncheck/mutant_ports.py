@@ -2,6 +2,7 @@
 # ----------------------------------------------------------------------------
 # mutant_ports.py    output ports of mutants against the design
 # ----------------------------------------------------------------------------
+
 import argparse
 import concurrent.futures
 import json
