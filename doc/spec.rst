@@ -974,8 +974,9 @@ while they share their unit's enable. The enables are listed below.
 
 The enables are built from registered busy signals and the valid signals
 that hand a unit its work. The labeler's also takes its prefetch read and
-its frontier work (section 2.6) straight from its registers, because both
-arise while its clock is stopped. A unit's own event pulses keep its gate open for
+its frontier work (section 2.6), which arise while its clock is stopped,
+through a register on the free clock, so that work starts a cycle after it
+arises. A unit's own event pulses keep its gate open for
 one more edge, which ends the pulse before free-running logic could count
 it twice. Every gate is open during the core reset, so that gated registers
 leave reset together. The test enable of these gates is ``test_mode``.

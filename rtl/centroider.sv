@@ -93,6 +93,7 @@ module centroider #(
 
   logic label_enable;
   logic label_wake;
+  logic label_woken;
   logic accum_enable;
   logic fit_enable;
   logic undist_enable;
@@ -106,7 +107,18 @@ module centroider #(
 
   assign in_reset = ~core_rst_n;
 
-  assign label_enable = run_valid | release_valid | label_busy | label_wake | in_reset
+  // The labeler's wake is read from its stopped registers, so it is taken
+  // into a register of the free clock first, like the other enables' busy
+  // terms, and opens the gate a cycle later
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      label_woken <= 1'b0;
+    end else begin
+      label_woken <= label_wake;
+    end
+  end
+
+  assign label_enable = run_valid | release_valid | label_busy | label_woken | in_reset
                       | cmd_valid | close_valid
                       | ev_label_short | ev_row_limit | ev_fifo_overflow | ev_fit_drop;
 

@@ -210,6 +210,12 @@ module labeler
   logic                next_scan;
   logic                head_reads;
   logic [8:0]          read_index;
+  logic [8:0]          index_after;
+  logic                index_in_row;
+  logic                skip_head;
+  logic                skip_next;
+  logic                skip_frontier;
+  logic                skip_none;
   logic [8:0]          issued_index;
   logic [8:0]          captured_index;
   logic                head_outstanding;
@@ -236,7 +242,7 @@ module labeler
 
   assign marker_at_head   = head_valid && !head_scan;
   assign previous_drained = (read_pointer >= previous_count) && !read_issued && !read_captured;
-  assign prefetch_issue   = !marker_at_head && (read_index < previous_count) &&
+  assign prefetch_issue   = !marker_at_head && index_in_row &&
                             (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
   assign first            = prefetch[0];
   assign second           = prefetch[1];
@@ -257,18 +263,28 @@ module labeler
   assign frontier_ready = previous_exact && !next_valid && (frontier.row == next_y) &&
                           (!head_valid || (head_scan && scan_done));
 
-  always_comb begin
-    read_index = read_pointer;
-    if (previous_exact && !marker_at_head) begin
-      if (head_reads && read_pointer < head_run.above_first) begin
-        read_index = head_run.above_first;
-      end else if (!head_reads && next_scan && read_pointer < next_above_first) begin
-        read_index = next_above_first;
-      end else if (frontier_ready && read_pointer < frontier.first) begin
-        read_index = frontier.first;
-      end
-    end
-  end
+  // The three skips exclude each other, so each candidate is compared and
+  // incremented beside the others and a one-hot select picks the result,
+  // which keeps the read address and the pointer's next value shallow
+  assign skip_head     = previous_exact && !marker_at_head && head_reads &&
+                         (read_pointer < head_run.above_first);
+  assign skip_next     = previous_exact && !marker_at_head && !head_reads && next_scan &&
+                         (read_pointer < next_above_first);
+  assign skip_frontier = frontier_ready && (read_pointer < frontier.first);
+  assign skip_none     = !skip_head && !skip_next && !skip_frontier;
+
+  assign read_index   = ({9{skip_none}} & read_pointer) |
+                        ({9{skip_head}} & head_run.above_first) |
+                        ({9{skip_next}} & next_above_first) |
+                        ({9{skip_frontier}} & frontier.first);
+  assign index_in_row = (skip_none && read_pointer < previous_count) ||
+                        (skip_head && head_run.above_first < previous_count) ||
+                        (skip_next && next_above_first < previous_count) ||
+                        (skip_frontier && frontier.first < previous_count);
+  assign index_after  = ({9{skip_none}} & (read_pointer + 9'd1)) |
+                        ({9{skip_head}} & (head_run.above_first + 9'd1)) |
+                        ({9{skip_next}} & (next_above_first + 9'd1)) |
+                        ({9{skip_frontier}} & (frontier.first + 9'd1));
 
   // With exact ranges the head has its last run above once nothing of its
   // range is still to come
@@ -314,7 +330,7 @@ module labeler
       prefetch_count <= '0;
       read_pointer   <= '0;
     end else begin
-      read_pointer <= read_index + 9'(prefetch_issue);
+      read_pointer <= prefetch_issue ? index_after : read_index;
 
       for (int i = 0; i < PREFETCH; i++) begin
         if (pass_now) begin
@@ -1052,6 +1068,7 @@ module labeler
       assert (!root_hit || lookup_root);
       assert (!(parent_read && parent_write));
       assert (!(pass_now && prefetch_pop));
+      assert ($onehot({skip_none, skip_head, skip_next, skip_frontier}));
       assert (!(marker_at_head && (root_valid || update_owed)));
       assert (!$past(touch || merge || alloc) || (root_valid && !engine_state.eval));
     end
