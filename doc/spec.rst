@@ -1333,7 +1333,7 @@ message and in the run record that follows it.
                       other work, and a commit is refused on the edge that
                       raises the previous set's request; each shown first by
                       a failing bench test
-   353f331-2e343ea    the labeler reads only the runs of the row above that a     ``runs/rtl_rate_2.rst``
+   353f331-a9f4112    the labeler reads only the runs of the row above that a     ``runs/rtl_rate_2.rst``
                       run can overlap, and follows the front end's frontier
                       while no run waits; bench frames of runs passing runs
                       above dropped up to 48 runs on a93ce24

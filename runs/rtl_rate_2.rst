@@ -63,6 +63,10 @@ The changes:
 - Specification sections 2.3, 2.6 and 7 state the tags, the skips, the
   frontier and the gate. The cost table and the formula lose the term for
   passed runs above.
+- After the global route of this RTL (run 34a, ``runs/route_18.rst``)
+  named the labeler's clock-gate enable and its read pointer among the
+  worst endpoints, the wake goes through a register on the free clock,
+  and the skips are compared and incremented side by side (a9f4112).
 
 3 Tests
 =======
@@ -179,9 +183,10 @@ mask instead of the one for window bit 53, changed the ports in 11 runs
 and failed 10 of them, which also shows the check at work.
 
 The labeler alone, synthesized with ``scripts/labeler_synth.tcl`` (logic
-delay at the slow corner, no wires), has its worst path at 4.08 ns against
-3.70 ns before, and 5.4% more area (617,405 against 585,847 um2), most of
-it in the run FIFO's 18 more bits an entry.
+delay at the slow corner, no wires), has its worst path at 4.01 ns on
+a9f4112 against 3.70 ns before, and 5.4% more area (617,405 against
+585,847 um2 on f4876d2), most of it in the run FIFO's 18 more bits an
+entry.
 
 5 Open
 ======
