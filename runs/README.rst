@@ -82,7 +82,7 @@ the stage each run reached and its main figures, at the slow corner with the
    32   d5201b7  GDS, sign-off     -0.48    -4.39    -0.43  0         0                    route_16.rst (run 32r's RTL from synthesis; full global route at the end of the hook; detailed route and antenna rounds clean; sign-off step's figures, its antenna group failed on a stale pending row)
    33r  1c833b9  RTL rate                                                                  rtl_rate.rst (labeler passes beside other work, commit refused on the request edge, each shown first by a bench test; coverage 99.56% / 99.21%, mutants 26 of 30 and 17 of 20)
    33   e048d5e  GDS, timing       -0.76    -8.52    -0.08            0                    route_17.rst (trial: repair and a second route in the detailed router's session, on run 32's global route; sign-off groups of timing on its routed database; clock slew at 4 pins, no slew or load pin over)
-   34r  a9f4112  RTL rate                                                                  rtl_rate_2.rst (labeler reads only the runs above that a run can overlap, and follows the frontier; bench frames that dropped up to 48 runs drop none; coverage 99.71% / 99.28%)
+   34r  a9f4112  RTL rate                                                                  rtl_rate_2.rst (labeler reads only the runs above that a run can overlap, and follows the frontier; bench frames that dropped up to 48 runs drop none; coverage 99.86% / 99.45%; mutants 25 of 30 and 18 of 20, open under a tool: row)
    34a  2e343ea  global route      -1.37    -388     -0.26  0                              route_18.rst (run 34r's first labeler from synthesis; hook's own figures at the end of the global route; the labeler's gate enable and read pointer among the worst, mended in a9f4112)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 

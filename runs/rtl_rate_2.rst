@@ -18,7 +18,9 @@ three steps on the labeler branch, each run on the bench, and the bench
 gained labeler rate frames written from the specification by another
 engineer, each seen first on the RTL of a93ce24. The figures below are
 from ``signoff run signoff/centroider.toml --only design,bench``,
-``--only coverage`` and ``make throughput`` on the branch. The flow has not
+``--only mutants`` and ``make throughput`` on the branch, and from ``make
+ci`` in a clean clone of a9f4112 (bench, coverage, mutants and ``make
+mutant-ports``). The flow has not
 finished on this RTL (run 34).
 
 2 Causes and changes
@@ -128,7 +130,7 @@ run 33r listed as dropping 1 run, dropped none on the branch.
    Figure                                Run 33r               Run 34r
    ====================================  ====================  ====================
    bench                                 16 of 16 items        16 of 16 items
-   coverage, lines / branches            99.56% / 99.21%       COVERAGE_RESULT
+   coverage, lines / branches            99.56% / 99.21%       99.86% / 99.45%
    mutants, all / control                86.7% / 85.0%         83.3% / 90.0%
    throughput, 2 lanes, sat. / unsat.    94.1 / 75.0 cycles    94.1 / 75.0 cycles
    throughput, 4 lanes, sat. / unsat.    82.0 / 37.8 cycles    82.0 / 37.8 cycles
