@@ -16,12 +16,14 @@ export DETAILED_ROUTE_END_ITERATION = 19
 # After the first detailed route, the hook flow/post_drt.tcl repairs the
 # routed design in the router's session (flow/eco_repair.tcl: the scan
 # chain ends, clock splits, slew and load, setup, hold and scan hold, on
-# an extraction in sign-off's conditions) and routes it again there.
-# Antennas are repaired after that, in the hook, in up to three rounds,
-# each with its own incremental route, so that the flow's own rounds
-# after the first route are skipped. On run 25 one round put in 549
-# diodes for 365 violations and left 20 nets (worst ratio 503 on Metal4 at
-# place65770/A); on run 32 three rounds put in 701, 16 and 2.
+# an extraction in sign-off's conditions) and routes it again there, then
+# extracts the new route and repairs what it left (setup by sizing and pin
+# swaps, hold, clock pins) in a second, smaller round with a route of its
+# own. Antennas are repaired after that, in the hook, in up to three
+# rounds, each with its own incremental route, so that the flow's own
+# rounds after the first route are skipped. On run 25 one round put in
+# 549 diodes for 365 violations and left 20 nets (worst ratio 503 on
+# Metal4 at place65770/A); on run 32 three rounds put in 701, 16 and 2.
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_ROOT)/flow/post_drt.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -3,12 +3,14 @@
 # ----------------------------------------------------------------------------
 
 # Sourced by flow/post_drt.tcl inside the detailed router's session, and by
-# scripts/flow/eco_repair_trial.tcl in a session of its own, which stops
-# before routing. The procedures time the design on its own extraction,
-# repair slew and load, setup, hold, scan hold and clock slew, and
-# legalize only the cells that the repairs added or resized. The caller
-# opens the incremental global route before ::eco_repair and closes it
-# after.
+# scripts/flow/eco_repair_trial.tcl and scripts/flow/eco_second_trial.tcl
+# in sessions of their own, which stop before routing. The procedures time
+# the design on its own extraction, repair slew and load, setup, hold,
+# scan hold and clock slew, and legalize only the cells that the repairs
+# added or resized. ::eco_repair is the first round, on the first detailed
+# route, and ::eco_second_round the second, on the route of the first
+# round's changes. The caller opens the incremental global route before
+# each round and closes it after.
 #
 # The repairs follow run 32's sign-off misses (runs/route_16.rst): setup
 # at 20 endpoints in u_accum.u_expand (-0.477 ns), hold at 88, 105 and 246
@@ -26,6 +28,13 @@
 # through a SPEF; placement estimates are set first, so that a net that a
 # repair changes is estimated from its pins while every other net keeps
 # its extracted values.
+#
+# The corners are scaled as sign-off scales them, by the C_UNIT line of a
+# copy of one raw SPEF. adjust_rc is not used: its factors count from the
+# extraction, and the extractor keeps the last factor for the next
+# extraction in the session, so that run 33's second extraction in the
+# router's session was timed at 1.43 times the capacitance at the slow
+# corner (setup -2.04 ns, where sign-off read -0.763 ns).
 set ::eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 proc ::eco_extract {name} {
   estimate_parasitics -placement
@@ -35,16 +44,17 @@ proc ::eco_extract {name} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::eco_rules
-  set scale 1.0
+  set raw $::env(RESULTS_DIR)/${name}.spef
+  write_spef $raw
   foreach {corner factor} {slow 1.12 fast 0.88} {
-    set step [expr {$factor / $scale}]
-    adjust_rc -cc_factor $step -gndc_factor $step
-    set scale $factor
-    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $factor PF/" $raw > $spef
+    if {[catch {exec grep -m1 -x "\\*C_UNIT $factor PF" $spef}]} {
+      error "eco: no C_UNIT line scaled in $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
+  file delete $raw
 }
 
 proc ::eco_report {label} {
@@ -58,8 +68,13 @@ proc ::eco_report {label} {
     }
   }
   report_check_types -max_slew -max_capacitance -max_fanout
-  puts "eco:   clock pins over [format %.3f $::eco_clock_slew] ns:\
-    [llength [::eco_clock_slew_pins $::eco_clock_slew]]"
+  set over [::eco_clock_slew_pins $::eco_clock_slew]
+  puts "eco:   clock pins over [format %.3f $::eco_clock_slew] ns: [llength $over]"
+  foreach item [lrange $over 0 9] {
+    lassign $item name slew pin
+    set net [get_nets -quiet -of_objects $pin]
+    puts "eco:     $name [format %.3f $slew] ns on [expr {$net eq {} ? {?} : [get_full_name $net]}]"
+  }
 }
 
 # Register clock pins whose slowest slew exceeds the given value (ns)
@@ -97,10 +112,10 @@ proc ::eco_snapshot {} {
 
 # Clock nets whose register pins are over the limit, or whose driver has
 # more than eight loads (the kit's fanout limit, which binds clocks too),
-# are split: the pins over the limit, and as many of the loads farthest
-# from the driver as the limit of eight needs, get a buffer of their own
-# at their centre (ORFS's report of run 32's routed database showed
-# clkbuf_5_21__f__242912_ with 16 loads). On run 32
+# are split: the pins over the limit, the loads beside them, and as many
+# of the loads farthest from the driver as the limit of eight needs, get
+# buffers of their own among them (ORFS's report of run 32's routed
+# database showed clkbuf_5_21__f__242912_ with 16 loads). On run 32
 # the drivers of the nets over the limit were already sg13g2_buf_16, so a
 # larger driver is no help: the slew builds on the wire. Returns the count.
 set ::eco_clock_count 0
@@ -122,9 +137,63 @@ proc ::eco_clock_buffer {name iterms cell} {
   puts "eco: clock net $name, $n loads to $cell at $location"
 }
 
+# A split clocks its sinks later by about a buffer's delay (0.187 ns at
+# the slow corner on run 33, eco_clock_15 in front of
+# u_accum.u_expand.row_copy[20]), which every path that they launch loses.
+# Run 33's worst setup path at sign-off (-0.763 ns) started there. A sink
+# moves only where the worst setup slack on its outputs covers that delay
+# and the margin; the paths that it captures gain the same time, and their
+# hold is repaired after the splits. Returns the launch slack, or an empty
+# string for a load that is no register or macro (a clock buffer or gate,
+# whose subtree would move as a whole).
+set ::eco_split_delay  0.20
+set ::eco_split_margin 0.10
+set ::eco_split_span   40
+proc ::eco_launch_slack {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    return ""
+  }
+  set worst 1e30
+  foreach t [$inst getITerms] {
+    if {![$t isOutputSignal] || [$t getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$t getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc ::eco_may_move {iterm} {
+  set slack [::eco_launch_slack $iterm]
+  return [expr {$slack ne "" && $slack >= $::eco_split_delay + $::eco_split_margin}]
+}
+
+# Whether the given loads fit one box of the split span
+proc ::eco_compact {iterms} {
+  set xs {}
+  set ys {}
+  foreach t $iterms {
+    lassign [[$t getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {$::eco_split_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span
+                && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span}]
+}
+
 proc ::eco_clock_split {limit} {
   set block [ord::get_db_block]
-  set nets [dict create]
+  set hot [dict create]
   foreach item [::eco_clock_slew_pins $limit] {
     lassign $item name slew pin
     set iterm [sta::sta_to_db_pin $pin]
@@ -132,54 +201,179 @@ proc ::eco_clock_split {limit} {
       puts "eco: clock pin $name not found in the database"
       continue
     }
-    dict lappend nets [[$iterm getNet] getName] $iterm
+    dict lappend hot [[$iterm getNet] getName] $iterm
+  }
+  # Nets with pins over the limit, and buffered clock nets over eight loads
+  set candidates [dict create]
+  dict for {name iterms} $hot {
+    dict set candidates $name [[lindex $iterms 0] getNet]
   }
   foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
-    set out [$inst findITerm X]
-    set net [$out getNet]
+    set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clk* [$inst getName]]} {
       continue
     }
-    set loads [lsearch -all -inline -not [$net getITerms] $out]
-    set moved [expr {[dict exists $nets [$net getName]] ? [dict get $nets [$net getName]] : {}}]
-    # The loads that stay, and the buffer that the split adds, must come
-    # to at most eight: the farthest loads that stay join the split.
-    if {[llength $loads] - [llength $moved] + ([llength $moved] > 0) > 8} {
-      lassign [$inst getLocation] dx dy
-      set far [lsort -real -decreasing -index 0 [lmap t $loads {
-        lassign [[$t getInst] getLocation] x y
-        list [expr {abs($x - $dx) + abs($y - $dy)}] $t
-      }]]
-      foreach item $far {
-        if {[llength $loads] - [llength $moved] + 1 <= 8} {
-          break
-        }
-        if {[lindex $item 1] ni $moved} {
-          lappend moved [lindex $item 1]
-        }
-      }
-      dict set nets [$net getName] $moved
+    if {[llength [$net getITerms]] > 9} {
+      dict set candidates [$net getName] $net
     }
   }
+
+  set nets [dict create]
+  set staying [dict create]
+  set kept 0
+  set forced 0
+  dict for {name net} $candidates {
+    # Antenna diodes are no loads here, as at sign-off's fanout count
+    set driver ""
+    set loads {}
+    foreach t [$net getITerms] {
+      if {[$t isOutputSignal]} {
+        set driver $t
+      } elseif {[[[$t getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $t
+      }
+    }
+    set over [expr {[dict exists $hot $name] ? [dict get $hot $name] : {}}]
+    if {[llength $over] == 0 && [llength $loads] <= 8} {
+      continue
+    }
+    # A split buffer whose loads already stand within one span gains
+    # nothing from another split beside them.
+    if {$driver ne "" && [string match eco_clock_* [[$driver getInst] getName]]
+        && [llength $loads] <= 8 && [::eco_compact $loads]} {
+      puts "eco: clock net $name: [llength $over] pins over the limit left, its loads stand together"
+      continue
+    }
+
+    # Loads by distance from the driver, farthest first
+    set dx 0
+    set dy 0
+    if {$driver ne ""} {
+      lassign [[$driver getInst] getLocation] dx dy
+    }
+    set far [lmap item [lsort -real -decreasing -index 0 [lmap t $loads {
+      lassign [[$t getInst] getLocation] x y
+      list [expr {abs($x - $dx) + abs($y - $dy)}] $t
+    }]] {lindex $item 1}]
+    set free [lmap t $far {if {[::eco_may_move $t]} {set t} else continue}]
+
+    # Pins over the limit that may move
+    set moved {}
+    set stay 0
+    foreach t $over {
+      if {$t in $free} {
+        lappend moved $t
+      } else {
+        incr stay
+      }
+    }
+    # Free loads beside a moving pin share its wire, and join it
+    set span [expr {$::eco_split_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach t $free {
+      if {$t in $moved} {
+        continue
+      }
+      lassign [[$t getInst] getLocation] x y
+      foreach m $moved {
+        lassign [[$m getInst] getLocation] mx my
+        if {abs($x - $mx) <= $span && abs($y - $my) <= $span} {
+          lappend moved $t
+          break
+        }
+      }
+    }
+    # A pin over the limit that must stay keeps the driver's net, and the
+    # loads that may move leave it instead, so that its wire and load
+    # shrink.
+    if {$stay > 0} {
+      foreach t $free {
+        if {$t ni $moved} {
+          lappend moved $t
+        }
+      }
+      incr kept $stay
+    }
+
+    # The loads that stay and the new buffers must come to at most eight:
+    # the farthest free loads join the split first, then any load.
+    foreach pool [list $free $far] {
+      foreach t $pool {
+        set buffers [expr {([llength $moved] + 7) / 8}]
+        if {[llength $loads] - [llength $moved] + $buffers <= 8} {
+          break
+        }
+        if {$t ni $moved} {
+          lappend moved $t
+          if {$t ni $free} {
+            incr forced
+          }
+        }
+      }
+    }
+    if {[llength $moved] > 0} {
+      dict set nets $name $moved
+      dict set staying $name [expr {[llength $loads] - [llength $moved]}]
+    }
+    if {$stay > 0} {
+      puts "eco: clock net $name: $stay pins over the limit kept for their launch slack,\
+        [llength $moved] other loads moved"
+    }
+  }
+
   set count 0
   dict for {name iterms} $nets {
-    # At most eight loads a new buffer, in groups along x
-    set sorted [lsort -integer -index 0 [lmap t $iterms {
-      list [lindex [[$t getInst] getLocation] 0] $t
+    # At most eight loads a new buffer, in groups that each fit a box of
+    # the given span from their leftmost load, so that every buffer stands
+    # beside its loads. On run 33 a split buffer at the centre of two loads
+    # far apart (eco_clock_0) left u_labeler.u_fifo.head_run[211]/CLK at
+    # 0.305 ns once routed. Where that would give the net more than eight
+    # loads, the groups are even slices along x.
+    set span [expr {$::eco_split_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set pending [lsort -integer -index 0 [lmap t $iterms {
+      concat [[$t getInst] getLocation] [list $t]
     }]]
-    set groups [expr {([llength $sorted] + 7) / 8}]
-    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-    for {set g 0} {$g < $groups} {incr g} {
-      set group [lmap item [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]] {lindex $item 1}]
+    set groups {}
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] sx sy
+      set group {}
+      set rest {}
+      foreach item $pending {
+        lassign $item x y t
+        if {[llength $group] < 8 && $x - $sx <= $span && abs($y - $sy) <= $span} {
+          lappend group $t
+        } else {
+          lappend rest $item
+        }
+      }
+      lappend groups $group
+      set pending $rest
+    }
+    if {[dict get $staying $name] + [llength $groups] > 8} {
+      set sorted [lsort -integer -index 0 [lmap t $iterms {
+        list [lindex [[$t getInst] getLocation] 0] $t
+      }]]
+      set slices [expr {([llength $sorted] + 7) / 8}]
+      set size [expr {([llength $sorted] + $slices - 1) / $slices}]
+      set groups {}
+      for {set g 0} {$g < $slices} {incr g} {
+        lappend groups [lmap item [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]] {lindex $item 1}]
+      }
+    }
+    foreach group $groups {
       ::eco_clock_buffer $name $group eco_clock_$::eco_clock_count
       incr ::eco_clock_count
       incr count
     }
   }
-  puts "eco: $count clock nets split"
+  # The launch slacks read before the splits leave the timer's worst slack
+  # stale after them (-4.98 ns on run 33's first route, -0.60 ns on a
+  # full update), so the delays are found afresh.
+  sta::delays_invalid
+  puts "eco: $count clock nets split; $kept pins over the limit kept for launch slack,\
+    $forced loads without launch slack moved for fanout"
   return $count
 }
 
@@ -601,6 +795,44 @@ proc ::eco_repair {} {
   ::eco_legalize $before
   set touched [::eco_touched $before [::eco_snapshot]]
   puts "eco: [dict size $touched] nets touched ([expr {[clock seconds] - $start}] s)"
+  return $touched
+}
+
+# The second round, on the extraction of the repaired design once it is
+# routed again. Run 33's first round read setup +0.07 ns with the nets
+# that it changed on placement estimates, and sign-off read -0.763 ns once
+# they were routed; hold at the fast corner read -0.084 ns at 5 endpoints.
+# Setup is taken first by sizing and pin swaps, which add no net, and
+# buffers only where those leave a miss; hold then takes the endpoints
+# left below its margin, and the clock pins still over the limit get a
+# judged split ahead of both. The caller opens the incremental global
+# route before the extraction and closes it after.
+proc ::eco_second_round {} {
+  set start [clock seconds]
+  source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
+  set ::eco_fixed [dict create]
+  set before [::eco_snapshot]
+
+  if {[::eco_clock_split $::eco_clock_slew] > 0} {
+    ::eco_report "second round, after clock splits ([expr {[clock seconds] - $start}] s)"
+  }
+
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verbose
+  ::eco_report "second round, after sizing and pin swaps ([expr {[clock seconds] - $start}] s)"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.05} {
+    repair_timing -setup -setup_margin 0.05 -verbose
+    ::eco_report "second round, after setup repair ([expr {[clock seconds] - $start}] s)"
+  }
+
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -max_passes 3 -verbose
+  ::hold_scan_cells eco2_scan 0.05 0.30 0.30 0.75
+  ::hold_delay_cells eco2_hold 0.03 0.10 200
+  ::eco_fix_violators
+  ::eco_report "second round, after hold repair ([expr {[clock seconds] - $start}] s)"
+
+  ::eco_legalize $before
+  set touched [::eco_touched $before [::eco_snapshot]]
+  puts "eco: second round, [dict size $touched] nets touched ([expr {[clock seconds] - $start}] s)"
   return $touched
 }
 
