@@ -132,9 +132,47 @@ proc ::eco_clock_buffer {name iterms cell} {
   set n [llength $iterms]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -load_pins $pins \
-    -location $location -buffer_name $cell -net_name ${cell}_net
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -load_pins $pins \
+    -location $location -buffer_name $cell -net_name ${cell}_net]
   puts "eco: clock net $name, $n loads to $cell at $location"
+  return $buffer
+}
+
+# Pins over the limit that must keep their clock arrival get a buffer
+# among them that hangs on the input net of their driver, beside it: the
+# new branch has about the driver's own delay, and a short wire of its
+# own. Returns 1, or 0 where the driver is no buffer or its input net
+# has eight loads already.
+proc ::eco_clock_sibling {name iterms cell} {
+  set net [[lindex $iterms 0] getNet]
+  set driver ""
+  foreach t [$net getITerms] {
+    if {[$t isOutputSignal]} {
+      set driver [$t getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach t [$parent getITerms] {
+    if {![$t isOutputSignal] && [[[$t getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr loads
+    }
+  }
+  if {$loads >= 8} {
+    return 0
+  }
+  set buffer [::eco_clock_buffer $name $iterms $cell]
+  set input [get_pins [get_full_name $buffer]/A]
+  disconnect_pin $name $input
+  connect_pin [$parent getName] $input
+  puts "eco: clock net $name, [llength $iterms] pins kept for launch slack to [get_full_name $buffer] on [$parent getName]"
+  return 1
 }
 
 # A split clocks its sinks later by about a buffer's delay (0.187 ns at
@@ -222,6 +260,7 @@ proc ::eco_clock_split {limit} {
   }
 
   set nets [dict create]
+  set siblings [dict create]
   set staying [dict create]
   set kept 0
   set forced 0
@@ -285,15 +324,9 @@ proc ::eco_clock_split {limit} {
         }
       }
     }
-    # A pin over the limit that must stay keeps the driver's net, and the
-    # loads that may move leave it instead, so that its wire and load
-    # shrink.
+    # Pins over the limit that must keep their arrival get a sibling
     if {$stay > 0} {
-      foreach t $free {
-        if {$t ni $moved} {
-          lappend moved $t
-        }
-      }
+      dict set siblings $name [lmap t $over {if {$t ni $moved} {set t} else continue}]
       incr kept $stay
     }
 
@@ -316,10 +349,6 @@ proc ::eco_clock_split {limit} {
     if {[llength $moved] > 0} {
       dict set nets $name $moved
       dict set staying $name [expr {[llength $loads] - [llength $moved]}]
-    }
-    if {$stay > 0} {
-      puts "eco: clock net $name: $stay pins over the limit kept for their launch slack,\
-        [llength $moved] other loads moved"
     }
   }
 
@@ -366,6 +395,14 @@ proc ::eco_clock_split {limit} {
       ::eco_clock_buffer $name $group eco_clock_$::eco_clock_count
       incr ::eco_clock_count
       incr count
+    }
+  }
+  dict for {name iterms} $siblings {
+    if {[llength $iterms] <= 8 && [::eco_clock_sibling $name $iterms eco_clock_$::eco_clock_count]} {
+      incr ::eco_clock_count
+      incr count
+    } else {
+      puts "eco: clock net $name: [llength $iterms] pins over the limit kept for launch slack, left"
     }
   }
   # The launch slacks read before the splits leave the timer's worst slack
