@@ -839,11 +839,18 @@ proc ::eco_repair {} {
 # routed again. Run 33's first round read setup +0.07 ns with the nets
 # that it changed on placement estimates, and sign-off read -0.763 ns once
 # they were routed; hold at the fast corner read -0.084 ns at 5 endpoints.
-# Setup is taken first by sizing and pin swaps, which add no net, and
-# buffers only where those leave a miss; hold then takes the endpoints
-# left below its margin, and the clock pins still over the limit get a
-# judged split ahead of both. The caller opens the incremental global
-# route before the extraction and closes it after.
+# Setup is taken by sizing first: a resized cell keeps its nets, and their
+# extracted values stand (on run 34h's routed database the timer read
+# -0.47 ns after sizing, and the same with the extraction read back).
+# Pin swaps and buffer removal are left out, since the nets that they
+# change are timed on placement estimates, which miss the detours of the
+# route (_209582_ on run 34h's worst path: 169 um of pins, 0.131 pF
+# extracted). With them, run 34h's second round read +0.08 ns, and its
+# route -0.62 ns with the path's wires as before. Buffers follow only
+# where sizing leaves a miss. Hold then takes the endpoints left below its margin, and
+# the clock pins still over the limit get a judged split ahead of all of
+# them. The caller opens the incremental global route before the
+# extraction and closes it after.
 proc ::eco_second_round {} {
   set start [clock seconds]
   source $::env(CENTROIDER_ROOT)/flow/hold_cells.tcl
@@ -854,10 +861,16 @@ proc ::eco_second_round {} {
     ::eco_report "second round, after clock splits ([expr {[clock seconds] - $start}] s)"
   }
 
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verbose
-  ::eco_report "second round, after sizing and pin swaps ([expr {[clock seconds] - $start}] s)"
+  set fixed {-setup_margin 0.05 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+  repair_timing -setup {*}$fixed -skip_buffering -verbose
+  ::eco_report "second round, after sizing ([expr {[clock seconds] - $start}] s)"
+  # Buffering can stop on a global route that misses a resized cell's pin
+  # (RSZ-0074 in a session of its own on run 34h's routed database); the
+  # round then goes on with the sizing alone.
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.05} {
-    repair_timing -setup -setup_margin 0.05 -verbose
+    if {[catch {repair_timing -setup {*}$fixed -verbose} error]} {
+      puts "eco: second round, setup buffering stopped: $error"
+    }
     ::eco_report "second round, after setup repair ([expr {[clock seconds] - $start}] s)"
   }
 
