@@ -71,8 +71,25 @@ index range from the front end, the prefetch skips to it, and while no run
 waits it follows the front end's frontier. Runs of the row above that a
 run passes now cost no cycle, and the bench's new labeler frames, which
 dropped up to 48 runs on a93ce24, drop none. A further run above that a
-run joins still costs a cycle (specification, section 2.6). The flow has
-not finished on this RTL, so the figures below stay run 32's.
+run joins still costs a cycle (specification, section 2.6). The mutants
+group is open under a `tool:` row of `signoff/pending`: the benches catch
+25 of the 30 mutants drawn over all modules (the bar is 26), and the own
+check `make mutant-ports` shows that each of the seven survivors leaves
+every output port unchanged in every bench run, where the command's
+proofs stop at a fixed 20 s. Run 34a (`runs/route_18.rst`), the first
+flow of this RTL, reached the global route with no overflow but setup at
+-1.37 ns, with the labeler's new clock-gate enable and read pointer among
+the worst endpoints; a9f4112 mends both. Run 34, the flow from synthesis
+on a9f4112, has not reached the detailed route, so the figures below stay
+run 32's.
+
+Trial 34h (`runs/route_18.rst`, section 4) ran the route hook with judged
+clock splits and a second repair round after its first new route, on run
+32's global route. By the sign-off groups of timing on its final database,
+hold is met at every corner, no register clock pin is over the clock slew
+bar, slew, capacitance and fanout are met, and setup is -0.624 ns at 22
+endpoints (run 33: -0.763 ns at 23), on the accumulator's `factor_sx`
+paths. Main's flow runs this hook.
 
 Run 32r (`runs/rtl_ports.rst`) changed the RTL for eight defects at the
 ports, each first shown by a new bench test: frames lost under a long
@@ -135,7 +152,7 @@ RTL.
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.0 (154 cycles at LANES = 1 in partial_load, run 32r); 154.0, 75.0 and 37.8 cycles at 1, 2 and 4 lanes from one row of spots |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
-| Coverage | 90% of lines and branches | 99.56% of lines, 99.21% of branches (run 33r; run 32r: 99.85% and 99.43%) |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.45% of branches (run 34r; run 33r: 99.56% and 99.21%) |
 | Mutants | at least 85% of all, 70% in control | not met: 83.3% (25 of 30), 90.0% (18 of 20) on run 34r's RTL, open under a `tool:` pending row; each of the 7 survivors leaves every output port unchanged in every bench run (`make mutant-ports`), and the command's proofs of them stop at its 20 s limit (run 32r: 86.7%, 85.0%) |
 | Memory BIST, scan shift, four-state on the final netlist | pass | scan shift passes (8 chains, 21,421 flops); four-state fails: scan_out[6] unknown at 6 of 567 samples after reset, chain 6 ending on u_config.u_status.snapshot[156]; memory BIST passes on 13 macros; no enable of the 13 macros asserted in the idle run |
 | Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
