@@ -29,7 +29,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Threads of the detailed route and of its hook. The router's result
-# depends on its thread count, so the count is fixed. Run 32 routed on 14;
-# from run 33 the route has 7, so that it can run beside a sign-off run on
-# 8.
-DETAIL_ROUTE_CORES = 7
+# depends on its thread count, so the count is fixed. Run 32 routed on 14,
+# runs 33 and 34h on 7 beside a sign-off run on 8; from run 34 the route
+# has 14 again and the machine to itself (34h's route stage took 3 h 33 min
+# on 7).
+DETAIL_ROUTE_CORES = 14
