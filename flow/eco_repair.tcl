@@ -789,7 +789,13 @@ proc ::eco_touched {before after} {
 # of hold at the flow's two corners, for the typical corner that the flow
 # does not time (run 32: 105 endpoints at -0.234 ns there) and for the
 # difference between this extraction and sign-off's; setup kept 50 ps
-# above zero on each path that hold repair lengthens.
+# above zero on each path that hold repair lengthens. Setup repair removes
+# no buffer: in the router's session, with its pin access built, the
+# incremental global route after a round that had removed four buffers
+# stopped with signal 11 in the router's pin access (run 34, and the same
+# round repeated with pin_access in a session of its own,
+# scripts/flow/pin_access_trial.tcl); without the removal it ends, at the
+# same slack.
 proc ::eco_repair {} {
   set start [clock seconds]
   # The scan chain ends turn on the database before the extraction is read:
@@ -811,7 +817,7 @@ proc ::eco_repair {} {
   repair_design_helper
   ::eco_report "after design repair ([expr {[clock seconds] - $start}] s)"
 
-  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
   ::eco_report "after setup repair ([expr {[clock seconds] - $start}] s)"
 
   repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -max_passes 3 -verbose
