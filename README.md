@@ -79,8 +79,18 @@ every output port unchanged in every bench run, where the command's
 proofs stop at a fixed 20 s. Run 34a (`runs/route_18.rst`), the first
 flow of this RTL, reached the global route with no overflow but setup at
 -1.37 ns, with the labeler's new clock-gate enable and read pointer among
-the worst endpoints; a9f4112 mends both. Run 34, the flow from synthesis
-on a9f4112, has not reached the detailed route, so the figures below stay
+the worst endpoints; a9f4112 mends both.
+
+Run 34 (`runs/route_19.rst`), the flow from synthesis on a9f4112's RTL,
+reached the global route with no overflow and setup at -1.09 ns (TNS -230
+ns, hold -0.46 ns) on the hook's figures, and its first detailed route
+ended with no violation. Its route stage then stopped twice with signal 11
+in the detailed router's pin access, in the incremental global route after
+the first repair round, which had removed four buffers; repeated in a
+session of its own with the router's pin access built, the round stopped
+so with the removals and ended without them, at the same slack. From
+e3c3ca6 the round removes no buffer. Run 34 has not reached a final
+database, and no `make signoff` has run on it, so the figures below stay
 run 32's.
 
 Trial 34h (`runs/route_18.rst`, section 4) ran the route hook with judged
@@ -153,7 +163,7 @@ RTL.
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.45% of branches (run 34r; run 33r: 99.56% and 99.21%) |
-| Mutants | at least 85% of all, 70% in control | not met: 83.3% (25 of 30), 90.0% (18 of 20) on run 34r's RTL, open under a `tool:` pending row; each of the 7 survivors leaves every output port unchanged in every bench run (`make mutant-ports`), and the command's proofs of them stop at its 20 s limit (run 32r: 86.7%, 85.0%) |
+| Mutants | at least 85% of all, 70% in control | not met: 83.3% (25 of 30), 90.0% (18 of 20) on run 34r's RTL, open under a `tool:` pending row; each of the 7 survivors leaves every output port unchanged in every bench run (`make mutant-ports`), and the command's proofs of them stop at its 20 s limit, on signoff 1.6d too (run 32r: 86.7%, 85.0%) |
 | Memory BIST, scan shift, four-state on the final netlist | pass | scan shift passes (8 chains, 21,421 flops); four-state fails: scan_out[6] unknown at 6 of 567 samples after reset, chain 6 ending on u_config.u_status.snapshot[156]; memory BIST passes on 13 macros; no enable of the 13 macros asserted in the idle run |
 | Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
 
