@@ -85,6 +85,7 @@ the stage each run reached and its main figures, at the slow corner with the
    34r  a9f4112  RTL rate                                                                  rtl_rate_2.rst (labeler reads only the runs above that a run can overlap, and follows the frontier; bench frames that dropped up to 48 runs drop none; coverage 99.86% / 99.45%; mutants 25 of 30 and 18 of 20, open under a tool: row)
    34a  2e343ea  global route      -1.37    -388     -0.26  0                              route_18.rst (run 34r's first labeler from synthesis; hook's own figures at the end of the global route; the labeler's gate enable and read pointer among the worst, mended in a9f4112)
    34h  319bbef  GDS, timing       -0.62    -5.80    +0.03            0                    route_18.rst, section 4 (trial: the route hook with judged clock splits and a second round, on run 32's global route; sign-off groups of timing; hold met at every corner, no clock slew pin over)
+   34   e3c3ca6  antenna rounds    -0.58    -1.08    +0.05  0                              route_19.rst (run 34, a9f4112's RTL: global route -1.09 / -230 / -0.46; the route stage stopped twice in the router's pin access after a round that removed buffers, mended in e3c3ca6; hook's figures after its second round; stopped in the antenna rounds, no sign-off)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

@@ -128,10 +128,38 @@ and the same seven survivors. Each proof still runs under ``prlimit
 (``runs/rtl_rate_2.rst``, section 4), so the group stays under its
 ``tool:`` row.
 
-6 Not done
+6 Run 34 on e3c3ca6
+===================
+
+Run 34 was started again from the detailed route on e3c3ca6
+(``make flow-final``, 14 threads). Its first route was the same as
+before (61,413 violations after the first pass, none at the end), and
+the first round, without the removals, touched 6,512 nets, as in the
+session of section 4; its incremental global route ended, and the route
+after it took 1,492 s, from 35,808 violations after its first pass to
+none. The hook's figures (worst setup, worst hold, setup TNS, in ns)::
+
+   routed after the first round, extracted   -1.34   -0.44   -17.50
+   second round, after sizing                -0.63   -0.45    -1.28
+   second round, after setup repair          -0.58   -0.45    -1.10
+   second round, after hold repair           -0.58   +0.05    -1.08
+
+The first round's route lost what its estimates had shown (-0.10 ns,
+hold +0.06 ns), as in run 33 and trial 34h. One input slew stands out
+after that route: ``eco_clock_2276991/A`` at 1.35 ns against the 0.8 ns
+limit, on ``clkbal_2913_net63761``, where the first round's clock split
+had kept one pin for launch slack; the second round's list no longer
+names it (its worst, ``eco_wire_580022/A``, 1.02 ns), and how that
+clock net was routed was not read. The second round touched 385 nets,
+and its route took 1,065 s to no violation. The antenna check then found
+20 nets, and the session stopped during the antenna rounds, before the
+stage wrote its database.
+
+7 Not done
 ==========
 
-Run 34 was restarted from the detailed route on e3c3ca6 at 08:11 UTC;
-section 7 gives how far it got before the session stopped. No sign-off
-ran on run 34, and no layout picture of it is kept, since no final
-database was written.
+No final database of run 34 was written, so no sign-off ran on it and no
+layout picture of it is kept. Next: ``make flow-final`` and ``make
+signoff`` on e3c3ca6's flow inputs (the route stage took about 1 h 50 min
+to the antenna rounds on 14 threads), and a reading of the clock net of
+section 6 and of the worst setup paths after the second round.

@@ -89,9 +89,12 @@ in the detailed router's pin access, in the incremental global route after
 the first repair round, which had removed four buffers; repeated in a
 session of its own with the router's pin access built, the round stopped
 so with the removals and ended without them, at the same slack. From
-e3c3ca6 the round removes no buffer. Run 34 has not reached a final
-database, and no `make signoff` has run on it, so the figures below stay
-run 32's.
+e3c3ca6 the round removes no buffer. Run again on e3c3ca6, the stage
+went past that point and through its second round and route (no
+violation), at setup -0.58 ns, TNS -1.08 ns and hold +0.05 ns on the
+hook's figures, and was stopped in its antenna rounds. Run 34 has not
+reached a final database, and no `make signoff` has run on it, so the
+figures below stay run 32's.
 
 Trial 34h (`runs/route_18.rst`, section 4) ran the route hook with judged
 clock splits and a second repair round after its first new route, on run
