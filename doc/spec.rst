@@ -310,16 +310,24 @@ the runs above behind the frontier and reads from its index, so it holds
 the first runs above of a run before the run arrives. A run of the row
 above that lies wholly between two runs of the row (or before the first)
 is therefore never read and costs nothing, and a run is done as soon as
-its range has been read. The
-first run of the row above
-that a run joins is part of the run's own cost. A run of the row above that
-reaches past the run is held in a carry register with the run's root, so the
-next run joins it without a lookup, or drops it in the same cycle as its
-first lookup. A bar above a row of runs therefore costs nothing beyond the
-runs. Every further run of the row above that a run joins and that leads to
-the run's own root takes one cycle. The label of the last of them that was
-walked to the root is kept, so the others of that label need no walk. A join
-that leads to another root is part of that merge's cost.
+its range has been read. A run of the row above that reaches past the run
+is held in a carry register with the run's root, so the next run joins it
+without a lookup, or drops it in the same cycle as its first lookup. The
+label of the last run above that was walked to the root is kept, so the
+others of that label need no walk. The runs of the row above that a run
+joins and that lead to its own root are part of the run's own cost. They
+leave the prefetch two in a cycle: the entry at the front with its own
+lookup, or beside the carry when its label is the run's root, and the
+entry behind it when that entry's label is the front entry's, the run's
+root or the kept label. A run therefore joins the carry and four runs
+above of its own root in its two cycles, and a bar above a row of runs
+costs nothing beyond the runs. A join that leads to another root is part
+of that merge's cost.
+
+Every run above that a run joins is read once, and the prefetch holds at
+most four entries ahead of the run at the FIFO head. A run that joins more
+than four runs above that are not yet read waits for the further reads,
+which come one a cycle.
 
 The indices match the table only while every run of the row above has
 been written into it. A row that follows one that lost runs to the run
@@ -357,7 +365,7 @@ The cost of each kind of work is listed below.
    ==================================  ============================================
    run                                 2 cycles
    run above passed                    none
-   further run above joined            1 cycle more
+   further run above joined            none (up to 4 read ahead)
    parent-table hop                    2 cycles more
    each further root merged            2 cycles more
    fit read                            5 slots (10 cycles)
@@ -375,13 +383,12 @@ the bar run.
 
 The labeler keeps up with a line of period ``L`` cycles when
 
-   2 runs + joins + 2 hops + 2 merges + 10 fit reads + 5 <= L
+   2 runs + 2 hops + 2 merges + 10 fit reads + 5 <= L
 
-holds for that row, where ``joins`` counts the further runs of the row above
-that are joined to a run's own root. The joins, hops and merges of a
-row's last run over its last 64 columns come after the row's last pixel, so
-they also count in the next row's sum. In the 586-cycle row, 256 runs with no
-further join leave room for 34 hops or merges, or 6 fit reads. A row of runs
+holds for that row. The hops and merges of a row's last run over its last
+64 columns come after the row's last pixel, so they also count in the next
+row's sum. In the 586-cycle row, 256 runs leave room for 34 hops or merges,
+or 6 fit reads. A row of runs
 at the rate of one every 2 cycles therefore keeps that rate whatever runs
 of the row above lie between them.
 

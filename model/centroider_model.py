@@ -342,18 +342,16 @@ class Labeler:
         passed = between_runs(self.previous, runs)
         tail = 0
         for run in runs:
-            # the first join is part of the run's two cycles, a further join
-            # merges a new root (2 cycles) or is passed (1 cycle), and the
-            # joins over the last run's last block fall after the row's end
+            # joins to the run's own root are part of its two cycles, a join
+            # to a new root merges it (2 cycles), and the merges over the
+            # last run's last block fall after the row's end
             roots = []
             block_start = max(run["x_start"], run["x_end"] // PROGRESS_COLUMNS * PROGRESS_COLUMNS)
             tail = 0
             for x_start, x_end, label in self.previous:
                 if x_start <= run["x_end"] and run["x_start"] <= x_end:
                     top = self.root(label)
-                    cost = 0 if not roots else (1 if top in roots else 2)
-                    if cost == 1:
-                        passed += 1
+                    cost = 0 if not roots or top in roots else 2
                     if x_end >= block_start:
                         tail += cost
                     if top not in roots:

@@ -201,6 +201,7 @@ module labeler
   logic [31:0]         table_capture;
   logic                prefetch_issue;
   logic                prefetch_pop;
+  logic                pop_two;
   logic                prefetch_clear;
   logic                previous_drained;
   logic                head_drained;
@@ -339,7 +340,9 @@ module labeler
               prefetch[i] <= prefetch[i + j];
             end
           end
-        end else if (prefetch_pop && i < PREFETCH - 1) begin
+        end else if (pop_two && i < PREFETCH - 2) begin
+          prefetch[i] <= prefetch[i + 2];
+        end else if (prefetch_pop && !pop_two && i < PREFETCH - 1) begin
           prefetch[i] <= prefetch[i + 1];
         end
         if (capture_kept && 3'(i) == prefetch_count - pops) begin
@@ -483,6 +486,12 @@ module labeler
   logic [7:0]    known_label_next;
   logic          known_hit;
   logic          known_join;
+  logic          first_overlaps;
+  logic          second_overlaps;
+  logic          first_own;
+  logic          second_own;
+  logic          lead_popped;
+  logic          second_done;
 
   logic          command_free;
   logic          command_issue;
@@ -509,6 +518,8 @@ module labeler
                                                    : head_drained;
   assign first_done     = (prefetch_count != 3'd0) ? (first.x_start > x_end)
                                                    : head_drained;
+  assign second_done    = (prefetch_count >= 3'd3) ? (prefetch[2].x_start > x_end)
+                                                   : head_drained;
 
   // The previous-row run that a run's scan ends on, when it reaches past the
   // run, leaves the prefetch into the carry register. Its root is then the
@@ -520,6 +531,19 @@ module labeler
   // kept, so further runs above with that label join without a walk. Later
   // merges only repoint the run's root, which that label still reaches.
   assign known_hit = known_valid && root_valid && (first.label == known_label);
+
+  // Runs above that lead to the run's root without a walk leave two at a
+  // time: the carry is joined together with the first entry, and any lead
+  // entry together with the second, so a run joins up to four of them in
+  // its two cycles. The root compare needs a valid root, except on the
+  // carry, whose root is held from the run before.
+  assign first_overlaps  = (prefetch_count != 3'd0) && (first.x_start <= x_end);
+  assign second_overlaps = (prefetch_count >= 3'd2) && (second.x_start <= x_end);
+  assign first_own       = (first.label == root) ||
+                           (known_valid && root_valid && (first.label == known_label));
+  assign second_own      = (second.label == first.label) ||
+                           ((root_valid || carry_hit) && (second.label == root)) ||
+                           (known_valid && root_valid && (second.label == known_label));
 
   // Both candidate labels are compared with the root, and the state picks
   // the results
@@ -553,6 +577,8 @@ module labeler
     known_valid_next   = known_valid;
     known_label_next   = known_label;
     known_join         = 1'b0;
+    lead_popped        = 1'b0;
+    pop_two            = 1'b0;
     touch              = 1'b0;
     touch_label        = lookup_label;
     merge              = 1'b0;
@@ -638,6 +664,8 @@ module labeler
         if (carry_joined) begin
           if (carry_x_end > x_end) begin
             done_now = 1'b1;
+          end else if (first_overlaps && first_own) begin
+            lead_popped = 1'b1;
           end else begin
             carry_valid_next = 1'b0;
             done_now         = first_done;
@@ -647,13 +675,7 @@ module labeler
 
       // Join a run above of the known label
       if (known_join) begin
-        prefetch_pop = 1'b1;
-        if (first.x_end > x_end) begin
-          carry_valid_next = 1'b1;
-          done_now         = 1'b1;
-        end else begin
-          done_now = lookahead_done;
-        end
+        lead_popped = 1'b1;
       end
 
       // Join the root of an overlapping run
@@ -680,12 +702,20 @@ module labeler
           known_valid_next = 1'b1;
           known_label_next = first.label;
         end
+        lead_popped = 1'b1;
+      end
+
+      // Pop the lead entry, and the second with it when it joins too. The
+      // last entry popped is carried when it reaches past the run.
+      if (lead_popped) begin
         prefetch_pop = 1'b1;
-        if (first.x_end > x_end) begin
+        pop_two      = second_overlaps && second_own;
+        if (pop_two ? (second.x_end > x_end) : (first.x_end > x_end)) begin
           carry_valid_next = 1'b1;
           done_now         = 1'b1;
         end else begin
-          done_now = lookahead_done;
+          carry_valid_next = 1'b0;
+          done_now         = pop_two ? second_done : lookahead_done;
         end
       end
 
@@ -788,7 +818,7 @@ module labeler
   assign pass_count     = head_scanning ? count_head : count_next;
   assign capture_passed = pass_now && (head_scanning ? capture_head : capture_next);
   assign capture_kept   = read_captured && !capture_passed;
-  assign pops           = pass_now ? pass_count : 3'(prefetch_pop);
+  assign pops           = pass_now ? pass_count : 3'(prefetch_pop) + 3'(pop_two);
 
   // The clock gate opens for work on the row above while no entry waits,
   // which the registered busy cannot announce
@@ -839,7 +869,7 @@ module labeler
     end else begin
       carry_valid <= carry_valid_next;
       if (prefetch_pop) begin
-        carry_x_end <= first.x_end;
+        carry_x_end <= pop_two ? second.x_end : first.x_end;
       end
     end
   end
@@ -1068,6 +1098,7 @@ module labeler
       assert (!root_hit || lookup_root);
       assert (!(parent_read && parent_write));
       assert (!(pass_now && prefetch_pop));
+      assert (!pop_two || prefetch_pop);
       assert ($onehot({skip_none, skip_head, skip_next, skip_frontier}));
       assert (!(marker_at_head && (root_valid || update_owed)));
       assert (!$past(touch || merge || alloc) || (root_valid && !engine_state.eval));
