@@ -832,6 +832,48 @@
     send_rate_frame("labeler, runs that join a tooth and skip the next", 2, blobs);
   endtask
 
+  // Under a bar, row 2 holds a run from 0 to 61 and then 14 blocks of 8
+  // columns from column 64, each with block_teeth one-pixel teeth at a
+  // 2-pixel pitch. Row 3 has 30 one-pixel runs under the first run, which
+  // leave about 15 entries in the run FIFO, and in each block a run from x0
+  // to x0 + block_end over the teeth and a run at x0 + 6 that joins nothing.
+  // A bar on row 4 merges the 14 new blobs. The block runs join teeth of
+  // their own root only, so the FIFO must not grow. The frame is 12 rows of
+  // 586 cycles like its neighbours.
+  localparam int BLOCKS      = 14;
+  localparam int BLOCK_START = 64;
+  localparam int BLOCK_PITCH = 8;
+  localparam int LEFT_RUNS   = 30;
+
+  task automatic run_block_joins(input string name, input int block_teeth, input int block_end);
+    blob_t blobs [$];
+    blob_t blob;
+    int    x0;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    blob = blob_new();
+    build_bar(blob, 1);
+    build_span(blob, 2, 0, 2 * LEFT_RUNS + 1);
+    build_teeth(blob, 3, 0, 2 * LEFT_RUNS - 2, 2);
+    for (int j = 0; j < BLOCKS; j++) begin
+      x0 = BLOCK_START + BLOCK_PITCH * j;
+      build_teeth(blob, 2, x0, x0 + 2 * block_teeth - 2, 2);
+      build_span(blob, 3, x0, x0 + block_end);
+      blob_put(blob, x0 + 6, 3, BAR_VALUE);
+    end
+    build_bar(blob, 4);
+    blob.merged = 1'b1;
+    blobs.push_back(blob);
+    send_rate_frame(name, 1, blobs);
+  endtask
+
+  task automatic run_joins_of_own_root();
+    run_block_joins("labeler, block runs that join three teeth of their own root", 3, 4);
+    run_block_joins("labeler, block runs that join two teeth and pass a third", 3, 2);
+    run_block_joins("labeler, block runs that join two teeth of their own root", 2, 4);
+  endtask
+
   // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
   // x_first to x_last on row y. Its record must hold the rest, and its
   // centroid lies between those without the lowest and without the
@@ -1098,6 +1140,7 @@
     run_pass_and_join();
     run_teeth_bursts();
     run_join_and_skip();
+    run_joins_of_own_root();
     run_after_lossy_row();
     run_behind_row_end();
     run_known_label_past();
