@@ -9,10 +9,10 @@ iterations of the Brown model, and sends one 64-bit AXI4-Stream record per
 blob. Configuration is AHB-Lite on a separate fabric clock. The block is one
 hard macro in IHP SG13G2 with 13 SRAMs, timed at 120 MHz at the slow corner.
 
-![Run 32's final layout](runs/img/route_run32_final.png)
+![Run 35's final layout](runs/img/route_run35_final.png)
 
-Run 32 (d5201b7): the final layout of the latest closure run, the first of
-run 32r's RTL. Release 1.0 is run 24, `make signoff` from a clean checkout
+Run 35 (e410c27): the final layout of the latest closure run, the first of
+run 35r's RTL. Release 1.0 is run 24, `make signoff` from a clean checkout
 of 87351a4 (`runs/img/route_run24_final.png`). The placement of run 24,
 with each unit's registers in a colour of its own, is
 `runs/img/units_run24_place.png`.
@@ -26,8 +26,25 @@ passed (antenna, electrical, slack and clocks open, and record on run 23's
 figures), and the sign-off step, repeated alone, SIGNOFF OPEN
 (`runs/release_1.rst`, `doc/release.rst`).
 
-Run 32 (d5201b7, `runs/route_16.rst`) is the latest closure run and the
-first layout of run 32r's RTL: the flow from synthesis, whose global-route
+Run 35 (`runs/route_20.rst`) is the latest closure run and the first
+layout of run 35r's RTL, which holds the commit refusal of run 33r and
+the labeler changes of runs 34r and 35r: the flow from synthesis on an
+empty `build/` in the labeler branch's worktree, then `make signoff` from
+the main checkout at e410c27 on that build folder. Its global route had
+no overflow, its route stage ended with no router violation and no
+antenna violation, and the sign-off step's groups are listed below; the run had not
+finished when the session ended. Open in it: setup
+-0.473 ns at 4 of 46,578 endpoints (TNS -0.663 ns), on one labeler path
+from `parent_capture` to `drops_taken` whose data path ends in a chain
+of 18 single buffers; 2 slew pins at SRAM inputs; and 7 Metal2 and Metal3 notches of
+the kit's spacing rules (M2.b, M3.b) that the router's own check does not
+see. Hold is met in every mode and corner.
+Clock slew and skew are met (the clocks group's only miss is its pending
+row, which is now removed). Utilization, the clock tree spread and the
+four-state check of the own checks were not run on run 35.
+
+Run 32 (d5201b7, `runs/route_16.rst`) was the first layout of run 32r's
+RTL: the flow from synthesis, whose global-route
 hook now ends with one route of every net from scratch, and then `make
 signoff` from the main checkout on that build folder (synthesis to the
 tree ran from 8db2021, whose flow inputs are the same); it is not a build
@@ -70,8 +87,7 @@ the runs of the row above that a run can overlap: each run carries their
 index range from the front end, the prefetch skips to it, and while no run
 waits it follows the front end's frontier. Runs of the row above that a
 run passes now cost no cycle, and the bench's new labeler frames, which
-dropped up to 48 runs on a93ce24, drop none. A further run above that a
-run joins still costs a cycle (specification, section 2.6). The mutants
+dropped up to 48 runs on a93ce24, drop none. The mutants
 group is open under a `tool:` row of `signoff/pending`: the benches catch
 25 of the 30 mutants drawn over all modules (the bar is 26), and the own
 check `make mutant-ports` shows that each of the seven survivors leaves
@@ -80,6 +96,13 @@ proofs stop at a fixed 20 s. Run 34a (`runs/route_18.rst`), the first
 flow of this RTL, reached the global route with no overflow but setup at
 -1.37 ns, with the labeler's new clock-gate enable and read pointer among
 the worst endpoints; a9f4112 mends both.
+
+Run 35r (`runs/rtl_rate_3.rst`) lets the runs of the row above that lead
+to a run's own root leave the labeler's prefetch two a cycle, so that a
+run joins the carry and four such runs in its two cycles; before, each
+join after the second cost a cycle, and bench frames of block runs over
+three teeth dropped 2 runs. Coverage, the mutants group and the record
+spacing at 1, 2 and 4 lanes are unchanged.
 
 Run 34 (`runs/route_19.rst`), the flow from synthesis on a9f4112's RTL,
 reached the global route with no overflow and setup at -1.09 ns (TNS -230
@@ -93,8 +116,7 @@ e3c3ca6 the round removes no buffer. Run again on e3c3ca6, the stage
 went past that point and through its second round and route (no
 violation), at setup -0.58 ns, TNS -1.08 ns and hold +0.05 ns on the
 hook's figures, and was stopped in its antenna rounds. Run 34 has not
-reached a final database, and no `make signoff` has run on it, so the
-figures below stay run 32's.
+reached a final database, and run 35 took its place.
 
 Trial 34h (`runs/route_18.rst`, section 4) ran the route hook with judged
 clock splits and a second repair round after its first new route, on run
@@ -114,8 +136,21 @@ the other side's registers as data. A review of those changes
 (`doc/design_review.rst`, section 3) found a ninth, dropped runs charged
 to the frame before, which was mended in the same way. The fit schedule
 was shortened on the way (a saturated record every 189 cycles at one
-lane, 82 at four). Scripts of the route-stage trials stay in
-`scripts/flow/` and ran at the commits that their run records name.
+lane, 82 at four). The scripts of the route-stage trials stay in
+`scripts/flow/`, outside the flow and CI. Each runs at the commit that
+added it, on the database that its run record names.
+
+| Script | Commit | Run record |
+| --- | --- | --- |
+| `wire_cap_fit.py` | ebc9050 | `runs/route_11.rst` |
+| `grt_hold_trial.tcl` | 3c46918 | `runs/route_11.rst`, `runs/route_12.rst` |
+| `first_route_trial.tcl`, `channel_blockage_trial.tcl` | d10c19e | `runs/route_14.rst` |
+| `scan_hold_trial.tcl` | a022994 | `runs/route_14.rst` |
+| `eco_session_trial.tcl` | ec296fb | `runs/route_15.rst` |
+| `full_reroute_trial.tcl` | c026dfe | `runs/route_16.rst` |
+| `eco_repair_trial.tcl` | e048d5e | `runs/route_17.rst` |
+| `eco_second_trial.tcl` | a863323 | `runs/route_18.rst` |
+| `pin_access_trial.tcl` | e3c3ca6 | `runs/route_19.rst` |
 
 Runs 28 to 31 (`runs/route_13.rst` to `runs/route_15.rst`) took the label
 pool change of run 27r through the flow on the older RTL and found the
@@ -140,9 +175,26 @@ database (`flow/eco.tcl`) stays off, and the kit's extra DRC rules were
 not run (`signoff/centroider.toml`, `[decks]`). The design is about four
 times the 32,000-cell estimate.
 
-The table gives every target against its measured figure in run 32 (the
-sign-off step of its `make signoff`, and its own checks), on run 32r's
-RTL.
+Run 35's `make signoff` had not finished when the session that ran it
+ended. The groups that its sign-off step reported are listed below;
+the routing, IR drop, macros, levels, goals, faults and record groups,
+the hand-off views and the own checks had not reported.
+
+| Group | Run 35 (e410c27), sign-off step of `make signoff` |
+| --- | --- |
+| lock, design, size, structure, bench, equiv, coverage | pass |
+| mutants | open under its `tool:` row: 25 of 30 and 18 of 20, as on run 35r |
+| placement, grid, gatesim, crossings, rtl, corners, parasitics, power, exceptions, constrained, sdc | pass |
+| antenna | pass: no violation after two rounds of diodes in the route stage |
+| drc | fail: 6 M2.b and 1 M3.b notches of 0.10 to 0.19 um against 0.21 um on the kit's main rules; extra rules and density not run |
+| lvs | pass |
+| slack | open: func and mbist setup -0.473 ns at the slow corner, 4 of 46,578 endpoints, TNS -0.663 ns; hold met in every mode and corner |
+| electrical | open: 2 SRAM input pins over the slew limit at the slow corner (worst `u_strip_5.u_macro/A_BIST_WEN`, 0.651 ns against 0.595 ns), 1 at the typical and fast corners; capacitance and fanout met |
+| clocks | every clock item passes; the group fails only because its pending row had nothing left to cover |
+
+The table below gives every target against its measured figure in run 32
+(the sign-off step of its `make signoff`, and its own checks), on run
+32r's RTL, the last run whose `make signoff` finished.
 
 | Target | Specification | Measured in run 32 (d5201b7) |
 | --- | --- | --- |
