@@ -832,20 +832,26 @@
     send_rate_frame("labeler, runs that join a tooth and skip the next", 2, blobs);
   endtask
 
-  // Under a bar, row 2 holds a run from 0 to 61 and then 14 blocks of 8
+  // Under a bar, row 2 holds a run from 0 to 61 and then blocks of pitch
   // columns from column 64, each with block_teeth one-pixel teeth at a
   // 2-pixel pitch. Row 3 has 30 one-pixel runs under the first run, which
   // leave about 15 entries in the run FIFO, and in each block a run from x0
-  // to x0 + block_end over the teeth and a run at x0 + 6 that joins nothing.
-  // A bar on row 4 merges the 14 new blobs. The block runs join teeth of
-  // their own root only, so the FIFO must not grow. The frame is 12 rows of
-  // 586 cycles like its neighbours.
-  localparam int BLOCKS      = 14;
-  localparam int BLOCK_START = 64;
-  localparam int BLOCK_PITCH = 8;
-  localparam int LEFT_RUNS   = 30;
+  // to x0 + block_end over the teeth and a run at x0 + pitch - 2 that joins
+  // nothing. A second run of row 2 and a burst of tail_runs one-pixel runs
+  // under it may follow the blocks. A bar on row 4 merges the new blobs.
+  // The block runs join teeth of their own root only, so the FIFO must not
+  // grow. The frame is 12 rows of 586 cycles like its neighbours.
+  localparam int BLOCKS       = 14;
+  localparam int BLOCK_START  = 64;
+  localparam int BLOCK_PITCH  = 8;
+  localparam int LEFT_RUNS    = 30;
+  localparam int DRAIN_PITCH  = 12;
+  localparam int DRAIN_BLOCKS = 13;
+  localparam int TAIL_RUNS    = 28;
 
-  task automatic run_block_joins(input string name, input int block_teeth, input int block_end);
+  task automatic run_block_joins(input string name, input int block_teeth, input int block_end,
+                                 input int pitch = BLOCK_PITCH, input int blocks = BLOCKS,
+                                 input int tail_runs = 0);
     blob_t blobs [$];
     blob_t blob;
     int    x0;
@@ -856,12 +862,19 @@
     build_bar(blob, 1);
     build_span(blob, 2, 0, 2 * LEFT_RUNS + 1);
     build_teeth(blob, 3, 0, 2 * LEFT_RUNS - 2, 2);
-    for (int j = 0; j < BLOCKS; j++) begin
-      x0 = BLOCK_START + BLOCK_PITCH * j;
+    for (int j = 0; j < blocks; j++) begin
+      x0 = BLOCK_START + pitch * j;
       build_teeth(blob, 2, x0, x0 + 2 * block_teeth - 2, 2);
       build_span(blob, 3, x0, x0 + block_end);
-      blob_put(blob, x0 + 6, 3, BAR_VALUE);
+      blob_put(blob, x0 + pitch - 2, 3, BAR_VALUE);
     end
+
+    if (tail_runs > 0) begin
+      x0 = BLOCK_START + pitch * blocks;
+      build_span(blob, 2, x0, x0 + 2 * tail_runs + 1);
+      build_teeth(blob, 3, x0, x0 + 2 * tail_runs - 2, 2);
+    end
+
     build_bar(blob, 4);
     blob.merged = 1'b1;
     blobs.push_back(blob);
@@ -872,6 +885,15 @@
     run_block_joins("labeler, block runs that join three teeth of their own root", 3, 4);
     run_block_joins("labeler, block runs that join two teeth and pass a third", 3, 2);
     run_block_joins("labeler, block runs that join two teeth of their own root", 2, 4);
+
+    // At 2 cycles a run a 12-column block (6 pairs) costs 8 cycles on row 2
+    // and 4 on row 3, so row 2 peaks near 15 of the 18 FIFO entries, 13 blocks
+    // drain row 3's first burst and its 28 runs from column 220 peak near 16,
+    // which 3 cycles for the run after each block would raise to about 23.
+    run_block_joins("labeler, block runs that join three teeth before a passed fourth", 4, 4,
+                    DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
+    run_block_joins("labeler, block runs that join three teeth with nothing passed", 3, 4,
+                    DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
   endtask
 
   // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
