@@ -327,7 +327,11 @@ of that merge's cost.
 Every run above that a run joins is read once, and the prefetch holds at
 most four entries ahead of the run at the FIFO head. A run that joins more
 than four runs above that are not yet read waits for the further reads,
-which come one a cycle.
+which come one a cycle. While the head is busy, the read pointer reads on
+past the range of the entry after it, so a run above that the next run
+passes can already be in the prefetch. When the run before ends on its
+last join, that entry is dropped in the next run's own scan, which costs
+the next run 2 cycles more.
 
 The indices match the table only while every run of the row above has
 been written into it. A row that follows one that lost runs to the run
@@ -390,7 +394,8 @@ holds for that row. The hops and merges of a row's last run over its last
 row's sum. In the 586-cycle row, 256 runs leave room for 34 hops or merges,
 or 6 fit reads. A row of runs
 at the rate of one every 2 cycles therefore keeps that rate whatever runs
-of the row above lie between them.
+of the row above lie between them, except for the passed runs that were
+read ahead, as stated above.
 
 Within a row the run FIFO absorbs bursts, which holds only while the runs
 that arrive in any interval exceed the runs labeled in it by no more than

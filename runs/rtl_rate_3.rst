@@ -67,7 +67,24 @@ and give one exact record.
    block runs that join three teeth of their own root                2 runs dropped        no drop
    block runs that join two teeth and pass a third                   2 runs dropped        no drop
    block runs that join two teeth of their own root                  no drop               no drop
+   block runs that join three teeth with nothing passed              not run               no drop
+   block runs that join three teeth before a passed fourth           not run               11 runs dropped
    ================================================================  ====================  ===========
+
+The last two frames have 13 blocks at a 12-column pitch after the first
+burst and a second burst of 28 runs from column 220 under a second run of
+row 2. At 2 cycles a run the blocks drain the first burst and the second
+peaks near 16 of the 18 FIFO entries. The control drops nothing. With a
+fourth tooth between the two runs of each block, each one-pixel run costs
+4 cycles, and the frame fails on 01ea55b::
+
+   labeler, block runs that join three teeth before a passed fourth: trailer shows 11 runs dropped and loss flags 100, 1 records
+   ERROR: labeler, block runs that join three teeth before a passed fourth: FIFO_OVERFLOW rose from 0 to 11
+
+This is a listed miss. The frame stays in the overflow run behind the
+``+labeler_misses`` plusarg, and ``make labeler-misses`` builds the bench
+at ``LANES`` = 1 and runs it, outside sign-off and CI; the target fails
+until the labeler is mended.
 
 On 5db78fc the first frame printed::
 
@@ -79,7 +96,8 @@ then lies before the next run. On 5db78fc that next run took 4 cycles,
 because the third tooth had been read into the prefetch and was dropped
 in the next run's own scan. On 01ea55b the two joins share the run's first
 cycle, so the tooth is dropped in the cycle of the table write and the
-frame drops nothing. The cause itself remains, see section 5.
+frame drops nothing. The cause itself remains, as the frame with a passed
+fourth tooth below shows (section 5).
 
 4 Results
 =========
@@ -116,9 +134,11 @@ change.
 
 - A run of the row above that the next run passes and that was already
   read into the prefetch, because the read pointer reads on past the next
-  entry's range while the head is busy, is dropped in that run's scan and
-  costs it a cycle whenever the run before finished in the same cycle as
-  its last join.
+  entry's range while the head is busy, is dropped in that run's own scan
+  whenever the run before finished in the same cycle as its last join. The
+  run then costs 4 cycles, one for the drop and one more at the
+  accumulator command, and the frame of block runs before a passed fourth
+  tooth drops 11 runs (``make labeler-misses``).
 - A run that joins more than four runs above that are not yet read waits
   for their reads, one a cycle.
 - After a row that lost runs, a run that passes ``k >= 2`` runs of the

@@ -102,7 +102,11 @@ to a run's own root leave the labeler's prefetch two a cycle, so that a
 run joins the carry and four such runs in its two cycles; before, each
 join after the second cost a cycle, and bench frames of block runs over
 three teeth dropped 2 runs. Coverage, the mutants group and the record
-spacing at 1, 2 and 4 lanes are unchanged.
+spacing at 1, 2 and 4 lanes are unchanged. A run that passes a run above
+read ahead of it still costs 4 cycles when the run before ended on its
+last join: a bench frame of block runs before a passed fourth tooth drops
+11 runs. It is a listed miss, run by `make labeler-misses` outside
+sign-off and CI.
 
 Run 34 (`runs/route_19.rst`), the flow from synthesis on a9f4112's RTL,
 reached the global route with no overflow and setup at -1.09 ns (TNS -230
