@@ -77,12 +77,15 @@ round on the hook's figures and was stopped in its antenna rounds.
 4 Sign-off
 ==========
 
-``make signoff SIGNOFF_CORES=14`` ran from 02:26. When the session
-ended at about 04:10 its sign-off step had reported the groups below; the
-routing, IR drop, macros, levels, goals, faults and record groups had
-not, and neither had the hand-off views and the own checks, which run
-after it. The run was stopped with the session, so no verdict line and no
-``runs/signoff.csv`` figures exist for run 35.
+``make signoff SIGNOFF_CORES=14`` ran from 02:26. Its sign-off step
+ended after 4,785 s with::
+
+   SIGNOFF FAIL centroider (not signed off): 23 passed; failed: routing, drc, clocks; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (``setup_slack_ns`` -0.473,
+``hold_slack_ns`` +0.025, ``power_mw`` 50.7). The hand-off views and the
+own checks, which run after it, had not finished when the session ended,
+and the run was stopped with it.
 
 .. table:: Sign-off groups of run 35
 
@@ -101,7 +104,16 @@ after it. The run was stopped with the session, so no verdict line and no
    slack                                           open: setup -0.473 ns at 4 endpoints
    exceptions, constrained, sdc                    pass
    clocks                                          fail: only its pending row, now removed
+   ir, macros, goals                               pass
+   routing                                         fail: 16 spacing, 28,674 minimum area
    ==============================================  ==========================================================
+
+The routing group's own check of the routed database
+(``signoff/full/routing/violations.txt``) finds the spacing faults of the
+DRC (15 on Metal2, 1 on Metal3) and minimum-area faults on 24,205 Metal2,
+3,494 Metal3 and 975 Metal4 shapes, where the detailed router reported
+none. Run 32's routing group passed; why run 35's shapes fall under the
+minimum area was not found in this session.
 
 Setup misses in func and mbist at the slow corner by -0.473 ns at 4 of
 46,578 endpoints (TNS -0.663 ns). The worst path runs from
@@ -151,10 +163,9 @@ A layout picture of the final database is ``runs/img/route_run35_final.png``
 5 Not done
 ==========
 
-- The sign-off run did not finish (routing, IR drop, macros, levels, goals,
-  faults and record), and the views and own checks did not run, so the
-  own utilization, clock tree and four-state checks have no figure for
-  run 35.
-- The seven notches, the labeler path and the two SRAM pin slews call for
-  an ECO stage on the routed database; none was written yet.
+- The views and own checks did not finish, so the own utilization, clock
+  tree and four-state checks have no figure for run 35.
+- The seven notches, the minimum-area faults, the labeler path and the two
+  SRAM pin slews call for an ECO stage on the routed database; none was
+  written yet, and the cause of the minimum-area faults is not known.
 - The kit's extra DRC rules and density checks were not run.

@@ -32,16 +32,19 @@ the labeler changes of runs 34r and 35r: the flow from synthesis on an
 empty `build/` in the labeler branch's worktree, then `make signoff` from
 the main checkout at e410c27 on that build folder. Its global route had
 no overflow, its route stage ended with no router violation and no
-antenna violation, and the sign-off step's groups are listed below; the run had not
-finished when the session ended. Open in it: setup
+antenna violation, and its sign-off step printed SIGNOFF FAIL with 23 groups passed, routing,
+DRC and clocks failed, and mutants, slack and electrical open. Open in it: setup
 -0.473 ns at 4 of 46,578 endpoints (TNS -0.663 ns), on one labeler path
 from `parent_capture` to `drops_taken` whose data path ends in a chain
 of 18 single buffers; 2 slew pins at SRAM inputs; and 7 Metal2 and Metal3 notches of
 the kit's spacing rules (M2.b, M3.b) that the router's own check does not
-see. Hold is met in every mode and corner.
+see, which the routing group's own check also reports beside 28,674
+shapes under the minimum area on Metal2 to Metal4 (run 32's routing group
+passed). Hold is met in every mode and corner.
 Clock slew and skew are met (the clocks group's only miss is its pending
 row, which is now removed). Utilization, the clock tree spread and the
-four-state check of the own checks were not run on run 35.
+four-state check of the own checks had not finished on run 35 when the
+session ended.
 
 Run 32 (d5201b7, `runs/route_16.rst`) was the first layout of run 32r's
 RTL: the flow from synthesis, whose global-route
@@ -179,10 +182,9 @@ database (`flow/eco.tcl`) stays off, and the kit's extra DRC rules were
 not run (`signoff/centroider.toml`, `[decks]`). The design is about four
 times the 32,000-cell estimate.
 
-Run 35's `make signoff` had not finished when the session that ran it
-ended. The groups that its sign-off step reported are listed below;
-the routing, IR drop, macros, levels, goals, faults and record groups,
-the hand-off views and the own checks had not reported.
+Run 35's sign-off step reported the groups below. The hand-off views and
+the own checks of its `make signoff` had not finished when the session
+that ran it ended.
 
 | Group | Run 35 (e410c27), sign-off step of `make signoff` |
 | --- | --- |
@@ -195,6 +197,8 @@ the hand-off views and the own checks had not reported.
 | slack | open: func and mbist setup -0.473 ns at the slow corner, 4 of 46,578 endpoints, TNS -0.663 ns; hold met in every mode and corner |
 | electrical | open: 2 SRAM input pins over the slew limit at the slow corner (worst `u_strip_5.u_macro/A_BIST_WEN`, 0.651 ns against 0.595 ns), 1 at the typical and fast corners; capacitance and fanout met |
 | clocks | every clock item passes; the group fails only because its pending row had nothing left to cover |
+| ir, macros, goals | pass |
+| routing | fail: the 16 spacing faults of the DRC, and 24,205 Metal2, 3,494 Metal3 and 975 Metal4 shapes under the minimum area |
 
 The table below gives every target against its measured figure in run 32
 (the sign-off step of its `make signoff`, and its own checks), on run
