@@ -157,14 +157,24 @@ check does not report, each a notch of 0.10 to 0.19 um (five of them
    DRC, main rules             clean                      7 notches
    ==========================  =========================  =========================
 
+Three own checks ran by hand on the final database and netlist, beside
+the views: ``scripts/gatesim/four_state.py`` prints ``FOUR_STATE PASS:
+every control output known in 567 samples over 400 cycles after reset``
+(run 32 failed at ``scan_out[6]``), ``make check-utilization`` fails with
+cells and macros at 64.4% of the L core (52% with 4 points of tolerance;
+run 32: 62.5%), and ``make check-clock-tree`` fails with clk register
+arrivals from 3.566 to 5.255 ns (spread 1.689 ns; run 32: 3.416 to
+4.463 ns) and hclk from 1.419 to 1.679 ns. ``signoff/pending`` gives
+these figures, and its four-state row is removed.
+
 A layout picture of the final database is ``runs/img/route_run35_final.png``
 (``make flow-image IMAGE_STAGE=6_final``).
 
 5 Not done
 ==========
 
-- The views and own checks did not finish, so the own utilization, clock
-  tree and four-state checks have no figure for run 35.
+- The views and the other own checks (scan shift, idle enables, memory
+  BIST on the netlist, gating, power) did not finish.
 - The seven notches, the minimum-area faults, the labeler path and the two
   SRAM pin slews call for an ECO stage on the routed database; none was
   written yet, and the cause of the minimum-area faults is not known.

@@ -42,9 +42,12 @@ see, which the routing group's own check also reports beside 28,674
 shapes under the minimum area on Metal2 to Metal4 (run 32's routing group
 passed). Hold is met in every mode and corner.
 Clock slew and skew are met (the clocks group's only miss is its pending
-row, which is now removed). Utilization, the clock tree spread and the
-four-state check of the own checks had not finished on run 35 when the
-session ended.
+row, which is now removed). Three own checks ran on run 35's final
+database and netlist: the four-state check passes (567 samples, none
+unknown), utilization fails at 64.4% of the L core (run 32: 62.5%), and
+the clock tree check fails with clk register arrivals from 3.566 to
+5.255 ns (run 32: 3.416 to 4.463 ns). The other own checks and the views
+had not finished when the session ended.
 
 Run 32 (d5201b7, `runs/route_16.rst`) was the first layout of run 32r's
 RTL: the flow from synthesis, whose global-route
