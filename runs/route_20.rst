@@ -83,9 +83,10 @@ ended after 4,785 s with::
    SIGNOFF FAIL centroider (not signed off): 23 passed; failed: routing, drc, clocks; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 and wrote its figures to ``runs/signoff.csv`` (``setup_slack_ns`` -0.473,
-``hold_slack_ns`` +0.025, ``power_mw`` 50.7). The hand-off views and the
-own checks, which run after it, had not finished when the session ended,
-and the run was stopped with it.
+``hold_slack_ns`` +0.025, ``power_mw`` 50.7). The hand-off views were then
+written and read back (``views-check: 13 views, 13 passed, 0 failed``).
+The own checks, which run beside them, were still in the scan shift check
+when the session ended, and the run was stopped with it.
 
 .. table:: Sign-off groups of run 35
 
@@ -173,8 +174,8 @@ A layout picture of the final database is ``runs/img/route_run35_final.png``
 5 Not done
 ==========
 
-- The views and the other own checks (scan shift, idle enables, memory
-  BIST on the netlist, gating, power) did not finish.
+- The other own checks (scan shift, idle enables, memory BIST on the
+  netlist, gating, power) did not finish.
 - The seven notches, the minimum-area faults, the labeler path and the two
   SRAM pin slews call for an ECO stage on the routed database; none was
   written yet, and the cause of the minimum-area faults is not known.

@@ -46,8 +46,9 @@ row, which is now removed). Three own checks ran on run 35's final
 database and netlist: the four-state check passes (567 samples, none
 unknown), utilization fails at 64.4% of the L core (run 32: 62.5%), and
 the clock tree check fails with clk register arrivals from 3.566 to
-5.255 ns (run 32: 3.416 to 4.463 ns). The other own checks and the views
-had not finished when the session ended.
+5.255 ns (run 32: 3.416 to 4.463 ns). The hand-off views were written
+and read back, 13 of 13; the other own checks had not finished when the
+session ended.
 
 Run 32 (d5201b7, `runs/route_16.rst`) was the first layout of run 32r's
 RTL: the flow from synthesis, whose global-route
@@ -185,9 +186,9 @@ database (`flow/eco.tcl`) stays off, and the kit's extra DRC rules were
 not run (`signoff/centroider.toml`, `[decks]`). The design is about four
 times the 32,000-cell estimate.
 
-Run 35's sign-off step reported the groups below. The hand-off views and
-the own checks of its `make signoff` had not finished when the session
-that ran it ended.
+Run 35's sign-off step reported the groups below. Its `make signoff`
+wrote and read back the 13 hand-off views, and its own checks had not
+finished when the session that ran it ended.
 
 | Group | Run 35 (e410c27), sign-off step of `make signoff` |
 | --- | --- |
@@ -236,7 +237,7 @@ The table below gives every target against its measured figure in run 32
 ## Views
 
 `make signoff` writes the hand-off views into `build/views` and reads
-each back (`make views-check`, 13 of 13 in runs 24, 25 and 32). `doc/integration.rst`
+each back (`make views-check`, 13 of 13 in runs 24, 25, 32 and 35). `doc/integration.rst`
 describes them, and section 10 there gives the target that rebuilds each
 one from the final database.
 
