@@ -29,6 +29,15 @@
 # repair changes is estimated from its pins while every other net keeps
 # its extracted values.
 #
+# The extraction runs in a session of its own on a copy of the database
+# (flow/extract_spef.tcl), because extract_parasitics rewrites the wires
+# that it reads and drops the router's patches. In the router's session it
+# left run 35's route with 28,674 shapes under the minimum area on Metal2
+# to Metal4 and 7 notches, which the router's own check had not reported.
+# The router's wire entries are counted before and after, and a change
+# stops the stage (scripts/flow/extract_wires_probe.tcl shows the guard
+# stopping an extraction in the router's session).
+#
 # The corners are scaled as sign-off scales them, by the C_UNIT line of a
 # copy of one raw SPEF. adjust_rc is not used: its factors count from the
 # extraction, and the extractor keeps the last factor for the next
@@ -36,16 +45,42 @@
 # router's session was timed at 1.43 times the capacitance at the slow
 # corner (setup -2.04 ns, where sign-off read -0.763 ns).
 set ::eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc ::eco_wire_entries {} {
+  set entries 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr entries [$wire count]
+    }
+  }
+  return $entries
+}
+
+proc ::eco_extract_spef {copy spef} {
+  set ::env(EXTRACT_DB)    $copy
+  set ::env(EXTRACT_RULES) $::eco_rules
+  set ::env(EXTRACT_SPEF)  $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(CENTROIDER_ROOT)/flow/extract_spef.tcl \
+    > [file rootname $copy].log 2>@1
+}
+
 proc ::eco_extract {name} {
   estimate_parasitics -placement
   set tech [ord::get_db_tech]
   foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::eco_rules
+  set wires [::eco_wire_entries]
+
+  set copy $::env(RESULTS_DIR)/${name}_extract.odb
   set raw $::env(RESULTS_DIR)/${name}.spef
-  write_spef $raw
+  write_db $copy
+  ::eco_extract_spef $copy $raw
+  file delete $copy
+
+  if {[::eco_wire_entries] != $wires} {
+    error "eco: the router's wires changed in the extraction for $name ($wires entries before, [::eco_wire_entries] after)"
+  }
   foreach {corner factor} {slow 1.12 fast 0.88} {
     set spef $::env(RESULTS_DIR)/${name}_$corner.spef
     exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $factor PF/" $raw > $spef

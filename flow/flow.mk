@@ -46,7 +46,8 @@ FRONT_INPUTS  = $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/c
 TREE_INPUTS   = $(foreach s,$(TREE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/tree.mk
 ROUTE_SCRIPTS = pre_grt post_grt route_estimates hold_cells
 ROUTE_INPUTS  = $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_ROOT)/flow/$(s).tcl) $(FLOW_ROOT)/flow/route.mk
-DETAIL_INPUTS = $(FLOW_ROOT)/flow/detail_route.mk $(FLOW_ROOT)/flow/post_drt.tcl $(FLOW_ROOT)/flow/eco_repair.tcl
+DETAIL_INPUTS = $(FLOW_ROOT)/flow/detail_route.mk $(FLOW_ROOT)/flow/post_drt.tcl $(FLOW_ROOT)/flow/eco_repair.tcl \
+                $(FLOW_ROOT)/flow/extract_spef.tcl
 FINISH_INPUTS = $(FLOW_ROOT)/flow/finish.mk $(FLOW_ROOT)/flow/pre_final_report.tcl
 FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/centroider/$(FLOW_VARIANT)
 FLOW_SUMS     = $(FLOW_WORK)/inputs-$(FLOW_VARIANT)
