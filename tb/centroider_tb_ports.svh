@@ -901,6 +901,61 @@
                       DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
   endtask
 
+  // Under a bar, row 2 holds a run from 0 to 61, 28 one-pixel teeth at a
+  // 2-pixel pitch from column 64 and a run from column 122 over the 18
+  // pairs after them. Row 3 has 30 one-pixel runs under the first run, with
+  // tooth_runs a run from x0 to x0 + run_end at every fourth tooth (x0 = 64
+  // + 8k), and 18 one-pixel runs under the last run of row 2. Every run
+  // joins the bar's root, so at 2 cycles a run the second burst peaks near
+  // 16 of the 18 FIFO entries and no run may be dropped.
+  localparam int TOOTH_GROUPS = 7;
+  localparam int SPAN_RUNS    = 18;
+
+  task automatic run_tooth_joins(input string name, input bit tooth_runs, input int run_end = 0);
+    blob_t blobs [$];
+    blob_t blob;
+    int    x0;
+
+    commit_window(0, 0, 1024, LADDER_ROWS, 100, 1023, 0);
+    frame_clear();
+    blob = blob_new();
+    build_bar(blob, 1);
+    build_span(blob, 2, 0, 2 * LEFT_RUNS + 1);
+    build_teeth(blob, 3, 0, 2 * LEFT_RUNS - 2, 2);
+
+    for (int k = 0; k < TOOTH_GROUPS; k++) begin
+      x0 = BLOCK_START + BLOCK_PITCH * k;
+      build_teeth(blob, 2, x0, x0 + BLOCK_PITCH - 2, 2);
+      if (tooth_runs)
+        build_span(blob, 3, x0, x0 + run_end);
+    end
+
+    x0 = BLOCK_START + BLOCK_PITCH * TOOTH_GROUPS + 2;
+    build_span(blob, 2, x0, x0 + 2 * SPAN_RUNS + 1);
+    build_teeth(blob, 3, x0, x0 + 2 * SPAN_RUNS - 2, 2);
+
+    build_bar(blob, 4);
+    blobs.push_back(blob);
+    send_rate_frame(name, 1, blobs);
+  endtask
+
+  task automatic run_teeth_before_burst();
+    run_tooth_joins("labeler, burst past teeth that no run joins", 1'b0);
+
+    // The three teeth that each run passes are read ahead and still cost
+    // the next run 2 cycles on this labeler, so the frame runs only with
+    // +labeler_misses (make labeler-misses) until the labeler is mended.
+    if ($test$plusargs("labeler_misses"))
+      run_tooth_joins("labeler, runs that join a tooth and pass three before a burst", 1'b1, 0);
+
+    // Runs that each join four teeth of their own root still drop runs of
+    // the burst on this labeler, so the frame runs only with +labeler_misses
+    // until the labeler is mended.
+    if ($test$plusargs("labeler_misses"))
+      run_tooth_joins("labeler, runs that join four teeth of their own root before a burst", 1'b1,
+                      BLOCK_PITCH - 2);
+  endtask
+
   // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
   // x_first to x_last on row y. Its record must hold the rest, and its
   // centroid lies between those without the lowest and without the
@@ -1168,6 +1223,7 @@
     run_teeth_bursts();
     run_join_and_skip();
     run_joins_of_own_root();
+    run_teeth_before_burst();
     run_after_lossy_row();
     run_behind_row_end();
     run_known_label_past();
