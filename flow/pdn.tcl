@@ -26,12 +26,13 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 75.6 -offset 20.0
 
 # Regular TopMetal2 straps stop short of the north edge, where one wide pair
-# 75 um below the edge carries the supply taps.
+# 75 um below the edge carries the supply taps. Straps over 5 um wide keep
+# 5 um apart, the kit's TM2.bR spacing for parallel runs over 50 um.
 set die_height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set tap_offset [expr {$die_height - 75.0}]
 set strap_count [expr {int(($tap_offset - 20.0 - 50.0) / 80.0) + 1}]
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 80.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 80.0 -offset 20.0 \
   -number_of_straps $strap_count
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 5.0 -pitch 100.0 -offset $tap_offset \
   -number_of_straps 1

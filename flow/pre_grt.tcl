@@ -46,3 +46,76 @@ if {[info commands ::centroider_global_route_stock] eq ""} {
 # 46 s against 7 min 45 s (trial 29a, runs/route_14.rst).
 set_global_routing_layer_adjustment Metal3 0.3
 puts "pre_grt: Metal3 global-route adjustment 0.3"
+
+# ============================================================================
+# SRAM antenna diodes
+# ============================================================================
+
+# The SRAM abstracts carry no antenna data, so check_antennas cannot judge a
+# net that crosses a macro's edge, and the macro's own wire can take up to
+# 41% of the ratio. Each SRAM input gets a diode outside the halo facing its
+# pin, and each gate that an SRAM output drives gets one beside it, before
+# the route, since a new route moves such faults to other nets.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set offset [expr {round(11.0 * $dbu)}]
+set ::sram_diode_count 0
+
+proc ::add_sram_diode {block master net x y} {
+  set inst [odb::dbInst_create $block $master "sram_diode_$::sram_diode_count"]
+  incr ::sram_diode_count
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+set sram_inputs 0
+set sram_sinks  0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set edges [list \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north \
+        [expr {$x - [$box xMin]}] west  [expr {[$box xMax] - $x}] east]
+      set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+      switch $side {
+        south { set y [expr {[$box yMin] - $offset}] }
+        north { set y [expr {[$box yMax] + $offset}] }
+        west  { set x [expr {[$box xMin] - $offset}] }
+        east  { set x [expr {[$box xMax] + $offset}] }
+      }
+      ::add_sram_diode $block $diode $net $x $y
+      incr sram_inputs
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set gate [$sink getInst]
+        if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} {
+          continue
+        }
+        set location [$gate getLocation]
+        ::add_sram_diode $block $diode $net [lindex $location 0] [lindex $location 1]
+        incr sram_sinks
+      }
+    }
+  }
+}
+puts "pre_grt: $::sram_diode_count SRAM diodes ($sram_inputs macro inputs, $sram_sinks gates on macro outputs)"
+
+set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $pad -right $pad
+global_connect
+detailed_placement
+check_placement -verbose
