@@ -419,7 +419,8 @@ def check_shapes(case):
 
 def frames():
     case = Case("frames", "spots on first and last window rows, label reuse, band of 16 closes "
-                "followed by 16 new spots, back-to-back frames, window ending at row 1023")
+                "followed by 16 new spots, back-to-back frames, window ending at row 1023, "
+                "odd first and end columns")
     rng = np.random.default_rng(14)
 
     # frame 0: window rows 0-139
@@ -457,17 +458,32 @@ def frames():
     spot(pixels, 400.5, 992.0, 2000, 2.5, base=20)
     writes = cal_writes(win=(64, 1000, 896, 24), levels=(100, 1000, 20))
     case.frames.append(Frame(pixels, rows=1024, blank=MIN_BLANK, writes=writes))
+
+    # frame 3: window columns 133-832, so the first column is the odd pixel
+    # and the last the even pixel of a pair, each with its pair partner lit
+    # outside the window. Bars lie on the edge columns alone and spots
+    # cross them.
+    pixels = {}
+    for inside, outside, centre, amplitude in ((133, 132, 133.4, 2000), (832, 833, 831.4, 900)):
+        block(pixels, inside, 6, inside, 9, lambda x, y: 300 + 50 * (y - 6))
+        block(pixels, outside, 6, outside, 9, 600)
+        spot(pixels, centre, 16.5, amplitude, 1.3, base=20)
+    writes = cal_writes(win=(133, 4, 700, 20), levels=(100, 1000, 20))
+    case.frames.append(Frame(pixels, rows=25, line=LINE_MIN, blank=MIN_BLANK, writes=writes))
     return case
 
 
 def check_frames(case):
-    first, second, third = case.results
+    first, second, third, edges = case.results
     rows = close_rows(first)
     assert sorted(rows.values()).count(16) >= 2, rows
     assert len(first.blobs) > 256
     assert any(blob.fields["YMIN"] == 0 for blob in second.blobs)
     assert any(blob.fields["YMIN"] == 1000 for blob in third.blobs)
     assert any(blob.fields["YMAX"] == 1023 for blob in third.blobs)
+    boxes = sorted((blob.fields["YMIN"], blob.fields["XMIN"], blob.fields["XMAX"]) for blob in edges.blobs)
+    assert [box[1:] for box in boxes[:2]] == [(133, 133), (832, 832)], boxes
+    assert boxes[2][1] == 133 < boxes[2][2] and boxes[3][1] < boxes[3][2] == 832, boxes
 
 
 def calibration_set(index):
