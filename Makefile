@@ -160,7 +160,8 @@ signoff:
 own-all:
 	@failed=0; \
 	for check in own-scan-shift own-four-state own-idle-enables own-mbist-netlist \
-	             check-utilization check-gating check-power check-clock-tree; do \
+	             check-utilization check-gating check-power check-clock-tree check-antenna-strict \
+	             check-drc-recommended; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-all: $$check FAILED"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "own-all: $$failed check(s) failed"; \
@@ -173,7 +174,7 @@ clean:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench coverage mutant-ports ci-place test-floorplan
+CI_STEPS := model-check cases-check bench coverage mutant-ports ci-place test-floorplan test-kit-rules
 
 cases-check:
 	$(PYTHON) -m model.centroider_model --check tests/cases/full_load tests/cases/partial_load \

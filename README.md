@@ -290,7 +290,8 @@ eight defects at the ports, each shown first by a failing bench test
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also needs Verilator, Yosys
 with `read_slang`, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP
-SG13G2 kit (`$PDK_ROOT`), KLayout and Python 3 with NumPy.
+SG13G2 kit (`$PDK_ROOT`), KLayout and Python 3 with NumPy and the `klayout`
+module.
 
 ## Test command
 
@@ -301,7 +302,8 @@ signoff/centroider.toml --only lock,design,bench`, the coverage check, the mutan
 check that stands in for the mutant check's cut-off proofs (`make mutant-ports`: every surviving
 mutant must leave the output ports unchanged on every edge of every bench run), the flow
 through placement with its own checks and `signoff run --early` on the
-placed database, and the floorplan check's test on a bad input. CI's
+placed database, the floorplan check's test on a bad input, and the kit
+rule checks' test on drawn layouts (`make test-kit-rules`). CI's
 placement is a variant of its own (`build/flow/.../ci`) that leaves out
 timing-driven placement and timing repair, because the step checks
 constraints, macros and supplies, not timing (`runs/ci_1.rst`).
@@ -319,7 +321,15 @@ of the flow, run 21 its first with a full sign-off verdict, run 23 its
 first with a clean DRC, and run 24 release 1.0 from a clean checkout. The
 sign-off run needs the machine to itself: beside a second sign-off run, the
 system ended it for memory in run 24. The own checks are seen to fail on bad inputs by
-`make own-checks-bad`, `make test-pnr-checks` and `make mutant-ports-bad`.
+`make own-checks-bad`, `make test-pnr-checks`, `make test-kit-rules` and
+`make mutant-ports-bad`. Two own checks read the final GDS for kit rules
+that the sign-off command does not judge: `make check-antenna-strict` (the
+kit's antenna deck with a diode counted only from the metal that joins it,
+over the macros' own metal and gates; a ratio up to 220 against the limit
+of 200 stands) and `make check-drc-recommended` (the kit's TopMetal1 and
+TopMetal2 tables with the recommended rules, TM2.bR among them, in a
+run-time copy of the deck whose TM2.bR separation is made transparent,
+since the shipped deck marks no pair of 6 um lines 4 um apart).
 
 The locked limits hold one goal, `die_area_um2` (at most 8,668,800 um2,
 the bounding box of the frozen L), which only a run that reads the layout
