@@ -18,7 +18,8 @@ module labeler
   input  frame_t      run_frame,
   input  frontier_t   frontier,
 
-  // Run table, port A reads the previous row, port B writes the current row
+  // Run table. Port A reads the previous row. Port B writes the current row,
+  // and reads the previous row beside port A in cycles without a write.
   output logic        rt_a_en,
   output logic        rt_a_write,
   output logic [8:0]  rt_a_addr,
@@ -73,6 +74,8 @@ module labeler
   localparam logic [1:0] CMD_MERGE  = 2'd2;
 
   localparam int unsigned PREFETCH = 4;
+  localparam int unsigned BACK     = 8;
+  localparam int unsigned STAGED   = PREFETCH + 2;
 
   // Progress entries of an open run use the kind code that the package
   // leaves free
@@ -196,10 +199,29 @@ module labeler
 
   table_entry_t        prefetch [PREFETCH];
   logic [2:0]          prefetch_count;
+  table_entry_t        back [BACK];
+  logic [2:0]          back_read;
+  logic [2:0]          back_write;
+  logic [3:0]          back_count;
+  logic [3:0]          waiting_count;
+  table_entry_t        incoming [2];
+  logic [1:0]          incoming_count;
+  logic                refill_owed;
   logic                read_issued;
   logic                read_captured;
   logic [31:0]         table_capture;
   logic                prefetch_issue;
+  logic                read_two;
+  logic                issued_two;
+  logic                captured_two;
+  logic [31:0]         second_capture;
+  logic [2:0]          reads_in_flight;
+  logic                write_possible;
+  logic                gap_after;
+  logic [8:0]          index_after_two;
+  logic                after_in_row;
+  logic [8:0]          previous_last;
+  logic [8:0]          head_last;
   logic                prefetch_pop;
   logic                pop_two;
   logic                prefetch_clear;
@@ -230,21 +252,34 @@ module labeler
   logic                lookahead_pass;
   logic                pass_now;
   logic                head_scanning;
-  logic [PREFETCH-1:0] passed_head;
-  logic [PREFETCH-1:0] passed_next;
-  logic [2:0]          count_head;
-  logic [2:0]          count_next;
-  logic                capture_head;
-  logic                capture_next;
-  logic [2:0]          pass_count;
-  logic                capture_passed;
-  logic [2:0]          pops;
-  logic                capture_kept;
+  table_entry_t        staged [STAGED];
+  logic [STAGED-1:0]   passed_head;
+  logic [STAGED-1:0]   passed_next;
+  logic [STAGED-1:0]   beyond_head;
+  logic [STAGED-1:0]   passed_shift_code;
+  logic [STAGED:0]     shift_select;
+  logic                leave_after_one;
+  logic                leave_after_two;
+  logic                pass_behind;
+  logic                shift_by_pass;
+  table_entry_t        passed_shift [PREFETCH];
+
+  typedef struct packed {
+    logic [2:0] count;
+    logic [2:0] read;
+    logic [3:0] waiting;
+  } fill_t;
+
+  fill_t               fill_by_count [STAGED + 1];
+  fill_t               fill_passed;
+  fill_t               fill;
 
   assign marker_at_head   = head_valid && !head_scan;
-  assign previous_drained = (read_pointer >= previous_count) && !read_issued && !read_captured;
+  assign previous_drained = (read_pointer >= previous_count) && !read_issued && !read_captured &&
+                            (back_count == 0);
+  assign reads_in_flight  = 3'(read_issued) + 3'(issued_two) + 3'(read_captured) + 3'(captured_two);
   assign prefetch_issue   = !marker_at_head && index_in_row &&
-                            (prefetch_count + 3'(read_issued) + 3'(read_captured) < 3'(PREFETCH));
+                            (4'(prefetch_count) + back_count + 4'(reads_in_flight) < 4'(PREFETCH + BACK));
   assign first            = prefetch[0];
   assign second           = prefetch[1];
 
@@ -286,12 +321,38 @@ module labeler
                         ({9{skip_head}} & (head_run.above_first + 9'd1)) |
                         ({9{skip_next}} & (next_above_first + 9'd1)) |
                         ({9{skip_frontier}} & (frontier.first + 9'd1));
+  assign index_after_two = ({9{skip_none}} & (read_pointer + 9'd2)) |
+                           ({9{skip_head}} & (head_run.above_first + 9'd2)) |
+                           ({9{skip_next}} & (next_above_first + 9'd2)) |
+                           ({9{skip_frontier}} & (frontier.first + 9'd2));
+  assign after_in_row    = (skip_none && read_pointer < previous_last) ||
+                           (skip_head && head_run.above_first < previous_last) ||
+                           (skip_next && next_above_first < previous_last) ||
+                           (skip_frontier && frontier.first < previous_last);
+  assign previous_last   = previous_count - 9'd1;
+  assign head_last       = head_run.above_end - 9'd1;
+
+  // Port B reads the entry after port A's when the prefetch has room for
+  // both and no table write can come in the cycle. A write needs the run's
+  // root, so the test reads root_valid and not the late write decision, and
+  // port B's address never waits for the engine. The second read also stops
+  // where the read pointer would skip the runs above between the head's
+  // range and the next entry's.
+  assign write_possible = head_valid && head_scan && root_valid;
+  assign gap_after      = previous_exact && head_reads && next_scan && (read_index == head_last) &&
+                          (head_run.above_end < next_above_first);
+  assign read_two       = prefetch_issue && !write_possible && !gap_after && after_in_row &&
+                          (4'(prefetch_count) + back_count + 4'(reads_in_flight) + 4'd2 <= 4'(PREFETCH + BACK));
 
   // With exact ranges the head has its last run above once nothing of its
-  // range is still to come
+  // range is still to come. An entry in the ring counts as outstanding
+  // without a compare, which keeps the ring's read select off the pop
+  // decision, and the ring holds entries only while the prefetch is full or
+  // is being refilled.
   assign head_outstanding = (read_pointer < head_run.above_end) ||
                             (read_issued && issued_index < head_run.above_end) ||
-                            (read_captured && captured_index < head_run.above_end);
+                            (read_captured && captured_index < head_run.above_end) ||
+                            (back_count != 0);
   assign head_drained     = previous_drained || (previous_exact && !head_outstanding);
 
   assign rt_a_en    = prefetch_issue;
@@ -299,17 +360,24 @@ module labeler
   assign rt_a_addr  = {!current_bank, read_index[7:0]};
   assign rt_a_wdata = '0;
 
-  // Read data goes straight into the capture register at the macro pins
+  // Read data goes straight into the capture registers at the macro pins.
+  // Port B's read always comes with port A's, one index higher, so port A's
+  // index and flags also stand for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued    <= 1'b0;
       read_captured  <= 1'b0;
+      issued_two     <= 1'b0;
+      captured_two   <= 1'b0;
       table_capture  <= '0;
+      second_capture <= '0;
       issued_index   <= '0;
       captured_index <= '0;
     end else begin
       read_issued   <= prefetch_issue;
       read_captured <= read_issued;
+      issued_two    <= read_two;
+      captured_two  <= issued_two;
       if (prefetch_issue) begin
         issued_index <= read_index;
       end
@@ -317,6 +385,92 @@ module labeler
         table_capture  <= rt_a_rdata;
         captured_index <= issued_index;
       end
+      if (issued_two) begin
+        second_capture <= rt_b_rdata;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Waiting entries
+  // ==========================================================================
+
+  // Reads that the prefetch has no room for wait in a ring behind it, in
+  // table order and ahead of the captures. The first two waiting entries
+  // are offered to the prefetch in every cycle. Every capture is written
+  // into the ring, and one that the prefetch takes at once is stepped over,
+  // so the ring's write enables never wait for the pop decision.
+  assign waiting_count = back_count + 4'(read_captured) + 4'(captured_two);
+
+  always_comb begin
+    incoming[0] = back[back_read];
+    incoming[1] = back[back_read + 3'd1];
+    if (back_count == 0) begin
+      incoming[0] = table_capture[27:0];
+      incoming[1] = second_capture[27:0];
+    end else if (back_count == 1) begin
+      incoming[1] = table_capture[27:0];
+    end
+    incoming_count = (waiting_count >= 4'd2) ? 2'd2 : 2'(waiting_count);
+  end
+
+  // Prefetch entries, then the two offered
+  always_comb begin
+    for (int j = 0; j < PREFETCH; j++) begin
+      staged[j] = prefetch[j];
+    end
+    staged[PREFETCH]     = incoming[0];
+    staged[PREFETCH + 1] = incoming[1];
+    for (int j = 0; j < STAGED; j++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (j >= k && 3'(j - k) == prefetch_count) begin
+          staged[j] = incoming[k];
+        end
+      end
+    end
+  end
+
+  // Entries that stay after the pops fill the prefetch, and the offered
+  // ones that do not fit keep waiting. The fill is worked out for every
+  // count of pops from registers alone, and the pass and the pop decision
+  // only pick one.
+  function automatic fill_t fill_after(input logic [2:0] popped, input logic [2:0] front_count,
+                                       input logic [1:0] offered, input logic [2:0] ring_read,
+                                       input logic [3:0] waiting);
+    logic [2:0] room;
+    logic [1:0] taken;
+    fill_t      result;
+    room           = 3'(PREFETCH) - front_count + popped;
+    taken          = (room >= 3'(offered)) ? offered : 2'(room);
+    result.count   = front_count - popped + 3'(taken);
+    result.read    = ring_read + 3'(taken);
+    result.waiting = waiting - 4'(taken);
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j <= STAGED; j++) begin
+      fill_by_count[j] = fill_after(3'(j), prefetch_count, incoming_count, back_read, waiting_count);
+    end
+  end
+
+  always_comb begin
+    fill_passed = '0;
+    for (int j = 0; j <= STAGED; j++) begin
+      fill_passed |= shift_select[j] ? fill_by_count[j] : '0;
+    end
+  end
+  assign fill        = shift_by_pass ? fill_passed :
+                       pop_two       ? fill_by_count[2] :
+                       prefetch_pop  ? fill_by_count[1] :
+                                       fill_by_count[0];
+
+  always_comb begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      passed_shift[i] = '0;
+      for (int j = 0; j < STAGED - i; j++) begin
+        passed_shift[i] |= shift_select[j] ? staged[i + j] : '0;
+      end
     end
   end
 
@@ -324,35 +478,61 @@ module labeler
     if (!rst_n) begin
       prefetch_count <= '0;
       read_pointer   <= '0;
+      back_read      <= '0;
+      back_write     <= '0;
+      back_count     <= '0;
       for (int i = 0; i < PREFETCH; i++) begin
         prefetch[i] <= '0;
       end
     end else if (prefetch_clear) begin
       prefetch_count <= '0;
       read_pointer   <= '0;
+      back_read      <= '0;
+      back_write     <= '0;
+      back_count     <= '0;
     end else begin
-      read_pointer <= prefetch_issue ? index_after : read_index;
+      read_pointer <= !prefetch_issue ? read_index : read_two ? index_after_two : index_after;
 
-      for (int i = 0; i < PREFETCH; i++) begin
-        if (pass_now) begin
-          for (int j = 1; j < PREFETCH - i; j++) begin
-            if (pass_count == 3'(j)) begin
-              prefetch[i] <= prefetch[i + j];
-            end
+      // Shift out the entries that leave, and take the offered ones
+      if (shift_by_pass || prefetch_pop || incoming_count != 0) begin
+        for (int i = 0; i < PREFETCH; i++) begin
+          if (shift_by_pass) begin
+            prefetch[i] <= passed_shift[i];
+          end else if (pop_two) begin
+            prefetch[i] <= staged[i + 2];
+          end else if (prefetch_pop) begin
+            prefetch[i] <= staged[i + 1];
+          end else begin
+            prefetch[i] <= staged[i];
           end
-        end else if (pop_two && i < PREFETCH - 2) begin
-          prefetch[i] <= prefetch[i + 2];
-        end else if (prefetch_pop && !pop_two && i < PREFETCH - 1) begin
-          prefetch[i] <= prefetch[i + 1];
-        end
-        if (capture_kept && 3'(i) == prefetch_count - pops) begin
-          prefetch[i] <= table_capture[27:0];
         end
       end
+      prefetch_count <= fill.count;
 
-      prefetch_count <= prefetch_count + 3'(capture_kept) - pops;
+      back_read  <= fill.read;
+      back_write <= back_write + 3'(read_captured) + 3'(captured_two);
+      back_count <= fill.waiting;
     end
   end
+
+  // Ring slots, written from the captures only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BACK; i++) begin
+        back[i] <= '0;
+      end
+    end else begin
+      if (read_captured) begin
+        back[back_write] <= table_capture[27:0];
+      end
+      if (captured_two) begin
+        back[back_write + 3'd1] <= second_capture[27:0];
+      end
+    end
+  end
+
+  // The clock gate stays open while waiting entries can move up
+  assign refill_owed = (back_count != 0) && (prefetch_count != 3'(PREFETCH));
 
   // ==========================================================================
   // Parent table
@@ -781,7 +961,7 @@ module labeler
   // ==========================================================================
 
   // Runs of the row above that end before a run starts are dropped from
-  // the prefetch all at once, together with the read that arrives. This is
+  // the prefetch all at once, together with the reads that arrive. This is
   // done for the entry that the FIFO head loads next while the head's scan
   // is over or the FIFO is empty, so a run finds its first overlap at the
   // front of the prefetch. What is not yet read when the run reaches the
@@ -794,35 +974,77 @@ module labeler
   assign pass_now       = scan_pass || lookahead_pass;
   assign head_scanning  = head_valid && head_scan && !scan_done;
 
-  // Both starts are compared at once and the head's state picks the count
-  // after them, to keep the head's wide fanout out of the compares
+  // Each compare reads a register or an offered entry, and the results
+  // are then lined up behind the valid prefetch entries
+  function automatic logic [STAGED-1:0] line_up(input logic [PREFETCH-1:0] front, input logic [1:0] offered,
+                                                 input logic [2:0] front_count, input logic [1:0] offered_count);
+    logic [STAGED-1:0] line;
+    for (int j = 0; j < STAGED; j++) begin
+      line[j] = (j < PREFETCH) && (3'(j) < front_count) && front[j % PREFETCH];
+      for (int k = 0; k < 2; k++) begin
+        if (j >= k && 3'(j - k) == front_count && 2'(k) < offered_count) begin
+          line[j] = offered[k];
+        end
+      end
+    end
+    return line;
+  endfunction
+
+  // Length of a thermometer code as a one-hot code, from its one edge
+  function automatic logic [STAGED:0] thermometer_edge(input logic [STAGED-1:0] code);
+    logic [STAGED:0] edge_at;
+    edge_at[0] = !code[0];
+    for (int j = 1; j < STAGED; j++) begin
+      edge_at[j] = code[j - 1] && !code[j];
+    end
+    edge_at[STAGED] = code[STAGED - 1];
+    return edge_at;
+  endfunction
+
+  logic [PREFETCH-1:0] front_passed_head;
+  logic [PREFETCH-1:0] front_passed_next;
+  logic [PREFETCH-1:0] front_beyond;
+  logic [1:0]          offered_passed_head;
+  logic [1:0]          offered_passed_next;
+  logic [1:0]          offered_beyond;
+
   always_comb begin
     for (int i = 0; i < PREFETCH; i++) begin
-      passed_head[i] = (3'(i) < prefetch_count) && (prefetch[i].x_end < x_start);
-      passed_next[i] = (3'(i) < prefetch_count) && (prefetch[i].x_end < look_x_start);
+      front_passed_head[i] = prefetch[i].x_end < x_start;
+      front_passed_next[i] = prefetch[i].x_end < look_x_start;
+      front_beyond[i]      = prefetch[i].x_start > x_end;
     end
-    count_head = '0;
-    count_next = '0;
-    for (int i = 0; i < PREFETCH; i++) begin
-      if (passed_head[i]) begin
-        count_head = 3'(i + 1);
-      end
-      if (passed_next[i]) begin
-        count_next = 3'(i + 1);
-      end
-    end
+    offered_passed_head[0] = (back_count == 0) && (table_capture[19:10] < x_start);
+    offered_passed_next[0] = (back_count == 0) && (table_capture[19:10] < look_x_start);
+    offered_beyond[0]      = (back_count == 0) && (table_capture[9:0] > x_end);
+    offered_passed_head[1] = (back_count == 0) && (second_capture[19:10] < x_start);
+    offered_passed_next[1] = (back_count == 0) && (second_capture[19:10] < look_x_start);
+    offered_beyond[1]      = (back_count == 0) && (second_capture[9:0] > x_end);
   end
 
-  assign capture_head   = (count_head == prefetch_count) && (table_capture[19:10] < x_start);
-  assign capture_next   = (count_next == prefetch_count) && (table_capture[19:10] < look_x_start);
-  assign pass_count     = head_scanning ? count_head : count_next;
-  assign capture_passed = pass_now && (head_scanning ? capture_head : capture_next);
-  assign capture_kept   = read_captured && !capture_passed;
-  assign pops           = pass_now ? pass_count : 3'(prefetch_pop) + 3'(pop_two);
+  // The entries lie in column order, so the passed ones lead and each
+  // vector is a thermometer code. Both starts are compared at once and the
+  // head's state picks the count after them, to keep the head's wide
+  // fanout out of the compares.
+  assign passed_head = line_up(front_passed_head, offered_passed_head, prefetch_count, incoming_count);
+  assign passed_next = line_up(front_passed_next, offered_passed_next, prefetch_count, incoming_count);
+  assign beyond_head = line_up(front_beyond, offered_beyond, prefetch_count, incoming_count);
+
+  // An entry behind the ones that the head pops, which lies wholly between
+  // the head and the next entry, leaves with them, together with every
+  // entry up to the next entry's first overlap. The tests read registers
+  // only, and the pop decision picks the count.
+  assign leave_after_one = passed_next[1] && beyond_head[1];
+  assign leave_after_two = passed_next[2] && beyond_head[2];
+  assign pass_behind     = next_scan && prefetch_pop && (pop_two ? leave_after_two : leave_after_one);
+
+  assign shift_by_pass = pass_now || pass_behind;
+  assign passed_shift_code = (pass_now && head_scanning) ? passed_head : passed_next;
+  assign shift_select      = thermometer_edge(passed_shift_code);
 
   // The clock gate opens for work on the row above while no entry waits,
   // which the registered busy cannot announce
-  assign frontier_work = frontier_ready && ((read_pointer < frontier.first) || (count_next != 3'd0));
+  assign frontier_work = frontier_ready && ((read_pointer < frontier.first) || passed_next[0]);
   assign wake          = prefetch_issue || frontier_work;
 
   // ==========================================================================
@@ -917,9 +1139,9 @@ module labeler
   assign written.x_end   = x_end;
   assign written.x_start = x_start;
 
-  assign rt_b_en    = table_write;
+  assign rt_b_en    = table_write || read_two;
   assign rt_b_write = table_write;
-  assign rt_b_addr  = {current_bank, current_count[7:0]};
+  assign rt_b_addr  = write_possible ? {current_bank, current_count[7:0]} : {!current_bank, index_after[7:0]};
   assign rt_b_wdata = {4'd0, written};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1080,7 +1302,7 @@ module labeler
       ev_fifo_overflow <= fifo_overflow;
       ev_fit_drop      <= offer_drop;
       busy             <= run_valid || !fifo_empty || cmd_valid || prefetch_issue || read_issued ||
-                          read_captured || closing_any || queued_any || offer_valid ||
+                          read_captured || refill_owed || closing_any || queued_any || offer_valid ||
                           token_valid || fifo_overflow || release_valid;
     end
   end
@@ -1099,6 +1321,12 @@ module labeler
       assert (!(parent_read && parent_write));
       assert (!(pass_now && prefetch_pop));
       assert (!pop_two || prefetch_pop);
+      assert (!(read_two && table_write));
+      assert (!table_write || write_possible);
+      assert ($onehot(shift_select));
+      assert (back_count <= 4'(BACK));
+      assert ((passed_head & (passed_head + 1'b1)) == '0);
+      assert ((passed_next & (passed_next + 1'b1)) == '0);
       assert ($onehot({skip_none, skip_head, skip_next, skip_frontier}));
       assert (!(marker_at_head && (root_valid || update_owed)));
       assert (!$past(touch || merge || alloc) || (root_valid && !engine_state.eval));
