@@ -12,7 +12,7 @@ SIGNOFF := signoff run $(CONFIG)
 # so the run now has the machine to itself.
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases programs model-check bench mutants coverage mutant-ports mutant-ports-bad throughput labeler-misses early ci signoff own-all clean
+.PHONY: all cases programs model-check bench mutants coverage mutant-ports mutant-ports-bad throughput early ci signoff own-all clean
 
 all: bench
 
@@ -108,28 +108,6 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/own_pnr.mk
 include flow/views.mk
-
-# ------------------------------------------------------------------------------
-# Known labeler misses
-# ------------------------------------------------------------------------------
-
-# The overflow run with the frames that the labeler still fails, built as
-# for the throughput check at LANES = 1. It fails until the labeler is
-# mended, so it is outside sign-off and CI.
-MISSES_WORK ?= build/labeler_misses
-
-labeler-misses:
-	@test -n "$(PDK_ROOT)" || { echo "labeler-misses: PDK_ROOT is not set"; exit 1; }; \
-	mkdir -p $(MISSES_WORK); \
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module centroider_tb \
-	  --Mdir $(MISSES_WORK)/obj -o bench -j $(THROUGHPUT_JOBS) -Itb \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-	  $(THROUGHPUT_MODELS) $(THROUGHPUT_RTL) rtl/centroider.sv $(THROUGHPUT_TB) > $(MISSES_WORK)/build.log 2>&1 \
-	  || { echo "labeler-misses: build failed, see $(MISSES_WORK)/build.log"; exit 1; }; \
-	$(MISSES_WORK)/obj/bench +test=overflow +labeler_misses +period_ns=8.333 > $(MISSES_WORK)/overflow.log 2>&1; \
-	grep -h "^labeler, .*trailer shows\|^ERROR\|^BENCH" $(MISSES_WORK)/overflow.log; \
-	grep -q "^BENCH PASS" $(MISSES_WORK)/overflow.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

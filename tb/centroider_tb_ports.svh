@@ -893,12 +893,10 @@
     run_block_joins("labeler, block runs that join three teeth with nothing passed", 3, 4,
                     DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
 
-    // The passed fourth tooth still costs the next run 2 cycles on this
-    // labeler, so the frame runs only with +labeler_misses (make
-    // labeler-misses), outside sign-off and CI, until the labeler is mended.
-    if ($test$plusargs("labeler_misses"))
-      run_block_joins("labeler, block runs that join three teeth before a passed fourth", 4, 4,
-                      DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
+    // The fourth tooth of each block lies between the block run and the
+    // one-pixel run after it, so the one-pixel run passes it at no cost
+    run_block_joins("labeler, block runs that join three teeth before a passed fourth", 4, 4,
+                    DRAIN_PITCH, DRAIN_BLOCKS, TAIL_RUNS);
   endtask
 
   // Under a bar, row 2 holds a run from 0 to 61, 28 one-pixel teeth at a
@@ -942,18 +940,12 @@
   task automatic run_teeth_before_burst();
     run_tooth_joins("labeler, burst past teeth that no run joins", 1'b0);
 
-    // The three teeth that each run passes are read ahead and still cost
-    // the next run 2 cycles on this labeler, so the frame runs only with
-    // +labeler_misses (make labeler-misses) until the labeler is mended.
-    if ($test$plusargs("labeler_misses"))
-      run_tooth_joins("labeler, runs that join a tooth and pass three before a burst", 1'b1, 0);
-
-    // Runs that each join four teeth of their own root still drop runs of
-    // the burst on this labeler, so the frame runs only with +labeler_misses
-    // until the labeler is mended.
-    if ($test$plusargs("labeler_misses"))
-      run_tooth_joins("labeler, runs that join four teeth of their own root before a burst", 1'b1,
-                      BLOCK_PITCH - 2);
+    // The teeth are read ahead while the first burst is labeled, so each
+    // run of the groups keeps its 2 cycles, whether it passes three teeth
+    // or joins four of its own root
+    run_tooth_joins("labeler, runs that join a tooth and pass three before a burst", 1'b1, 0);
+    run_tooth_joins("labeler, runs that join four teeth of their own root before a burst", 1'b1,
+                    BLOCK_PITCH - 2);
   endtask
 
   // The blob lost some of its one-pixel teeth at a 2-pixel pitch from
