@@ -256,13 +256,14 @@ module labeler
   logic [STAGED-1:0]   passed_head;
   logic [STAGED-1:0]   passed_next;
   logic [STAGED-1:0]   beyond_head;
-  logic [STAGED-1:0]   passed_shift_code;
-  logic [STAGED:0]     shift_select;
+  logic [STAGED-1:0]   pass_code;
+  logic [STAGED:0]     pass_select;
+  logic [STAGED:0]     behind_select;
   logic                leave_after_one;
   logic                leave_after_two;
   logic                pass_behind;
-  logic                shift_by_pass;
   table_entry_t        passed_shift [PREFETCH];
+  table_entry_t        behind_shift [PREFETCH];
 
   typedef struct packed {
     logic [2:0] count;
@@ -272,6 +273,7 @@ module labeler
 
   fill_t               fill_by_count [STAGED + 1];
   fill_t               fill_passed;
+  fill_t               fill_behind;
   fill_t               fill;
 
   assign marker_at_head   = head_valid && !head_scan;
@@ -454,22 +456,30 @@ module labeler
     end
   end
 
+  // A pass and the entries that leave behind the head's last joins each
+  // shift by the edge of their own code, and the late decisions only pick
+  // among the shifted copies
   always_comb begin
     fill_passed = '0;
+    fill_behind = '0;
     for (int j = 0; j <= STAGED; j++) begin
-      fill_passed |= shift_select[j] ? fill_by_count[j] : '0;
+      fill_passed |= pass_select[j] ? fill_by_count[j] : '0;
+      fill_behind |= behind_select[j] ? fill_by_count[j] : '0;
     end
   end
-  assign fill        = shift_by_pass ? fill_passed :
-                       pop_two       ? fill_by_count[2] :
-                       prefetch_pop  ? fill_by_count[1] :
-                                       fill_by_count[0];
+  assign fill = pass_now     ? fill_passed :
+                pass_behind  ? fill_behind :
+                pop_two      ? fill_by_count[2] :
+                prefetch_pop ? fill_by_count[1] :
+                               fill_by_count[0];
 
   always_comb begin
     for (int i = 0; i < PREFETCH; i++) begin
       passed_shift[i] = '0;
+      behind_shift[i] = '0;
       for (int j = 0; j < STAGED - i; j++) begin
-        passed_shift[i] |= shift_select[j] ? staged[i + j] : '0;
+        passed_shift[i] |= pass_select[j] ? staged[i + j] : '0;
+        behind_shift[i] |= behind_select[j] ? staged[i + j] : '0;
       end
     end
   end
@@ -494,10 +504,12 @@ module labeler
       read_pointer <= !prefetch_issue ? read_index : read_two ? index_after_two : index_after;
 
       // Shift out the entries that leave, and take the offered ones
-      if (shift_by_pass || prefetch_pop || incoming_count != 0) begin
+      if (pass_now || prefetch_pop || incoming_count != 0) begin
         for (int i = 0; i < PREFETCH; i++) begin
-          if (shift_by_pass) begin
+          if (pass_now) begin
             prefetch[i] <= passed_shift[i];
+          end else if (pass_behind) begin
+            prefetch[i] <= behind_shift[i];
           end else if (pop_two) begin
             prefetch[i] <= staged[i + 2];
           end else if (prefetch_pop) begin
@@ -1038,9 +1050,9 @@ module labeler
   assign leave_after_two = passed_next[2] && beyond_head[2];
   assign pass_behind     = next_scan && prefetch_pop && (pop_two ? leave_after_two : leave_after_one);
 
-  assign shift_by_pass = pass_now || pass_behind;
-  assign passed_shift_code = (pass_now && head_scanning) ? passed_head : passed_next;
-  assign shift_select      = thermometer_edge(passed_shift_code);
+  assign pass_code     = head_scanning ? passed_head : passed_next;
+  assign pass_select   = thermometer_edge(pass_code);
+  assign behind_select = thermometer_edge(passed_next);
 
   // The clock gate opens for work on the row above while no entry waits,
   // which the registered busy cannot announce
@@ -1323,7 +1335,8 @@ module labeler
       assert (!pop_two || prefetch_pop);
       assert (!(read_two && table_write));
       assert (!table_write || write_possible);
-      assert ($onehot(shift_select));
+      assert ($onehot(pass_select));
+      assert ($onehot(behind_select));
       assert (back_count <= 4'(BACK));
       assert ((passed_head & (passed_head + 1'b1)) == '0);
       assert ((passed_next & (passed_next + 1'b1)) == '0);
