@@ -297,41 +297,50 @@ survives and the other root is pointed at it, and the surviving word gets
 each row every root that was present in row y-1 and not touched in row y is
 closed and queued for the fit unit.
 
-The previous row is read through a prefetch of four entries, one per cycle,
-in table order and only within the index ranges that the runs carry
-(section 2.3). The read pointer moves to the first index of the run at the
-FIFO head, and once the head's range has been read, to the first index of
-the entry after the head. While no entry waits, the front end's frontier
-stands in for that entry: the row it classifies, the first column that a
-run still to come can start at and the first index that such a run can
-overlap, delayed by the run builder's five stages so that every run
-classified before it is already in the run FIFO. The prefetch then drops
-the runs above behind the frontier and reads from its index, so it holds
-the first runs above of a run before the run arrives. A run of the row
-above that lies wholly between two runs of the row (or before the first)
-is therefore never read and costs nothing, and a run is done as soon as
-its range has been read. A run of the row above that reaches past the run
-is held in a carry register with the run's root, so the next run joins it
-without a lookup, or drops it in the same cycle as its first lookup. The
-label of the last run above that was walked to the root is kept, so the
-others of that label need no walk. The runs of the row above that a run
-joins and that lead to its own root are part of the run's own cost. They
-leave the prefetch two in a cycle: the entry at the front with its own
-lookup, or beside the carry when its label is the run's root, and the
-entry behind it when that entry's label is the front entry's, the run's
-root or the kept label. A run therefore joins the carry and four runs
-above of its own root in its two cycles, and a bar above a row of runs
-costs nothing beyond the runs. A join that leads to another root is part
-of that merge's cost.
+The previous row is read in table order and only within the index ranges
+that the runs carry (section 2.3). Port A of the run table reads one entry
+a cycle, and port B reads the entry after it in the cycles in which no
+table write can come, that is while no run with a root is at the FIFO
+head. The engine scans a prefetch of four entries. Reads that it has no
+room for wait in a ring of eight entries behind it, and the first two
+waiting entries move up in every cycle. A read is issued only while the
+prefetch and the ring have room for it beside the reads in flight, so up to
+12 entries are read ahead of the run at the FIFO head. The read pointer
+moves to the first index of the run at the FIFO head, and once the head's
+range has been read, to the first index of the entry after the head. While
+no entry waits, the front end's frontier stands in for that entry: the row
+it classifies, the first column that a run still to come can start at and
+the first index that such a run can overlap, delayed by the run builder's
+five stages so that every run classified before it is already in the run
+FIFO. The prefetch then drops the runs above behind the frontier and reads
+from its index, so it holds the first runs above of a run before the run
+arrives. A run of the row above that lies wholly between two runs of the
+row (or before the first) costs nothing. It is not read where the read
+pointer skips it, and where it was read ahead it leaves the prefetch with
+the last join of the run before, or in the cycle in which that run is
+written. A run is done as soon as its range has been read. A run of the row
+above that reaches past the run is held in a carry register with the run's
+root, so the next run joins it without a lookup, or drops it in the same
+cycle as its first lookup. The label of the last run above that was walked
+to the root is kept, so the others of that label need no walk. The runs of
+the row above that a run joins and that lead to its own root are part of
+the run's own cost. They leave the prefetch two in a cycle: the entry at
+the front with its own lookup, or beside the carry when its label is the
+run's root, and the entry behind it when that entry's label is the front
+entry's, the run's root or the kept label. A run therefore joins the carry
+and four runs above of its own root in its two cycles, and a bar above a
+row of runs costs nothing beyond the runs. A join that leads to another
+root is part of that merge's cost.
 
-Every run above that a run joins is read once, and the prefetch holds at
-most four entries ahead of the run at the FIFO head. A run that joins more
-than four runs above that are not yet read waits for the further reads,
-which come one a cycle. While the head is busy, the read pointer reads on
-past the range of the entry after it, so a run above that the next run
-passes can already be in the prefetch. When the run before ends on its
-last join, that entry is dropped in the next run's own scan, which costs
-the next run 2 cycles more.
+Every run above that a run joins is read once. In the 2 cycles of a run the
+table can deliver three entries, two on port A and one on port B before the
+run has its root, and the entries read ahead fill while earlier runs take
+none, for example during a burst under one run of the row above. A run
+keeps its 2 cycles whatever runs of the row above it joins or passes, once
+its own runs above have been read. Runs labeled back to back that each join
+four runs above take one entry per run more than the table delivers in
+their cycles and draw it from the entries read ahead, and runs above read
+ahead that a later run passes take reads in the same way.
 
 The indices match the table only while every run of the row above has
 been written into it. A row that follows one that lost runs to the run
@@ -369,7 +378,7 @@ The cost of each kind of work is listed below.
    ==================================  ============================================
    run                                 2 cycles
    run above passed                    none
-   further run above joined            none (up to 4 read ahead)
+   further run above joined            none (up to 12 read ahead)
    parent-table hop                    2 cycles more
    each further root merged            2 cycles more
    fit read                            5 slots (10 cycles)
@@ -394,8 +403,7 @@ holds for that row. The hops and merges of a row's last run over its last
 row's sum. In the 586-cycle row, 256 runs leave room for 34 hops or merges,
 or 6 fit reads. A row of runs
 at the rate of one every 2 cycles therefore keeps that rate whatever runs
-of the row above lie between them, except for the passed runs that were
-read ahead, as stated above.
+of the row above lie between them.
 
 Within a row the run FIFO absorbs bursts, which holds only while the runs
 that arrive in any interval exceed the runs labeled in it by no more than
@@ -974,7 +982,7 @@ while they share their unit's enable. The enables are listed below.
    Gate                    Open while
    ======================  ==========================================================
    ``u_gate_front``        wake: from the taken frame start until two cycles after the flush empties
-   ``u_gate_label``        runs, row-end work, closes, releases or loss events remain, or the prefetch has a read or a frontier drop to make
+   ``u_gate_label``        runs, row-end work, closes, releases or loss events remain, or the prefetch has a read, a refill from its ring or a frontier drop to make
    ``u_gate_accum``        an update, merge, fit read or release is in flight
    ``u_gate_fit``          the fit queue, an engine or the output register holds work
    ``u_gate_undist``       a slot is busy or a result is handed on
