@@ -89,6 +89,7 @@ the stage each run reached and its main figures, at the slow corner with the
    35r  01ea55b  RTL rate                                                                  rtl_rate_3.rst (runs above of the run's own root leave the prefetch two a cycle; bench frames that dropped 2 runs drop none; coverage 99.86% / 99.45%; mutants 25 of 30 and 18 of 20, open under a tool: row)
    35   e410c27  GDS, sign-off     -0.47    -0.66    met    0         7                    route_20.rst (run 35r's RTL from synthesis; global route -0.79 / -199 / -0.26 on the hook's figures; two repair rounds and two antenna rounds in the route stage; SIGNOFF FAIL: routing with 28,674 minimum-area faults, DRC 7 notches, clocks only its pending row; 2 SRAM pin slews)
    36   c85f3f9  GDS               -0.74    -2.82    +0.02  0                              route_21.rst (d26eeaa's RTL from synthesis, with SRAM antenna diodes and TopMetal2 straps 5 um apart; global route -0.99 / -312 / -0.33; three antenna rounds to none; route hook's figures at the end of the route stage; sign-off not finished)
+   37r  211c12d  RTL rate                                                                  rtl_rate_4.rst (runs above read ahead leave with the last join before them, port B reads beside port A into a ring of eight behind the prefetch; bench frames that dropped 11, 2 and 3 runs drop none; coverage 99.86% / 99.40%; mutants 26 of 30 and 18 of 20; labeler alone 4.91 ns, 718,408 um2)
    ===  =======  ================  =======  =======  =====  ========  ===  ==============  ===============================================
 
 Empty cells were not measured in that run. Hold is not judged before the

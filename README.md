@@ -125,11 +125,21 @@ to a run's own root leave the labeler's prefetch two a cycle, so that a
 run joins the carry and four such runs in its two cycles; before, each
 join after the second cost a cycle, and bench frames of block runs over
 three teeth dropped 2 runs. Coverage, the mutants group and the record
-spacing at 1, 2 and 4 lanes are unchanged. A run that passes a run above
-read ahead of it still costs 4 cycles when the run before ended on its
-last join: a bench frame of block runs before a passed fourth tooth drops
-11 runs. It is a listed miss, run by `make labeler-misses` outside
-sign-off and CI.
+spacing at 1, 2 and 4 lanes are unchanged.
+
+Run 37r (`runs/rtl_rate_4.rst`) mends the two costs that section 2.6 of
+the specification still listed. A run of the row above that the prefetch
+had read ahead and that the next run passes now leaves with the last join
+of the run before, and port B of the run table reads beside port A
+whenever no table write can come, into a ring of eight entries behind the
+four-entry prefetch. Three frames of the bench's `overflow` run, which had
+run only outside CI, dropped 11, 2 and 3 runs on the earlier labeler and
+drop none now, at 1, 2 and 4 lanes. On 211c12d the mutants group passes
+(26 of 30, 18 of 20), coverage is 99.86% of lines and 99.40% of branches,
+and the record spacing at 1, 2 and 4 lanes is unchanged. The labeler
+synthesized alone (`scripts/labeler_synth.tcl`) has its worst logic path
+at 4.91 ns against 3.81 ns and 16% more cell area, so the flow's timing
+of this RTL is still to be seen.
 
 Run 34 (`runs/route_19.rst`), the flow from synthesis on a9f4112's RTL,
 reached the global route with no overflow and setup at -1.09 ns (TNS -230
@@ -245,8 +255,8 @@ The table below gives every target against its measured figure in run 32
 | Unsaturated blob spacing x LANES / 2 | at most 80 cycles | 77.0 (154 cycles at LANES = 1 in partial_load, run 32r); 154.0, 75.0 and 37.8 cycles at 1, 2 and 4 lanes from one row of spots |
 | Undistortion latency | at most 160 cycles | 154 cycles by schedule; the RTL assertion holds in every bench run |
 | Cells | about 32,000 (estimate); at most 256,000 in the locked limits | 130,740 after synthesis of run 32r's RTL, buffers and ties aside (size check passes; run 24's netlist had 128,220) |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.45% of branches (run 34r; run 33r: 99.56% and 99.21%) |
-| Mutants | at least 85% of all, 70% in control | not met: 83.3% (25 of 30), 90.0% (18 of 20) on run 34r's RTL, open under a `tool:` pending row; each of the 7 survivors leaves every output port unchanged in every bench run (`make mutant-ports`), and the command's proofs of them stop at its 20 s limit, on signoff 1.6d too (run 32r: 86.7%, 85.0%) |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.40% of branches (run 37r; run 35r: 99.86% and 99.45%) |
+| Mutants | at least 85% of all, 70% in control | met on run 37r's RTL: 86.7% (26 of 30), 90.0% (18 of 20); each of the 6 survivors leaves every output port unchanged in every bench run (`make mutant-ports`, 7 of 7 listed); the `tool:` pending row of runs 34r and 35r (83.3%, 25 of 30) now covers nothing (run 32r: 86.7%, 85.0%) |
 | Memory BIST, scan shift, four-state on the final netlist | pass | scan shift passes (8 chains, 21,421 flops); four-state fails: scan_out[6] unknown at 6 of 567 samples after reset, chain 6 ending on u_config.u_status.snapshot[156]; memory BIST passes on 13 macros; no enable of the 13 macros asserted in the idle run |
 | Die area (goal) | at most 8,668,800 um2 | 8,668,800 um2 |
 
