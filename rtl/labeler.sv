@@ -986,8 +986,10 @@ module labeler
   assign pass_now       = scan_pass || lookahead_pass;
   assign head_scanning  = head_valid && head_scan && !scan_done;
 
-  // Each compare reads a register or an offered entry, and the results
-  // are then lined up behind the valid prefetch entries
+  // Each compare reads a register, and the results are then lined up
+  // behind the valid prefetch entries. An entry offered from the ring
+  // counts as not passed, which keeps the ring's read select out of the
+  // compares, and it can pass once it is in the prefetch.
   function automatic logic [STAGED-1:0] line_up(input logic [PREFETCH-1:0] front, input logic [1:0] offered,
                                                  input logic [2:0] front_count, input logic [1:0] offered_count);
     logic [STAGED-1:0] line;
@@ -1036,8 +1038,8 @@ module labeler
 
   // The entries lie in column order, so the passed ones lead and each
   // vector is a thermometer code. Both starts are compared at once and the
-  // head's state picks the count after them, to keep the head's wide
-  // fanout out of the compares.
+  // head's state picks the code after them, to keep the head's wide fanout
+  // out of the compares.
   assign passed_head = line_up(front_passed_head, offered_passed_head, prefetch_count, incoming_count);
   assign passed_next = line_up(front_passed_next, offered_passed_next, prefetch_count, incoming_count);
   assign beyond_head = line_up(front_beyond, offered_beyond, prefetch_count, incoming_count);
@@ -1045,7 +1047,7 @@ module labeler
   // An entry behind the ones that the head pops, which lies wholly between
   // the head and the next entry, leaves with them, together with every
   // entry up to the next entry's first overlap. The tests read registers
-  // only, and the pop decision picks the count.
+  // only, and the pop decision picks the shifted copy.
   assign leave_after_one = passed_next[1] && beyond_head[1];
   assign leave_after_two = passed_next[2] && beyond_head[2];
   assign pass_behind     = next_scan && prefetch_pop && (pop_two ? leave_after_two : leave_after_one);
