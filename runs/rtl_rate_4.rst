@@ -145,8 +145,7 @@ coverage that of main as it stands (``--only coverage -j 3``), the same
 as run 35r's. The
 mutants group draws 30 mutants over all modules and 20 in control logic,
 and passes on 211c12d with 26 and 18 caught, so the ``centroider:mutants``
-row of ``signoff/pending`` now covers nothing and the command asks for its
-removal. Its six survivors are the labeler's busy flag with
+row of ``signoff/pending`` covered nothing and is removed. Its six survivors are the labeler's busy flag with
 ``read_issued`` inverted, the fit unit's and the labeler's clock-gate
 enables and the strip enables held on, the fit queue's frame load, and
 window bit 53 of a fit lane's overflow mask, all on the list of ``make
@@ -217,7 +216,6 @@ still dropped a run in the replay.
 - Runs that each join four runs above, back to back, still take one
   entry per run more than the table delivers. Specification section 2.6
   states this, and no bench frame has more than seven of them.
-- The ``centroider:mutants`` row of ``signoff/pending`` is still in place.
 - No bench run brings a frame-end marker to the FIFO head while a read of
   the row above is in flight, so that branch of the labeler is no longer
   covered.
