@@ -69,11 +69,12 @@ set summary "[llength [$block getInsts]] instances, $macros macros, [llength [$b
 # ============================================================================
 
 # The netlist view leaves out the physical-only cells, among them the
-# antenna diodes of the router (ANTENNA_<n>), which the SPEF still lists on
+# antenna diodes of the router (ANTENNA_<n>) and those placed at the SRAMs
+# before global routing (sram_diode_<n>), which the SPEF still lists on
 # their nets. References to them are expected, and completeness is judged
 # instead by every unannotated driver having no load.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set view_tolerated {^\[WARNING STA-(1648|1650)\] (.* (instance|net) ANTENNA_\d+(:\S+)? not found\.|message limit)}
+  set view_tolerated {^\[WARNING STA-(1648|1650)\] (.* (instance|net) (ANTENNA|sram_diode)_\d+(:\S+)? not found\.|message limit)}
   if {![read_strictly read_spef $::env(SPEF)]} {
     view_done ""
   }
